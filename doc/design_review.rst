@@ -1,0 +1,69 @@
+Design review
+=============
+
+The plan was read against the requirements in separate passes on ordinary operation, on limits, errors and mode changes, and on budgets. Each row is a failing case that held for the plan, the fix now in the specification, and the test or run that covers it. Bench runs are named as ``level:run`` (for example ``rxeq:resets`` is the top bench run ``+test=resets``) and are described in the RXEQ verification plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A lane is put in soft reset while the search engine sweeps it. Its tap update then either reaches a tile in reset, or hangs the one-at-a-time register bus so that no later request is answered.
+     - high
+     - Soft reset bits live only in the management domain. A station answers an access to a lane in reset with "in reset" and drops writes, the endpoint returns target in reset, and the engine skips or abandons a lane in reset.
+     - ``rxeq:resets`` (lane reset during a sweep and during a bridge access, access in the first cycle after release)
+   * - DR-2
+     - A gated register bank never clocks in its synchronous reset, so adapt enables stay unknown after power-up, and a lane reset with adaptation off keeps the old h1.
+     - high
+     - Every clock gate's enable is ORed with its domain's reset, and the minimum reset length counts that cycle.
+     - four-state Icarus reset check (``tests/reset_x``), ``rxeq_tile:reset`` (lane reset in mid-traffic with adaptation off, against the model), gate-level runs from random starts (signoff gatesim)
+   * - DR-3
+     - Splitting FLT into two stages makes the floating-tap loop four cycles long, so a tap at 96 UI reads a word that does not exist yet.
+     - high
+     - The loop FLT, SPEC, RES has no spare stage. Older-word bits are selected one stage early into PRESEL. A spare stage may only go into the FFE.
+     - ``rxeq_tile:extremes`` (q = 0, 31, 32 and 255 over all 32 symbols), the FLT path in the placed timing report of the tile
+   * - DR-4
+     - Full-scale inputs with c_pre = c_post = -32 give u = 190, and six taps at -64 give v = 574, which wraps in 10 bits and flips the decision.
+     - medium
+     - v and the tap-1 sums are sized from FLOAT_TAPS: 10 bits up to four taps, 11 bits at five or six.
+     - ``rxeq_tile:extremes`` (every tap at -64 and +63 with full-scale inputs), model tests of the bound at every FLOAT_TAPS from 2 to 6 (``tests/model``)
+   * - DR-5
+     - The engine reads a lane's taps, software then writes q_1, and the engine moves tap 0 onto the same position. The outcome depends on synchronizer timing.
+     - medium
+     - The engine holds a lane lock for its update sequence, and bridge accesses to that lane's tap registers wait. Equal weights go by lowest tap index.
+     - ``rxeq:lock`` (software writes in each cycle of the update window, against the model)
+   * - DR-6
+     - Measured from the clock pin, ``pi_code`` passes at the tile and misses at the top by about 30 ps once the top trunk is added, and a gated phase register costs about 88 ps more.
+     - medium
+     - Port budgets count from the mean clock arrival. The top's flops are balanced to the tile registers, insertion is held under 450 ps at SS, tile budgets are the top's plus 15 ps, and the port registers sit on ungated leaves.
+     - flat timing of the hierarchy at SS and FF in both modes, the top's signoff port-register check
+   * - DR-7
+     - The first tile outline (6,210 um2) was too small for 2,900 scan flops and the logic, at 66% before the scan swap.
+     - high
+     - The tile is sized from scan flops, synthesized logic and the tree and repair buffers: 49.680 um x 145.8 um.
+     - the first synthesis count in the specification, the utilization check on the placed and routed tile (``scripts/check_floorplan.py``)
+   * - DR-8
+     - A 52 um tile pitch lands two tiles in three off the die's M5 tracks, so about 2,470 die pins cannot sit above their tile pins.
+     - medium
+     - Tile width, channels and margins are multiples of 0.432 um.
+     - the top pin check (``scripts/check_top_floorplan.py``) on the placed top, signoff placement
+   * - R2-1
+     - With every tap adapting, the LMS of c_pre and h1 cancels the detector's mean output at any phase, so a phase step is absorbed by the taps and the phase wanders.
+     - high
+     - The phase filter input adds cgain (c_pre - c_target), which makes one sampling phase stable.
+     - closed-loop model test with and without the term (``tests/model``), ``rxeq_tile:adapt``
+   * - R2-2
+     - Error signs are taken after the floating taps, so a tap that cancels a reflection hides it. With T+1 reflections the search moves the tap of a cancelled reflection to the uncancelled one on every sweep.
+     - medium
+     - The engine keeps each candidate's correlation magnitude and moves a tap only if that magnitude times a programmed scale exceeds the tap's weight.
+     - ``rxeq:search`` (FLOAT_TAPS + 1 reflections), model test of the search (``tests/model``)
+   * - R2-3
+     - Software reads positions, the engine moves a tap, and software then reads weights and pairs an old position with a new weight. A write packet can likewise land a weight on a moved tap.
+     - medium
+     - A software packet that touches a lane's tap registers holds the lane lock from its first to its last access, and releases it at packet end, on error or on reset.
+     - ``rxeq:lock`` (a multi-word tap packet racing an update)

@@ -1,0 +1,149 @@
+RXEQ specification
+==================
+
+RXEQ is the DSP receive equalizer of a 16-lane backplane transceiver. Every lane carries NRZ at 25.78125 GBd, and its ADC delivers 32 six-bit samples per cycle of the 805.664 MHz DSP clock. A lane tile equalizes one lane with a three-tap FFE, a DFE whose first tap is loop-unrolled, floating taps that cancel reflections 96 to 351 UI back, sign-sign LMS adaptation and a Mueller-Müller timing loop. The control top holds the configuration endpoint on the 200 MHz management clock, the register bus to the tiles and a reflection search that moves the floating taps. The block is built in ASAP7 with OpenROAD-flow-scripts and our own floorplan, grid, clock, scan and repair scripts. It contains no macros.
+
+The ports, registers and exact arithmetic are in the RXEQ interface specification. This document gives the structure, the floorplan, the clocks and the budgets, and derives the main sizes.
+
+Rates and latency
+-----------------
+
+The clock period is 1 / 805.664 MHz = 1.2412 ns. A tile decides 32 symbols per cycle, which is 32 x 805.664 MHz = 25.78125 GBd, and the sixteen lanes give 16 x 25.78125 = 412.5 Gb/s.
+
+Word w is captured at edge 0 and its decisions are registered at edge 6, so an ADC word's decisions leave the block six cycles after capture. The top adds no register on the lane paths, so the latency is the same pin to pin at both levels and lies within the ten cycles allowed. The figures that the testbenches measure are in the README.
+
+The two loops that the requirements bound are met by construction:
+
+* Tap 1: the RES stage chooses each decision by d[31] of the previous word, so the select closes in one cycle. The d[31] register fans out to the 32 two-input multiplexers of the tile.
+* Floating taps: the decisions of word w, registered at edge 6, are read by FLT of word w+3 at edge 7. Word w+3 starts exactly 96 UI after word w, so a decision reaches the floating-tap sum of the symbol 96 UI later one cycle after it is resolved, and the loop FLT, SPEC, RES spans three stages. A fourth stage inside this loop would break every position from 96 to 127 UI, so the loop has no spare stage. Only the FFE can take another stage.
+
+Tile structure
+--------------
+
+================================  ======================================================================
+Unit                              Function
+================================  ======================================================================
+``rxeq_tile_ffe``                 input, hold and the two FFE stages
+``rxeq_tile_history``             decision history (eight words before the newest), PRESEL, tap shifters
+``rxeq_tile_sum``                 floating-tap sum (FLT)
+``rxeq_tile_slicer``              speculative slicers and the 32-symbol prefix (SPEC)
+``rxeq_tile_resolve``             tap-1 resolution (RES) and the decision register
+``rxeq_tile_error``               error slicers (ERR) and the snoop word
+``rxeq_tile_adapt``               sign-product sums and 18-bit integrators
+``rxeq_tile_phase``               phase detector sum, PI filter, phase code register
+``rxeq_tile_regs``                register bank and register-bus interface
+``rxeq_clock_gate``               wrapper of the kit's ICG cell, test enable on ``scan_en``
+``rxeq_sync``                     two-flop synchronizer
+================================  ======================================================================
+
+The history keeps 288 decision bits, which cover 96 to 351 UI for every symbol of a word. Write q_k = 32a + b. Symbol s of tap k reads the newest word only when a = 0 and s >= b. All other bits come from older words, which are already in the RES and history registers a cycle earlier, so the PRESEL register holds the older-word select one stage ahead of FLT. Each tap has one log shifter over the history, and FLT keeps only a 32-way shift of the newest word by b, a static 2:1 choice per symbol, the sign multiplexer and the sum. The selected bits, delayed three cycles, are reused by the LMS of f_k.
+
+The floating-tap sum is sized from ``FLOAT_TAPS``. The largest |v| before saturation is 190 + 64 T, and the tap-1 sums add another 64, so v needs 10 bits up to four taps and 11 bits at five or six. For example x[n] = +31 with both neighbours at -32 and c_pre = c_post = -32 gives u = 62 + 128 = 190, and six taps at f = -64 with d = +1 then give v = 574.
+
+Datapath registers have no reset. Registers that adapt or configure have a synchronous reset. Clock gates sit on the integrators, the phase filter and the register bank, and each gate's enable is ORed with the reset, so that the synchronous reset is clocked in whatever the gate's own enable is. The input, decision and phase registers are on ungated leaves, because a gate would cost about 90 ps of the phase-code output budget.
+
+Control top
+-----------
+
+==============================  ===================================================================
+Unit                            Function
+==============================  ===================================================================
+``rxeq_cfg_endpoint``           request and response packets, management registers (``clk_mgmt``)
+``rxeq_cfg_bridge``             four-phase request and acknowledge between the clocks
+``rxeq_reg_bus``                arbitration, lane lock, bus root in the middle of the strip
+``rxeq_reg_station``            one register stage per lane along the south strip
+``rxeq_snoop_chain``            the selected lane's snoop word, carried to the search engine
+``rxeq_search``                 reflection search and tap moves (``clk_dsp``, gated when idle)
+``rxeq_reset``                  reset synchronizers and soft reset distribution
+==============================  ===================================================================
+
+The cycle timing of each unit is given in the RXEQ interface specification, Control top timing.
+
+Phase loop
+----------
+
+The Mueller-Müller detector measures the balance of the first pre-cursor and post-cursor in the error after equalization. The LMS of h1 drives the post-cursor term of the detector to zero and the LMS of c_pre drives the pre-cursor term to zero, so with every tap adapting the detector's mean output is zero at any sampling phase. A small phase step is then absorbed by c_pre and h1 instead of being corrected, and the phase wanders. To avoid this, the filter input adds ``cgain (c_pre - c_target)``, which makes one sampling phase stable: the loop settles where the adapted pre-cursor tap equals the programmed target. The model's closed-loop tests show the effect (see the RUNS table in the README).
+
+Floorplan
+---------
+
+All horizontal sizes are multiples of 0.432 um, the common multiple of the 0.054 um placement site and the 0.048 um M5 track pitch. So every tile starts on the same site and track, and each die pin can sit straight above its tile pin.
+
+Tile size
+^^^^^^^^^
+
+The pipeline holds at least 2,900 flops a tile. As SDFHx1 (1.35 um x 0.27 um, 0.3645 um2) they take about 1,060 um2. The shifters, sign multiplexers, carry-save sums and FFE products take about 920 um2 in some 5,600 cells, and the other 21,500 cells take about 0.10 um2 each. That is about 4,100 um2 of cells, or about 7,100 um2 at 58% utilization. The 58% counts the final cells, so the tile is sized from the scan flops, the synthesized logic, and the clock tree and repair buffers, not from the synthesized area alone. Swapping a DFFHQNx1 (0.2916 um2) for SDFHx1 adds 0.073 um2 a flop.
+
+==================================  ==============================  ==================
+Item                                Value                           Derivation
+==================================  ==============================  ==================
+Tile width                          49.680 um                       115 x 0.432
+Tile height                         145.8 um                        540 rows of 0.27 um
+Tile area                           7,243 um2
+Sites per row                       920                             49.680 / 0.054
+==================================  ==============================  ==================
+
+Die and channels
+^^^^^^^^^^^^^^^^
+
+The sixteen tiles sit in one row along the north edge, lane 0 at the west, 2 um below the die edge. Channels between tiles are 6.048 um (14 x 0.432) and hold no cells. Sixteen tiles and fifteen channels take 16 x 49.680 + 15 x 6.048 = 885.600 um. With side margins of 4.320 um (10 x 0.432) the die is 894.240 um wide. The south strip under the tiles holds all top logic and is about 15 um tall, which makes the die about 163 um tall and about 5.5:1. The exact outline is fixed by the top floorplan script and is stated in the README with the run that measured it.
+
+Pin order and pitch
+^^^^^^^^^^^^^^^^^^^
+
+The north edge carries 232 pins a lane, 3,712 in all, in the order of the pin-order file ``flow/pin_order.csv``: lanes west to east, and within each lane the 192 ADC bits by bit plane (bit 0 of samples 0 to 31, then bit 1, up to bit 5), then decisions 0 to 31, then phase bits 0 to 7. Pins sit on M5 at a pitch of four tracks (0.192 um), so a lane's group is 232 x 0.192 = 44.544 um wide and is centred in its tile with 2.568 um on each side. Each die pin lies straight above its tile pin, 2 um away. Clocks, reset, configuration and scan pins are on the south edge, with ``clk_dsp`` in the middle.
+
+The bit-plane order spreads each sample across the tile's width. The input registers sit under their pins across the whole width, and the order is undone in the cycle that follows (HOLD).
+
+Layers and power
+^^^^^^^^^^^^^^^^
+
+Tiles route signals on M2 to M6 and have their supply pins on M6. Their grid is M1 and M2 rails with M5 and M6 straps. The top routes signals up to M7, adds M7 straps over the whole die stitched to the tile M6 straps, and an M8 and M9 mesh that carries only power. The static IR drop allowed per rail is 3%, shared as 1% in the tile and 2% in the top grid, since the drops add. The top is fed at bump sites, each rail on a 50 um grid offset 25 um from the other, and each bump is modelled as the M9 strap points under a 16 um pad.
+
+Clocks
+------
+
+==============  ==========  ===============  ======================  ============
+Clock           Period      Setup margin     Hold margin             Source
+==============  ==========  ===============  ======================  ============
+``clk_dsp``     1.2412 ns   35 ps            8 ps                    south, middle
+``clk_mgmt``    5.0 ns      150 ps           8 ps                    south, middle
+==============  ==========  ===============  ======================  ============
+
+The targets hold at SS (0.63 V, 100 C) for setup and hold and at FF for hold, with extracted parasitics and 5% on-chip variation. The two clocks are asynchronous. Every crossing goes through a synchronizer or is held stable under a synchronized qualifier, and is constrained with ``set_max_delay -ignore_clock_latency`` and a hold false path, never with clock groups.
+
+``clk_dsp`` enters at the middle of the south edge and drives a placed, buffered tree along the strip with equal wire lengths to the sixteen tile clock pins. The top's own DSP flops hang on local trees from the nearest tap, balanced to the tile registers' insertion delay. ``clk_mgmt`` has a local tree in the middle of the strip. The insertion delay from ``clk_dsp`` to the tile registers is held under 450 ps at SS, so the derates on the unshared clock paths stay near 20 ps.
+
+Modes
+-----
+
+``func`` is the functional mode with ``scan_en`` at 0. ``shift`` holds ``scan_en`` at 1 and runs both clocks at 10 ns in phase, timed together. There are eight scan chains. Each enters at the south-west, passes tiles 0 to 15 west to east and leaves at the south-east. The top's flops join each chain in x order between the tiles they sit under, so no chain runs back along the strip. A tile has eight segments of equal length, each ending on a negative-level lockup latch (DLLx1) before its ``scan_out``, and a lockup latch separates ``clk_mgmt`` flops from ``clk_dsp`` flops within a chain.
+
+Port budgets
+------------
+
+Port delays count from the mean clock arrival at the registers. The top's own DSP flops are balanced to the tile registers' arrival, so the top's mean is the tile's, and the tile's north budgets are the top's plus 15 ps for the top's wires at the north edge.
+
+=======================  ==================  ==================  ===========================================
+Ports                    Top                 Tile                Derivation
+=======================  ==================  ==================  ===========================================
+``adc_data``             435 ps input        450 ps input        top budget plus 15 ps of north-edge wire
+``dec_data``             435 ps output       450 ps output       top budget plus 15 ps
+``pi_code``              560 ps output       575 ps output       top budget plus 15 ps
+``cfg_*``                2.5 ns              n/a                 management clock
+register bus, snoop      n/a                 496 ps each side    40% of 1241.2 ps on each side of the strip
+=======================  ==================  ==================  ===========================================
+
+With a 35 ps uncertainty, ``pi_code`` leaves the tile 1241.2 - 575 - 35 = 631 ps from the mean clock arrival for its register's clock-to-output and wire, which is why the phase code register sits under its pin on an ungated leaf.
+
+Timing and Vt
+-------------
+
+At SS a DSP cycle leaves about 1,050 ps of logic after the uncertainty, the flop overhead and 5% derates. The FLT stage is the longest planned stage and the tightest loop: a 5-level shift of the newest word, a 2:1 choice, a sign multiplexer and a five-term carry-save sum into a 10-bit add.
+
+Synthesis maps RVT and LVT cells. SLVT enters only by repair on named paths. Our own script counts each level's SLVT share against the 35% cap at every stage. After closure a Vt-swap ECO on the routed database raises the RVT share to 30% or more in every tile and in the top, and leakage is reported at TT before and after.
+
+Resets
+------
+
+``rst_n`` enters each domain through a two-flop synchronizer and acts there as a synchronous reset. The DSP-domain and lane soft reset bits live in the management domain and reach the tiles through the stations, so a tile's reset never clears its own reset bit. The minimum ``rst_n`` length and its derivation are in the RXEQ interface specification, Control top timing.
