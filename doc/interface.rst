@@ -155,7 +155,7 @@ When a write and an integrator or filter update meet at one edge, the write wins
 Tile register map
 -----------------
 
-Unused bits read 0 and ignore writes. An address that is not listed reads 0 and ignores writes, and so do the TAP addresses for k >= T. Reading a tap returns the integrator's top bits.
+Unused bits read 0 and ignore writes. An address that is not listed reads 0 and ignores writes, and so do the TAP addresses for k >= T and the ADAPT bits 4+k for k >= T. Reading a tap returns the integrator's top bits, and reading PHASE returns ``PI_A[23:16]``, which ``pi_code`` shows one edge later.
 
 =======  =============  ====  ===========================================================  ============
 Addr     Name           Type  Fields                                                       Reset
@@ -173,7 +173,7 @@ Addr     Name           Type  Fields                                            
 0x18+k   TAP_WT_k       RW    6..0 f_k                                                      0
 =======  =============  ====  ===========================================================  ============
 
-Writes to a tap load its integrator with the tap value in the top bits and zeros below. A write to TAP_POS_k also clears f_k's integrator at the same edge. A write to PHASE loads ``PI_A`` with the code in bits 23..16 and zeros below, and clears ``PI_I``.
+Writes to a tap load its integrator with the tap value in the top bits and zeros below, and a write to FFE or DFE loads both taps that it holds. A write to TAP_POS_k also clears f_k's integrator at the same edge. Words that sampled the old q_k at PRESEL still update f_k after that edge, at their own INT. A write to PHASE loads ``PI_A`` with the code in bits 23..16 and zeros below, and clears ``PI_I``.
 
 Tile reset
 ----------
