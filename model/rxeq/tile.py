@@ -384,8 +384,8 @@ class TileModel:
 
         # RES: decisions of word t-6, resolved by the last decision of word t-7
         word = words.get(t - 6)
-        decisions = 0
-        decisions_k = 0
+        resolved = 0
+        resolved_k = 0
         if word is not None:
             previous = words.get(t - 7)
             if previous is not None:
@@ -400,7 +400,7 @@ class TileModel:
                 chosen = zp
                 for s in range(SYMBOLS):
                     if zp[s] >= 0:
-                        decisions |= 1 << s
+                        resolved |= 1 << s
             else:
                 chosen = [0] * SYMBOLS
                 d = carry
@@ -409,17 +409,17 @@ class TileModel:
                     chosen[s] = z
                     d = z >= 0
                     if d:
-                        decisions |= 1 << s
+                        resolved |= 1 << s
             word.z = chosen
             # Known bits: both slicers agreeing settle a decision whose carry is unknown,
             # but the chosen sum, and so the error bit, still needs the carry.
             zk = word.zk
             if word.h1 == 0:
-                decisions_k = chosen_k = zk
+                resolved_k = chosen_k = zk
             elif zk == FULL and carry_k:
-                decisions_k = chosen_k = FULL
+                resolved_k = chosen_k = FULL
             else:
-                decisions_k = chosen_k = 0
+                resolved_k = chosen_k = 0
                 known = carry_k
                 for s in range(SYMBOLS):
                     if zk >> s & 1:
@@ -429,12 +429,12 @@ class TileModel:
                     else:
                         known = False
                     if known:
-                        decisions_k |= 1 << s
-            word.d = decisions
-            word.dk = decisions_k
+                        resolved_k |= 1 << s
+            word.d = resolved
+            word.dk = resolved_k
             word.zsk = chosen_k
-        self.hist = (self.hist >> 32) | (decisions << 256)
-        self.hist_k = (self.hist_k >> 32) | (decisions_k << 256)
+        self.hist = (self.hist >> 32) | (resolved << 256)
+        self.hist_k = (self.hist_k >> 32) | (resolved_k << 256)
 
         # ERR: error bits of word t-7
         word = words.get(t - 7)
@@ -526,8 +526,8 @@ class TileModel:
             self._write_register(access[1], access[2])
 
         # Output registers
-        self.dec = decisions
-        self.dec_k = decisions_k == FULL
+        self.dec = resolved
+        self.dec_k = resolved_k == FULL
         self.snp = snoop
         self.snp_k = snoop_k
         self.pi_code = pi_code
