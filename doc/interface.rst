@@ -280,9 +280,124 @@ DSP_RESET          bus, stations, search engine, DSP top registers and all tiles
 LANE_RESET bit L   tile L only. Its station answers accesses with "in reset" and drops writes, the engine skips L
 =================  ==============================================================================================
 
-The minimum length of ``rst_n`` is given in the RXEQ specification, Resets. No port accepts a transfer while the logic behind it is in reset.
+The minimum length of ``rst_n`` is given in Control top timing, Reset distribution. No port accepts a transfer while the logic behind it is in reset.
 
 Control top timing
 ------------------
 
-This section gives the cycle timing of the endpoint, bridge, bus, stations and snoop chain.
+The endpoint, the management registers and the management side of the bridge run on ``clk_mgmt``. The rest of the top runs on ``clk_dsp``: the DSP side of the bridge, the bus root with the DSP top registers, the sixteen stations with their snoop stages, and the search engine. Every top output is driven straight from a register. Below, "at edge E" means that a register takes its new value at edge E, so the value is seen in the cycle after E.
+
+Crossings
+^^^^^^^^^
+
+A level that crosses between the clocks passes a two-flop synchronizer. The first two edges of the receiving clock after the change load the synchronizer, and logic acts on it at the third edge. This is the exact rule of the model, in which the two clocks never share an edge. In silicon a change close to an edge can be caught one cycle early or late, which the handshakes tolerate. Only two kinds of signal cross: levels through ``rxeq_sync`` (the resets, the soft reset bits and the bridge's request and acknowledge), and the bridge's request fields and answer, which are held stable while their qualifier is high.
+
+Configuration endpoint
+^^^^^^^^^^^^^^^^^^^^^^
+
+The endpoint handles one packet at a time. It raises ``cfg_in_ready`` when it can take a word and act on it at once, so a word is never taken and then left waiting. Let H be the edge that takes the header, D the edge that takes a data word, and C the edge at which a bridge access completes (see the bridge below).
+
+==========================================  ==================================================================
+Step                                        Timing
+==========================================  ==================================================================
+Header                                      Taken while ``cfg_in_ready`` is high. The status is decided at H
+                                            from the header, ``cfg_in_last`` and the reset bits as they stood
+                                            before H
+Write word, target 17                       The register is written at D, and ``cfg_in_ready`` stays high
+Write word, targets 0 to 16                 The bridge request is raised at D. ``cfg_in_ready`` is low from D
+                                            and high again from the access's C
+Read, target 17                             Register address + i is read at edge H + 1 + i
+Read, targets 0 to 16                       Access 0 is raised at H, and access i + 1 at the C of access i
+Drain (error status)                        ``cfg_in_ready`` high, words taken and dropped up to ``cfg_in_last``
+Response                                    The header is loaded at Z + 1, where Z is the edge that ends the
+                                            request: H for an error header with ``cfg_in_last``, the edge that
+                                            takes the packet's last word, the last read's C, or the C of an
+                                            access answered in reset. Then one word an edge while
+                                            ``cfg_out_ready`` is high
+Next header                                 ``cfg_in_ready`` rises at the edge that takes the response's last
+                                            word, so the next header can be taken at the following edge
+==========================================  ==================================================================
+
+While the management domain is in reset, ``cfg_in_ready`` and ``cfg_out_valid`` are low and ``cfg_out_data`` and ``cfg_out_last`` are 0. A word taken in the two cycles before the synchronized reset acts is lost with its packet.
+
+Every access of a packet to a lane tile whose address range touches 0x10 to 0x1F carries a lock flag. Each of them except the packet's last also carries a hold flag. The last is the count-th access, or the write of the word that has ``cfg_in_last``.
+
+Bridge
+^^^^^^
+
+The bridge carries one access at a time with a four-phase handshake. Its request fields (write flag, target, address, write data, lock and hold) are loaded with the request and held until it falls. The read data and the in-reset flag are loaded with the acknowledge and held until it falls.
+
+=====  ======================================  =====================================================================
+Phase  Edge                                    Action
+=====  ======================================  =====================================================================
+1      ``clk_mgmt`` edge Q                     Request rises with its fields
+       third ``clk_dsp`` edge after Q (B)      DSP side takes the fields and asks the bus root from the cycle after B
+2      ``clk_dsp`` edge Y + 1                  Acknowledge rises with read data and in-reset flag (Y: root answer)
+       third ``clk_mgmt`` edge after Y + 1     Endpoint takes the read data and the flag, and the request falls
+3      third ``clk_dsp`` edge after that       Acknowledge falls
+4      third ``clk_mgmt`` edge after that (C)  Access complete. The next request may rise at C
+=====  ======================================  =====================================================================
+
+The management side never raises a request while the acknowledge it sees is high. As an example, a read of lane 7 takes six ``clk_dsp`` cycles between B and Y + 1, and the whole access about eleven ``clk_mgmt`` cycles (55 ns) from Q to C. A read of lane 0 adds 14 ``clk_dsp`` cycles.
+
+Register bus and stations
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The bus root sits in the middle of the strip. It drives station 7 and station 8 together. Stations 7 to 0 follow one another westwards and stations 8 to 15 eastwards, one register stage each, so lane L is h stations from the root, with h = 8 - L for L up to 7 and h = L - 7 from 8 on. Each station contains its lane's snoop stage.
+
+The root grants at most one access at a time. At an edge X where no access is open and the DSP domain is not in reset, it grants the waiting bridge access, or else the waiting engine access. A bridge access with the lock flag is passed over while the engine holds the lock of its lane, and an engine access is passed over while a packet holds the lock of the engine's lane. The root answers its own registers (target 16) at X + 1: a write takes effect at X + 1 and a read returns the register as it stood before it. For a lane the timing is:
+
+=================================  ================================================================================
+Edge                               Event for an access to lane L granted at X
+=================================  ================================================================================
+X + h                              Station L takes the access. If its lane reset bit is set it makes no request.
+                                   Otherwise ``reg_req``, ``reg_we``, ``reg_addr`` and ``reg_wdata`` come from its
+                                   registers for one cycle
+X + h + 1                          Tile registers the request (edge R)
+X + h + 2                          Tile makes the access and raises ``reg_ack``
+X + h + 3                          Station registers its answer
+X + 2h + 3 (Y)                     Root registers the answer, having passed one register in each station on the way
+Y + 1                              The requester takes the answer. The root can grant again from Y + 1
+=================================  ================================================================================
+
+So an access takes 5 cycles from X to Y at lanes 7 and 8, and 19 cycles at lanes 0 and 15. The tile sees a request at most once every six cycles.
+
+A station answers "in reset" at X + h + 3 when its lane reset bit was set at X + h, and also when the tile does not raise ``reg_ack`` at X + h + 2, which happens exactly when the tile's ``rst_n`` was low at X + h + 1 or X + h + 2. A write answered "in reset" has no effect. The station's own control state is reset only with the DSP domain, so an access to a lane in reset always gets its answer.
+
+The lane lock is state of the root. A packet's lock is taken at the grant of an access with the lock flag. It is released at the edge Y of an access without the hold flag or answered in reset, and at any edge where the root sees that lane in reset. The engine's lock is taken at the grant of its first read. It is released at the edge after the engine ends its update, and also when the root sees the lane in reset.
+
+Snoop chain
+^^^^^^^^^^^
+
+The engine's select register (a lane and a valid bit) is passed outwards one station a cycle, so station L sees a selection made at edge A from A + h. Each station registers the selected tile's ``snp_data``, or zero, ORed with the word from the station beyond it, and the engine's input register in the middle ORs the two halves. A ``snp_data`` value that tile L registers at edge t is in the engine's input register at t + h + 1. Word w of lane L, shown on ``snp_data`` from E(w) + 7, therefore reaches it at E(w) + h + 8. The first word of a newly selected lane arrives at A + 2h + 1.
+
+Search engine
+^^^^^^^^^^^^^
+
+The engine's clock is gated off while it has no lane selected and ``enable`` is clear. The gate is open while the DSP domain is in reset. A sweep runs through these phases:
+
+==================  ====================  ====================================================================
+Phase               Length (cycles)       Work
+==================  ====================  ====================================================================
+Scan                1 for each lane       While ``enable`` is set the engine looks at one lane a cycle, from
+                    looked at             the lane after the last one selected. At the edge A where that lane
+                                          is in the mask and not in reset it selects it and takes SEARCH_CFG
+Fill                32                    the twelve-word history fills with the new lane's words
+Pass p              2^k                   correlation of 2^k words
+Energies            37                    32 candidates through the squarer, one a cycle, in order of delay
+Threshold           5                     mean, threshold and the qualifying flags, after pass 7 only
+Update              by bus timing         lock, reads and moves
+==================  ====================  ====================================================================
+
+Pass 0 starts at edge P0 = A + 32 and pass p + 1 at P(p+1) = Pp + 2^k + 37. Pass p takes the words that enter the engine's input register at edges Pp - 1 to Pp + 2^k - 2. For each such word w it correlates the errors of w with the decisions of words w - 3 - p and w - 4 - p, which the history holds. The energies of pass p are in the sweep sum and the kept list at edge Pp + 2^k + 37. After pass 7 the threshold and the qualifying flags are ready 5 cycles later, at edge T0, and the first read is raised at T0.
+
+The update raises one access at a time, each at the edge where the previous answer reaches the engine (Y + 1 of that access): first TAP_POS_0 to TAP_POS_T-1, then TAP_WT_0 to TAP_WT_T-1. After the last read it takes three edges for each remaining candidate: one picks the candidate and its tap, one forms m times scale, and one makes the scale test and raises the write. The next candidate's three edges start at the edge where the write's answer arrives. The update ends at a pick that finds no candidate or no free tap, or at a failed test. At that edge the engine counts the sweep and drops its lock, which the root frees at the next edge. A move is counted when its write is answered done. For lane 0 with four taps, eight reads and one move hold the lock for about 200 cycles.
+
+At any edge where the selected lane is in reset, as the root sees it, or an access of the update is answered in reset, the engine drops the sweep. It first waits for the answer of an access that is granted or open. The sweep is not counted and the next scan starts from the lane after it.
+
+Reset distribution
+^^^^^^^^^^^^^^^^^^
+
+``rst_n`` passes a two-flop synchronizer in each domain. In ``clk_mgmt`` its output is the synchronous reset of the endpoint, the management registers and the bridge's management side, which act at the third edge after ``rst_n`` changes. In ``clk_dsp`` the synchronized ``rst_n``, DSP_RESET and LANE_RESET (each bit through its own synchronizer, held clear while the synchronized ``rst_n`` is low) set one register of DSP-domain reset and sixteen registers of lane reset. The DSP reset acts in the bus root, the bridge's DSP side and the search engine at the fourth ``clk_dsp`` edge after ``rst_n`` or DSP_RESET changes. The root passes the DSP reset and the lane resets on through the stations with the accesses, so station L and the ``rst_n`` of tile L follow the root by h cycles. A lane's reset bit acts in the root and the engine at the fourth ``clk_dsp`` edge after the write of LANE_RESET and in tile L at edge 5 + h after it. Because a reset and an access travel the stations together, a station sees a lane's reset exactly as the root saw it when it granted the access.
+
+The management side clears a raised request no later than the third ``clk_mgmt`` edge after ``rst_n`` falls, and at that edge it also clears the reset bits. The DSP side's synchronizers of the reset bits sample again from the second ``clk_dsp`` edge after ``rst_n`` rises, and its request synchronizer from the third. Both must find the cleared values, which takes a low time of more than 3 x 5.0 - 2 x 1.2412 = 12.5 ns. The gated clocks, the station pipeline and the tiles need less, since each acts on one cycle of reset and the stations carry the reset as a pulse of its own length. ``rst_n`` must therefore be low for at least four ``clk_mgmt`` cycles (20 ns). Then the DSP domain leaves reset at least one ``clk_mgmt`` cycle before the management domain, so the first access after a reset finds the DSP side running.
