@@ -70,10 +70,8 @@ _SIGN6 = tuple(v - 64 if v >= 32 else v for v in range(64))
 
 # Sign bits of eight samples at a time: bit 5 of each 6-bit field
 _SIGN_FIELDS = sum(1 << (6 * s + 5) for s in range(8))
-_SIGN_GATHER = {}
-for _pattern in range(256):
-    _key = sum(1 << (6 * s + 5) for s in range(8) if _pattern >> s & 1)
-    _SIGN_GATHER[_key] = _pattern
+_SIGN_GATHER = {sum(1 << (6 * s + 5) for s in range(8) if pattern >> s & 1): pattern
+                for pattern in range(256)}
 
 # Spread bit i of a byte to bit 8i, pre-shifted by byte position and tap index
 _SPREAD = [[[sum(1 << (8 * i + 64 * position + k) for i in range(8) if b >> i & 1)
@@ -519,7 +517,8 @@ class TileModel:
         word = words.get(t - 9)
         self._integrate(word)
 
-        # Access: a write wins over this edge's update
+        # Access: a write wins over this edge's update. Before the first reset the
+        # request register is unknown and might have written any register.
         if not request_k:
             self._forget_bank()
         elif access is not None and access[0]:
@@ -542,6 +541,7 @@ class TileModel:
         else:
             self.pending = None
 
+        # Reset wins over every update and access
         if not rst_n:
             self._reset()
 

@@ -407,37 +407,48 @@ def closed_loop(gain):
     return {"phases": phases, "c_pre": taps, "errors": errors, "tile": tile}
 
 
+def loop_figures(run):
+    locked = run["phases"][LOCK_FROM // 100:]
+    c_pre = run["c_pre"][LOCK_FROM // 100:]
+    mean = sum(locked) / len(locked)
+    settle = next((i for i in range(len(run["phases"]))
+                   if all(abs(p - mean) <= 0.01 for p in run["phases"][i:])), None)
+    return {
+        "mean": mean,
+        "settle": None if settle is None else 100 * settle,
+        "spread": max(locked) - min(locked),
+        "excursion": max(abs(p - run["phases"][20]) for p in run["phases"][20:]),
+        "c_pre": (min(c_pre), max(c_pre)),
+    }
+
+
+def print_figures(capsys, gain, run, figures):
+    with capsys.disabled():
+        print(f"\nphase loop, kp 7, ki 3, cgain {gain}, c_target -4, drift {DRIFT_PPM} ppm,"
+              f" words {LOCK_FROM} to {LOOP_CYCLES}: phase mean {figures['mean']:+.4f} UI,"
+              f" peak to peak {figures['spread']:.4f} UI,"
+              f" c_pre {figures['c_pre'][0]} to {figures['c_pre'][1]},"
+              f" bit errors {run['errors']}, PI_I {run['tile'].pi_i};"
+              f" within 0.01 UI of the mean from word {figures['settle']},"
+              f" largest move from word 2000 {figures['excursion']:.3f} UI")
+
+
 def test_phase_loop_holds_lock_point(capsys):
     run = closed_loop(gain=4)
-    locked = run["phases"][LOCK_FROM // 100:]
-    mean = sum(locked) / len(locked)
-    spread = max(locked) - min(locked)
-    settle = next(i for i in range(len(run["phases"]))
-                  if all(abs(p - mean) <= 0.01 for p in run["phases"][i:])) * 100
-    integral = run["tile"].pi_i
+    figures = loop_figures(run)
+    print_figures(capsys, 4, run, figures)
     expected = -DRIFT_PPM * 1e-6 * 32 * (1 << 24) * 256
-    with capsys.disabled():
-        print(f"\nphase loop, kp 7, ki 3, cgain 4, c_target -4, drift {DRIFT_PPM} ppm:"
-              f" settled within 0.01 UI after {settle} words,"
-              f" lock phase {mean:+.4f} UI, spread {spread:.4f} UI ({spread * 256:.1f} codes)"
-              f" over words {LOCK_FROM} to {LOOP_CYCLES},"
-              f" c_pre {min(run['c_pre'][LOCK_FROM // 100:])} to {max(run['c_pre'][LOCK_FROM // 100:])},"
-              f" PI_I {integral} (drift needs {expected:.0f}), bit errors {run['errors']}")
-    assert spread < 0.03
-    assert abs(mean) < 0.05
+    assert figures["spread"] < 0.03
+    assert abs(figures["mean"]) < 0.05
     assert run["errors"] == 0
-    assert abs(integral - expected) < 0.1 * abs(expected)
+    assert abs(run["tile"].pi_i - expected) < 0.1 * abs(expected)
 
 
 def test_phase_loop_drifts_without_c_pre_term(capsys):
     run = closed_loop(gain=0)
-    start = run["phases"][20]
-    excursion = max(abs(p - start) for p in run["phases"][20:])
-    with capsys.disabled():
-        print(f"\nphase loop with cgain 0: phase moves {excursion:.3f} UI from word 2000,"
-              f" c_pre {min(run['c_pre'][20:])} to {max(run['c_pre'][20:])},"
-              f" bit errors {run['errors']} over words {LOCK_FROM} to {LOOP_CYCLES}")
-    assert excursion > 0.2
+    figures = loop_figures(run)
+    print_figures(capsys, 0, run, figures)
+    assert figures["excursion"] > 0.2
 
 
 # Speed
@@ -459,3 +470,61 @@ def test_edge_speed(capsys):
     with capsys.disabled():
         print(f"\nTileModel.edge: {per_edge * 1e6:.1f} us")
     assert per_edge < 100e-6
+
+
+# Known flags against a tile that starts from random state
+
+def scramble(tile, rng):
+    taps = tile.float_taps
+    tile.adapt = rng.getrandbits(11) & tile.adapt_mask
+    tile.step = rng.getrandbits(15) & 0x7777
+    tile.phase_ctrl = rng.getrandbits(22) & 0x3F0F77
+    tile.i_cpre, tile.i_cpost, tile.i_h1, tile.i_level = (rng.randint(-1 << 17, (1 << 17) - 1)
+                                                          for _ in range(4))
+    tile.i_f = [rng.randint(-1 << 17, (1 << 17) - 1) for _ in range(taps)]
+    tile.q = [rng.getrandbits(8) for _ in range(taps)]
+    tile.pi_a = rng.getrandbits(24)
+    tile.pi_i = rng.randint(-1 << 19, (1 << 19) - 1)
+    tile.hist = rng.getrandbits(288)
+    tile.pending = rng.choice([None, (rng.getrandbits(1), rng.choice([DFE, TAP_WT, FFE]),
+                                      rng.getrandbits(32))])
+    tile.dec, tile.snp, tile.pi_code = rng.getrandbits(32), rng.getrandbits(64), rng.getrandbits(8)
+    tile.ack, tile.rdata = rng.getrandbits(1), rng.getrandbits(32)
+
+
+@pytest.mark.parametrize("seed", range(6))
+def test_known_outputs_ignore_start_state(seed):
+    rng = random.Random(seed)
+    channel = Channel(seed=seed)
+    words = channel.words(400)
+    clean = TileModel(4)
+    scrambled = TileModel(4)
+    scramble(scrambled, rng)
+    reset_from = rng.randint(0, 40)
+    reset_to = reset_from + rng.randint(1, 4)
+    next_request = rng.randint(0, 60)
+    known = 0
+    for t, adc in enumerate(words):
+        rst_n = 0 if reset_from <= t < reset_to else 1
+        request = {}
+        if t >= next_request:
+            next_request = t + rng.randint(3, 8)
+            addr = rng.choice([ADAPT, STEP, FFE, DFE, PHASE_CTRL, PHASE,
+                               TAP_POS + rng.randrange(4), TAP_WT + rng.randrange(4)])
+            data = rng.getrandbits(32)
+            if addr in (TAP_WT, TAP_WT + 1, TAP_WT + 2, TAP_WT + 3, DFE):
+                data &= 0xFF03
+            request = dict(req=1, we=int(rng.random() < 0.7), addr=addr, wdata=data)
+        clean.edge(rst_n=rst_n, adc=adc, **request)
+        scrambled.edge(rst_n=rst_n, adc=adc, **request)
+        want = clean.outputs()
+        got = scrambled.outputs()
+        for field, flag in [("dec", "dec_known"), ("snp", "snp_known"), ("pi", "pi_known")]:
+            if want[flag]:
+                assert got[field] == want[field], (t, field)
+                known += 1
+        if want["reg_known"]:
+            assert got["ack"] == want["ack"], t
+            if want["ack"]:
+                assert got["rdata"] == want["rdata"], t
+    assert known > 300
