@@ -62,7 +62,20 @@ The cycle timing of each unit is given in the RXEQ interface specification, Cont
 Phase loop
 ----------
 
-The Mueller-Müller detector measures the balance of the first pre-cursor and post-cursor in the error after equalization. The LMS of h1 drives the post-cursor term of the detector to zero and the LMS of c_pre drives the pre-cursor term to zero, so with every tap adapting the detector's mean output is zero at any sampling phase. A small phase step is then absorbed by c_pre and h1 instead of being corrected, and the phase wanders. To avoid this, the filter input adds ``cgain (c_pre - c_target)``, which makes one sampling phase stable: the loop settles where the adapted pre-cursor tap equals the programmed target. The model's closed-loop tests show the effect (see the RUNS table in the README).
+The Mueller-Müller detector measures the balance of the first pre-cursor and post-cursor in the error after equalization. The LMS of h1 drives the post-cursor term of the detector to zero and the LMS of c_pre drives the pre-cursor term to zero, so with every tap adapting the detector's mean output is zero at any sampling phase. A small phase step is then absorbed by c_pre and h1 instead of being corrected, and the phase wanders. To avoid this, the filter input adds ``cgain (c_pre - c_target)``, which makes one sampling phase stable. The loop then settles where the adapted pre-cursor tap equals the programmed target.
+
+The model tests ``test_phase_loop_holds_lock_point`` and ``test_phase_loop_drifts_without_c_pre_term`` (``tests/model``) run the closed loop for 20,000 words with every tap adapting, a 2 ppm drift, kp 7, ki 3 and c_target -4:
+
+=====================================  ==============  ==============
+Words 10,000 to 20,000                 cgain 4         cgain 0
+=====================================  ==============  ==============
+mean sampling phase                    +0.008 UI       +0.394 UI
+sampling phase, peak to peak           0.010 UI        0.096 UI
+c_pre                                  -5 to -4        -16 to -14
+bit errors                             0               576
+=====================================  ==============  ==============
+
+A higher phase code samples later, so the sign of cgain is positive for negative feedback.
 
 Floorplan
 ---------
