@@ -1,0 +1,55 @@
+# RXEQ lane tile, OpenROAD-flow-scripts configuration (run through run.sh)
+
+RXEQ_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+RXEQ_SCRIPTS = $(RXEQ_ROOT)/flow/scripts
+
+export PLATFORM = asap7
+export DESIGN_NAME = rxeq_tile
+export DESIGN_NICKNAME = rxeq_tile
+
+# Sources
+export SYNTH_HDL_FRONTEND = slang
+RXEQ_RTL = $(RXEQ_ROOT)/rtl
+export VERILOG_FILES ?= $(RXEQ_RTL)/rxeq_pkg.sv \
+                        $(RXEQ_RTL)/rxeq_clock_gate.sv \
+                        $(sort $(wildcard $(RXEQ_RTL)/rxeq_tile_*.sv)) \
+                        $(RXEQ_RTL)/rxeq_tile.sv
+export SDC_FILE = $(RXEQ_ROOT)/constraints/rxeq_tile.sdc
+
+# Corners: synthesis maps at SS, the flow repairs at SS and FF
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# LVT comes first so that flops and clock buffers are LVT. SLVT is loaded for
+# repair only: run.sh bars it from synthesis through DONT_USE_CELLS.
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# Synthesis
+export ABC_CLOCK_PERIOD_IN_PS = 1241.2
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+
+# Floorplan: 115 x 0.432 um wide and 540 rows tall. The outermost row at
+# each edge stays empty, so that the edge rails and their vias lie inside the
+# outline (pdngen rips up vias that cross it).
+export DIE_AREA = 0 0 49.68 145.8
+export CORE_AREA = 0 0.27 49.68 145.53
+export RXEQ_PIN_ORDER = $(RXEQ_ROOT)/flow/pin_order.csv
+export FOOTPRINT_TCL = $(RXEQ_SCRIPTS)/tile_pins.tcl
+export PDN_TCL = $(RXEQ_SCRIPTS)/tile_pdn.tcl
+export POST_PDN_TCL = $(RXEQ_SCRIPTS)/tile_supply_pins.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Scan
+export SCAN_CHAINS = 8
+export POST_FLOORPLAN_TCL = $(RXEQ_SCRIPTS)/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(RXEQ_SCRIPTS)/scan_stitch.tcl
+
+# Placement
+export PLACE_DENSITY = 0.62
+export TNS_END_PERCENT = 100
+export HOLD_SLACK_MARGIN = 10

@@ -1,0 +1,51 @@
+#!/usr/bin/env bash
+# Lane tile through OpenROAD-flow-scripts, output in build/flow/rxeq_tile
+#
+#   flow/rxeq_tile/run.sh [TARGET...] [VARIABLE=VALUE...]
+#
+# The default target is place (synthesis to detailed placement). ORFS keeps
+# every stage's database, so a later call restarts from the first stage whose
+# inputs changed; clean_floorplan and the like force a stage to run again.
+# The target report times the placed tile at SS and draws runs/rxeq_tile_place.png.
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+flow_home=${FLOW_HOME:-/opt/orfs/flow}
+cpus=${RXEQ_CPUS:-0-7}
+
+targets=()
+settings=()
+report=0
+for argument in "$@"; do
+  case $argument in
+    *=*) settings+=("$argument") ;;
+    report) report=1 ;;
+    *) targets+=("$argument") ;;
+  esac
+done
+[ ${#targets[@]} -gt 0 ] || [ $report -eq 1 ] || targets=(place)
+
+# The platform sets DONT_USE_CELLS itself, so only make's command line can add
+# to it. DFFHQx4 has no scan twin.
+dont_use="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*"
+
+orfs() {
+  taskset -c "$cpus" make -C "$flow_home" --no-print-directory \
+    DESIGN_CONFIG="$root/flow/rxeq_tile/config.mk" \
+    WORK_HOME="$root/build/flow/rxeq_tile" \
+    NUM_CORES=8 "${settings[@]}" "$@"
+}
+
+# SLVT is barred from synthesis and left to timing repair
+if [ ${#targets[@]} -gt 0 ]; then
+  orfs synth DONT_USE_CELLS="$dont_use *_ASAP7_75t_SL"
+  orfs "${targets[@]}" DONT_USE_CELLS="$dont_use"
+fi
+
+if [ $report -eq 1 ]; then
+  orfs run RUN_SCRIPT="$root/flow/scripts/place_report.tcl" RUN_LOG_NAME_STEM=place_report
+  results=$(orfs print-RESULTS_DIR | sed -n 's/^RESULTS_DIR: //p')
+  mkdir -p "$root/runs"
+  IMAGE_ODB="$results/3_place.odb" IMAGE_PNG="$root/runs/rxeq_tile_place.png" QT_QPA_PLATFORM=offscreen \
+    taskset -c "$cpus" openroad -gui -no_splash "$root/flow/scripts/place_image.tcl"
+fi

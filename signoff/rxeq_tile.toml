@@ -1,0 +1,64 @@
+# RXEQ lane tile: sign-off configuration of the hardened tile
+include = "signoff/rxeq_tile.limits.toml"
+design = "designs/rxeq_tile.json"
+
+[files]
+synth = "build/flow/rxeq_tile/results/asap7/rxeq_tile/base/1_2_yosys.v"
+odb = "build/flow/rxeq_tile/results/asap7/rxeq_tile/base/6_final.odb"
+gds = "build/flow/rxeq_tile/results/asap7/rxeq_tile/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rxeq_tile_func.sdc", "constraints/rxeq_tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rxeq_tile_shift.sdc", "constraints/rxeq_tile.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each scan chain ends on a negative-level lockup latch ahead of its scan_out port"
+
+# Port budgets of the tile: the top's north budgets plus 15 ps of wire at the
+# north edge, and 40% of the period on the tile side of the strip boundary
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "adc_data*"
+input_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "dec_data*"
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "pi_code*"
+output_ns = [0.0, 0.575]
+
+[[timing.port]]
+name = "rst_n"
+input_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "reg_*"
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "snp_data*"
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
