@@ -338,7 +338,7 @@ Phase  Edge                                    Action
 4      third ``clk_mgmt`` edge after that (C)  Access complete. The next request may rise at C
 =====  ======================================  =====================================================================
 
-The management side never raises a request while the acknowledge it sees is high. As an example, a read of lane 7 takes six ``clk_dsp`` cycles between B and Y + 1, and the whole access about eleven ``clk_mgmt`` cycles (55 ns) from Q to C. A read of lane 0 adds 14 ``clk_dsp`` cycles.
+The management side never raises a request while the acknowledge it sees is high. As an example, a read of lane 7 takes seven ``clk_dsp`` cycles from B to Y + 1 and eight ``clk_mgmt`` cycles (40 ns) from Q to C. A read of lane 0 takes 14 ``clk_dsp`` cycles more and eleven ``clk_mgmt`` cycles in all.
 
 Register bus and stations
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -362,7 +362,7 @@ Y + 1                              The requester takes the answer. The root can 
 
 So an access takes 5 cycles from X to Y at lanes 7 and 8, and 19 cycles at lanes 0 and 15. The tile sees a request at most once every six cycles.
 
-A station answers "in reset" at X + h + 3 when its lane reset bit was set at X + h, and also when the tile does not raise ``reg_ack`` at X + h + 2, which happens exactly when the tile's ``rst_n`` was low at X + h + 1 or X + h + 2. A write answered "in reset" has no effect. The station's own control state is reset only with the DSP domain, so an access to a lane in reset always gets its answer.
+A station answers "in reset" at X + h + 3 when its lane reset bit was set at X + h, and also when the tile does not raise ``reg_ack`` at X + h + 2, which happens exactly when the tile's ``rst_n`` is low at X + h + 2. A write answered "in reset" has no effect. The station's own control state is reset only with the DSP domain, so an access to a lane in reset always gets its answer.
 
 The lane lock is state of the root. A packet's lock is taken at the grant of an access with the lock flag. It is released at the edge Y of an access without the hold flag or answered in reset, and at any edge where the root sees that lane in reset. The engine's lock is taken at the grant of its first read. It is released at the edge after the engine ends its update, and also when the root sees the lane in reset.
 
@@ -389,7 +389,7 @@ Threshold           5                     mean, threshold and the qualifying fla
 Update              by bus timing         lock, reads and moves
 ==================  ====================  ====================================================================
 
-Pass 0 starts at edge P0 = A + 32 and pass p + 1 at P(p+1) = Pp + 2^k + 37. Pass p takes the words that enter the engine's input register at edges Pp - 1 to Pp + 2^k - 2. For each such word w it correlates the errors of w with the decisions of words w - 3 - p and w - 4 - p, which the history holds. The energies of pass p are in the sweep sum and the kept list at edge Pp + 2^k + 37. After pass 7 the threshold and the qualifying flags are ready 5 cycles later, at edge T0, and the first read is raised at T0.
+Pass 0 starts at edge P0 = A + 32 and pass p + 1 at P(p+1) = Pp + 2^k + 37. Pass p takes the words that enter the engine's input register at edges Pp - 1 to Pp + 2^k - 2. For each such word w it correlates the errors of w with the decisions of words w - 3 - p and w - 4 - p, which the history holds. The energies of pass p are in the sweep sum and the kept list at edge Pp + 2^k + 37. After pass 7 the threshold and the qualifying flags are registered at edge T0 = P7 + 2^k + 42, where the first read is raised.
 
 The update raises one access at a time, each at the edge where the previous answer reaches the engine (Y + 1 of that access): first TAP_POS_0 to TAP_POS_T-1, then TAP_WT_0 to TAP_WT_T-1. After the last read it takes three edges for each remaining candidate: one picks the candidate and its tap, one forms m times scale, and one makes the scale test and raises the write. The next candidate's three edges start at the edge where the write's answer arrives. The update ends at a pick that finds no candidate or no free tap, or at a failed test. At that edge the engine counts the sweep and drops its lock, which the root frees at the next edge. A move is counted when its write is answered done. For lane 0 with four taps, eight reads and one move hold the lock for about 200 cycles.
 

@@ -68,6 +68,13 @@ def touches_taps(addr, count):
     return any(0x10 <= (addr + i) & 0xFF <= 0x1F for i in range(count))
 
 
+def merge_status(status, found):
+    """The status that the table lists first, done standing for none yet."""
+    if status == DONE:
+        return found
+    return min(status, found)
+
+
 def _bit(value, index):
     if value is None:
         return None
@@ -353,7 +360,7 @@ class TopModel:
     def _length_status(self):
         """Status once the packet's last word is known."""
         if self.opcode == OP_WRITE and self.words != self.count:
-            return min(self.status, BAD_LENGTH)
+            return merge_status(self.status, BAD_LENGTH)
         return self.status
 
     def _endpoint(self, valid, data, last, out_ready, ack_seen):
@@ -421,7 +428,7 @@ class TopModel:
                     self.state = LOAD
                     self.ready = 0
                 elif index == self.count - 1:
-                    self.status = min(self.status, BAD_LENGTH)
+                    self.status = merge_status(self.status, BAD_LENGTH)
                     self.state = DRAIN
                 else:
                     self.index = index + 1
@@ -455,7 +462,7 @@ class TopModel:
             index = self.index
             if self.opcode == OP_WRITE:
                 if self.access_in_reset:
-                    self.status = min(self.status, IN_RESET)
+                    self.status = merge_status(self.status, IN_RESET)
                 if self.access_last:
                     self.status = self._length_status()
                     self.state = LOAD
@@ -463,7 +470,7 @@ class TopModel:
                     self.state = DRAIN
                     self.ready = 1
                 elif index == self.count - 1:
-                    self.status = min(self.status, BAD_LENGTH)
+                    self.status = merge_status(self.status, BAD_LENGTH)
                     self.state = DRAIN
                     self.ready = 1
                 else:
@@ -472,7 +479,7 @@ class TopModel:
                     self.ready = 1
             else:
                 if self.access_in_reset:
-                    self.status = min(self.status, IN_RESET)
+                    self.status = merge_status(self.status, IN_RESET)
                     self.state = LOAD
                 elif index == self.count - 1:
                     self.state = LOAD
