@@ -29,13 +29,21 @@ set_output_delay {*}$outside -min 0 [get_ports dec_data*]
 set_output_delay {*}$outside -max 575 [get_ports pi_code*]
 set_output_delay {*}$outside -min 0 [get_ports pi_code*]
 
-# South edge: reset, register bus, snoop word and scan chains. The scan ports
-# keep their budget in functional mode too, where they carry nothing, because
-# sign-off wants every port timed in every mode.
+# South edge: reset, register bus and snoop word
 set strip_budget [expr {0.4 * $dsp_period}]
-set strip_inputs [get_ports {rst_n reg_req reg_we reg_addr* reg_wdata* scan_en scan_in*}]
-set strip_outputs [get_ports {reg_ack reg_rdata* snp_data* scan_out*}]
+set strip_inputs [get_ports {rst_n reg_req reg_we reg_addr* reg_wdata*}]
+set strip_outputs [get_ports {reg_ack reg_rdata* snp_data*}]
 set_input_delay {*}$outside -max $strip_budget $strip_inputs
 set_input_delay {*}$outside -min 0 $strip_inputs
 set_output_delay {*}$outside -max $strip_budget $strip_outputs
 set_output_delay {*}$outside -min 0 $strip_outputs
+
+# South edge: scan chains. Sign-off times every port in every mode, so outside
+# shift, where they carry nothing, the scan ports keep a tenth of the period.
+# The strip budget would leave scan_out 90 ps after its lockup latch opens at
+# the falling edge.
+set scan_budget [expr {($mode eq "shift" ? 0.4 : 0.1) * $dsp_period}]
+set_input_delay {*}$outside -max $scan_budget [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
+set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -17,7 +17,13 @@
   "inc": [],
   "clocks": [{"port": "clk_dsp", "period_ns": 1.2412, "target_ns": 1.2412}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "bench": null,
+  "bench": {
+    "top": "rxeq_tile_tb",
+    "files": ["tb/rxeq_tile_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "plusargs": ["+test=workload", "+test=adapt", "+test=extremes", "+test=regs", "+test=resets"]
+  },
   "spec": "doc/specification.rst",
   "model": "model/rxeq/tile.py",
   "macros": [],

@@ -58,7 +58,15 @@ output_pct = [0.0, 40.0]
 name = "snp_data*"
 output_pct = [0.0, 40.0]
 
+# Scan ports carry nothing in functional mode
 [[timing.port]]
 name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 10.0]
+output_pct = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]

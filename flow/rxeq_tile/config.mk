@@ -23,10 +23,11 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # LVT comes first so that flops and clock buffers are LVT. SLVT is loaded for
-# repair only: run.sh bars it from synthesis through DONT_USE_CELLS.
+# repair only: tile_synth.tcl bars it from synthesis.
 export ASAP7_USE_VT = LVT RVT SLVT
 
 # Synthesis
+export SYNTH_SCRIPT = $(RXEQ_SCRIPTS)/tile_synth.tcl
 export ABC_CLOCK_PERIOD_IN_PS = 1241.2
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
@@ -50,6 +51,7 @@ export POST_FLOORPLAN_TCL = $(RXEQ_SCRIPTS)/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(RXEQ_SCRIPTS)/scan_stitch.tcl
 
 # Placement
-export PLACE_DENSITY = 0.62
-export TNS_END_PERCENT = 100
+# Spread the cells evenly over the tile, a little above their own density
+export PLACE_DENSITY_LB_ADDON = 0.10
+export POST_RESIZE_TCL = $(RXEQ_SCRIPTS)/tile_place_repair.tcl
 export HOLD_SLACK_MARGIN = 10

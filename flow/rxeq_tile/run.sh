@@ -36,9 +36,7 @@ orfs() {
     NUM_CORES=8 "${settings[@]}" "$@"
 }
 
-# SLVT is barred from synthesis and left to timing repair
 if [ ${#targets[@]} -gt 0 ]; then
-  orfs synth DONT_USE_CELLS="$dont_use *_ASAP7_75t_SL"
   orfs "${targets[@]}" DONT_USE_CELLS="$dont_use"
 fi
 

@@ -1,5 +1,4 @@
-# Scan stitch by location: chains of equal length, each in its own band of rows,
-# entering at scan_in[i] and leaving through a lockup latch at scan_out[i]
+# Scan stitch by location, after global placement
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -53,7 +52,7 @@ set core_width [expr {[$core xMax] - [$core xMin]}]
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 set first 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  # Band of rows: lengths differ by one flop at most
+  # Each chain takes a band of rows, and lengths differ by one flop at most
   set length [expr {$flop_count / $chain_count + ($chain < $flop_count % $chain_count ? 1 : 0)}]
   set band [lrange $flops $first [expr {$first + $length - 1}]]
   incr first $length
