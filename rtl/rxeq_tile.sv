@@ -50,7 +50,7 @@ module rxeq_tile
   logic [7:0] level;
   logic [FLOAT_TAPS-1:0][6:0] tap_weight;
   logic [FLOAT_TAPS-1:0][7:0] tap_position;
-  logic [5:0] h1_agreement;
+  logic [6:0] h1_sum;
   logic [7:0] phase_code;
   logic [QUANTITIES-1:0] adapt_enable;
   logic phase_loop_enable;
@@ -61,10 +61,10 @@ module rxeq_tile
   logic [2:0] kp;
   logic [2:0] ki;
   logic [3:0] cgain;
-  logic [5:0] c_target;
   logic ffe_write;
   logic dfe_write;
   logic phase_write;
+  logic control_write;
   logic [FLOAT_TAPS-1:0] weight_write;
   logic [FLOAT_TAPS-1:0] position_write;
   logic [31:0] write_data;
@@ -158,7 +158,7 @@ module rxeq_tile
     .h1               (h1),
     .level            (level),
     .tap_weight       (tap_weight),
-    .h1_agreement     (h1_agreement)
+    .h1_sum           (h1_sum)
   );
 
   rxeq_tile_phase u_phase (
@@ -168,15 +168,15 @@ module rxeq_tile
     .error         (err_error),
     .decision      (err_decision),
     .previous_error(err_previous_error),
-    .h1_agreement  (h1_agreement),
+    .h1_sum        (h1_sum),
     .c_pre         (c_pre),
     .loop_enable   (phase_loop_enable),
     .kp            (kp),
     .ki            (ki),
     .cgain         (cgain),
-    .c_target      (c_target),
+    .control_write (control_write),
     .phase_write   (phase_write),
-    .write_code    (write_data[7:0]),
+    .write_data    (write_data),
     .phase_code    (phase_code),
     .pi_code       (pi_code)
   );
@@ -206,11 +206,11 @@ module rxeq_tile
     .kp               (kp),
     .ki               (ki),
     .cgain            (cgain),
-    .c_target         (c_target),
     .tap_position     (tap_position),
     .ffe_write        (ffe_write),
     .dfe_write        (dfe_write),
     .phase_write      (phase_write),
+    .control_write    (control_write),
     .weight_write     (weight_write),
     .position_write   (position_write),
     .write_data       (write_data)

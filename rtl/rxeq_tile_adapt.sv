@@ -31,7 +31,7 @@ module rxeq_tile_adapt
   output logic [6:0]                           h1,
   output logic [7:0]                           level,
   output logic [FLOAT_TAPS-1:0][6:0]           tap_weight,
-  output logic [5:0]                           h1_agreement
+  output logic [6:0]                           h1_sum
 );
 
   localparam logic [INTEGRATOR_BITS-1:0] LEVEL_RESET = 18'd64 << 10;
@@ -76,12 +76,12 @@ module rxeq_tile_adapt
     end
   end
 
-  assign h1_agreement = agreement[2];
-
   // SUM
   always_ff @(posedge clk) begin
     sign_sum <= word_sum;
   end
+
+  assign h1_sum = sign_sum[2];
 
   // Steps, register loads and reset values
   always_comb begin

@@ -30,11 +30,11 @@ module rxeq_tile_regs
   output logic [2:0]                  kp,
   output logic [2:0]                  ki,
   output logic [3:0]                  cgain,
-  output logic [5:0]                  c_target,
   output logic [FLOAT_TAPS-1:0][7:0]  tap_position,
   output logic                        ffe_write,
   output logic                        dfe_write,
   output logic                        phase_write,
+  output logic                        control_write,
   output logic [FLOAT_TAPS-1:0]       weight_write,
   output logic [FLOAT_TAPS-1:0]       position_write,
   output logic [31:0]                 write_data
@@ -47,6 +47,7 @@ module rxeq_tile_regs
   logic [31:0] request_data;
   logic write_access;
   logic [31:0] read_value;
+  logic [5:0] c_target;
 
   rxeq_clock_gate u_gate (
     .clk        (clk),
@@ -68,6 +69,7 @@ module rxeq_tile_regs
     ffe_write = write_access & (request_addr == ADDR_FFE);
     dfe_write = write_access & (request_addr == ADDR_DFE);
     phase_write = write_access & (request_addr == ADDR_PHASE);
+    control_write = write_access & (request_addr == ADDR_PHASE_CTRL);
     for (int k = 0; k < FLOAT_TAPS; k++) begin
       position_write[k] = write_access & (request_addr == ADDR_TAP_POS + 8'(k));
       weight_write[k] = write_access & (request_addr == ADDR_TAP_WT + 8'(k));
@@ -134,7 +136,7 @@ module rxeq_tile_regs
         tap_step <= request_data[10:8];
         level_step <= request_data[14:12];
       end
-      if (write_access & (request_addr == ADDR_PHASE_CTRL)) begin
+      if (control_write) begin
         kp <= request_data[2:0];
         ki <= request_data[6:4];
         cgain <= request_data[11:8];

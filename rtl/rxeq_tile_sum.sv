@@ -1,7 +1,8 @@
 // Floating-tap sum (FLT): v = u - sum over k of d[n - p_k] f_k for the 32 symbols of a word.
 // Each tap's select is the PRESEL word merged with the newest decision word shifted by q_k mod 32.
-// A decision of +1 inverts the weight and owes a +1, which rides in the free low bit of the next
-// carry vector. The T + 1 terms meet in a carry-save chain and one carry-propagate add.
+// Taps go in pairs: the four signed sums of a pair are formed once for the word, and each
+// symbol picks one with its two selects. The picks and u meet in a carry-save chain and one
+// carry-propagate add.
 module rxeq_tile_sum
   import rxeq_pkg::*;
 (
@@ -16,47 +17,65 @@ module rxeq_tile_sum
   output logic [FLOAT_TAPS-1:0][SYMBOLS-1:0]   tap_select
 );
 
-  logic [FLOAT_TAPS-1:0][SYMBOLS-1:0] select;
-  logic [FLOAT_TAPS-1:0][VW-1:0] weight;
+  localparam int PAIRS = (FLOAT_TAPS + 1) / 2;
+
+  logic [2*PAIRS-1:0][SYMBOLS-1:0] select;
+  logic [PAIRS-1:0][3:0][8:0] pair_sum;
   logic [SYMBOLS-1:0][VW-1:0] float_next;
 
-  // Tap selects and weights
+  // Tap selects; an odd tap count leaves the last pair's upper select at 0
   always_comb begin
+    select = '0;
     for (int k = 0; k < FLOAT_TAPS; k++) begin
       select[k] = older_select[k] | ({SYMBOLS{newest_enable[k]}} & (decision << newest_shift[k]));
-      weight[k] = {{(VW-7){tap_weight[k][6]}}, tap_weight[k]};
     end
   end
 
-  // Carry-save sum per symbol
+  // Pair sums: entry {d_upper, d_lower} holds the pair's share of v
+  always_comb begin
+    logic [8:0] lower;
+    logic [8:0] upper;
+    for (int p = 0; p < PAIRS; p++) begin
+      lower = {{2{tap_weight[2*p][6]}}, tap_weight[2*p]};
+      upper = '0;
+      if (2 * p + 1 < FLOAT_TAPS) begin
+        upper = {{2{tap_weight[2*p+1][6]}}, tap_weight[2*p+1]};
+      end
+      pair_sum[p][0] = lower + upper;
+      pair_sum[p][1] = upper - lower;
+      pair_sum[p][2] = lower - upper;
+      pair_sum[p][3] = 9'd0 - lower - upper;
+    end
+  end
+
+  // Picks and u in carry-save form, then one add
   always_comb begin
     logic [VW-1:0] partial_sum;
     logic [VW-1:0] partial_carry;
     logic [VW-1:0] term;
     logic [VW-2:0] majority;
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [VW:0] total;
-    /* verilator lint_on UNUSEDSIGNAL */
     for (int s = 0; s < SYMBOLS; s++) begin
       partial_sum = {{(VW-9){ffe_out[s][8]}}, ffe_out[s]};
-      partial_carry = weight[0] ^ {VW{select[0][s]}};
-      for (int k = 1; k < FLOAT_TAPS; k++) begin
-        term = weight[k] ^ {VW{select[k][s]}};
-        majority = (partial_sum[VW-2:0] & partial_carry[VW-2:0]) |
-                   (partial_sum[VW-2:0] & term[VW-2:0]) |
-                   (partial_carry[VW-2:0] & term[VW-2:0]);
-        partial_sum = partial_sum ^ partial_carry ^ term;
-        partial_carry = {majority, select[k-1][s]};
+      partial_carry = '0;
+      for (int p = 0; p < PAIRS; p++) begin
+        term = VW'(signed'(pair_sum[p][{select[2*p+1][s], select[2*p][s]}]));
+        if (p == 0) begin
+          partial_carry = term;
+        end else begin
+          majority = (partial_sum[VW-2:0] & partial_carry[VW-2:0]) |
+                     (partial_sum[VW-2:0] & term[VW-2:0]) |
+                     (partial_carry[VW-2:0] & term[VW-2:0]);
+          partial_sum = partial_sum ^ partial_carry ^ term;
+          partial_carry = {majority, 1'b0};
+        end
       end
-      // Last tap's +1 enters through an extra low bit
-      total = {partial_sum, select[FLOAT_TAPS-1][s]} + {partial_carry, select[FLOAT_TAPS-1][s]};
-      float_next[s] = total[VW:1];
+      float_next[s] = partial_sum + partial_carry;
     end
   end
 
   always_ff @(posedge clk) begin
     float_out <= float_next;
-    tap_select <= select;
+    tap_select <= select[FLOAT_TAPS-1:0];
   end
 
 endmodule
