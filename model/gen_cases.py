@@ -1293,10 +1293,12 @@ def top_lock(seed):
 
 # Four-state reset check: reset lengths in the clock that each level's reset is timed in.
 # The tile needs one clk_dsp cycle, the top four clk_mgmt cycles (interface specification,
-# Control top timing). The last case skips the reset and must fail the check.
+# Control top timing). The cases without reset must fail the check.
 RESET_X_CASES = {
     "reset_x_tile": (1, 40, "one clk_dsp cycle of reset, the shortest that the tile accepts"),
-    "reset_x_top": (4, 80, "four clk_mgmt cycles of rst_n, the shortest that the top accepts"),
+    "reset_x_tile_noreset": (0, 40, "no reset at all, which the check must reject"),
+    "reset_x_top": (RESET_MGMT_CYCLES, 80, "four clk_mgmt cycles of rst_n, the shortest that "
+                    "the top accepts"),
     "reset_x_top_noreset": (0, 80, "no reset at all, which the check must reject"),
 }
 

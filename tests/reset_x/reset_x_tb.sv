@@ -97,16 +97,17 @@ module reset_x_tile_tb;
     end
     rst_n = 1'b1;
 
-    // Watch reg_ack, with one read in the first cycle after reset
+    // Watch reg_ack, and the read data of two reset registers: ADAPT in the first cycle after
+    // reset, where a bank that never clocked its reset would show, and DFE
     for (cycle = 0; cycle < watch_cycles; cycle++) begin
       reg_req  = (cycle == 0 || cycle == 5);
-      reg_we   = (cycle == 5);
-      reg_addr = (cycle == 5) ? 8'h00 : 8'h06;
+      reg_we   = 1'b0;
+      reg_addr = (cycle == 5) ? 8'h03 : 8'h00;
       #(HALF_PS) clk_dsp = 1'b1;
       #(HALF_PS) clk_dsp = 1'b0;
-      if ($isunknown(reg_ack)) begin
+      if ($isunknown(reg_ack) || (reg_ack === 1'b1 && $isunknown(reg_rdata))) begin
         if (unknown < 5)
-          $display("reg_ack is %b in cycle %0d after reset", reg_ack, cycle);
+          $display("reg_ack %b reg_rdata %h in cycle %0d after reset", reg_ack, reg_rdata, cycle);
         unknown++;
       end else if (reg_ack) begin
         acks++;
@@ -178,7 +179,8 @@ module reset_x_top_tb;
   integer cycle;
   integer sent;
 
-  // Two reads after reset: the management registers, then lane 0 through the bridge
+  // Two reads after reset: the management registers, then lane 0's first four registers
+  // through the bridge
   logic [31:0] request [0:1];
 
   // Rising edges of clk_dsp fall on even and those of clk_mgmt on odd picoseconds
@@ -196,10 +198,12 @@ module reset_x_top_tb;
   end
 
   task automatic check_controls();
-    if ($isunknown({cfg_in_ready, cfg_out_valid, cfg_out_last})) begin
+    // One $isunknown a signal: Icarus 13 reports a concatenation of known bits as unknown
+    if ($isunknown(cfg_in_ready) || $isunknown(cfg_out_valid) || $isunknown(cfg_out_last)
+        || (cfg_out_valid === 1'b1 && $isunknown(cfg_out_data))) begin
       if (unknown < 5)
-        $display("cfg_in_ready %b cfg_out_valid %b cfg_out_last %b in cycle %0d after reset",
-                 cfg_in_ready, cfg_out_valid, cfg_out_last, cycle);
+        $display("cfg_in_ready %b cfg_out_valid %b cfg_out_last %b cfg_out_data %h in cycle %0d after reset",
+                 cfg_in_ready, cfg_out_valid, cfg_out_last, cfg_out_data, cycle);
       unknown++;
     end
   endtask
@@ -219,7 +223,7 @@ module reset_x_top_tb;
     responses = 0;
     sent = 0;
     request[0] = {4'd2, 7'd0, 5'd17, 8'h00, 8'd2};
-    request[1] = {4'd2, 7'd0, 5'd0, 8'h06, 8'd1};
+    request[1] = {4'd2, 7'd0, 5'd0, 8'h00, 8'd4};
 
     if (!$value$plusargs("case=%s", case_path)) begin
       $display("reset_x top: FAIL (no +case)");
