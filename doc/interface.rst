@@ -383,13 +383,13 @@ Scan                1 for each lane       While ``enable`` is set the engine loo
                     looked at             the lane after the last one selected. At the edge A where that lane
                                           is in the mask and not in reset it selects it and takes SEARCH_CFG
 Fill                32                    the twelve-word history fills with the new lane's words
-Pass p              2^k                   correlation of 2^k words
+Pass p              4 x 2^k               correlation of 2^k words, one every fourth cycle
 Energies            37                    32 candidates through the squarer, one a cycle, in order of delay
 Threshold           5                     mean, threshold and the qualifying flags, after pass 7 only
 Update              by bus timing         lock, reads and moves
 ==================  ====================  ====================================================================
 
-Pass 0 starts at edge P0 = A + 32 and pass p + 1 at P(p+1) = Pp + 2^k + 37. Pass p takes the words that enter the engine's input register at edges Pp - 1 to Pp + 2^k - 2. For each such word w it correlates the errors of w with the decisions of words w - 3 - p and w - 4 - p, which the history holds. The energies of pass p are in the sweep sum and the kept list at edge Pp + 2^k + 37. After pass 7 the threshold and the qualifying flags are registered at edge T0 = P7 + 2^k + 42, where the first read is raised.
+Pass 0 starts at edge P0 = A + 32 and pass p + 1 at P(p+1) = Pp + 4 x 2^k + 37. Pass p takes every fourth word that enters the engine's input register, those of edges Pp - 1, Pp + 3 and so on up to Pp + 4 x 2^k - 5. For each such word w it correlates the errors of w with the decisions of words w - 3 - p and w - 4 - p, which the history holds, at eight delays a cycle over four cycles. This lets eight counters and adders serve the 32 delays. The energies of pass p are in the sweep sum and the kept list at edge Pp + 4 x 2^k + 37. After pass 7 the threshold and the qualifying flags are registered at edge T0 = P7 + 4 x 2^k + 42, where the first read is raised.
 
 The update raises one access at a time, each at the edge where the previous answer reaches the engine (Y + 1 of that access): first TAP_POS_0 to TAP_POS_T-1, then TAP_WT_0 to TAP_WT_T-1. After the last read it takes three edges for each remaining candidate: one picks the candidate and its tap, one forms m times scale, and one makes the scale test and raises the write. The next candidate's three edges start at the edge where the write's answer arrives. The update ends at a pick that finds no candidate or no free tap, or at a failed test. At that edge the engine counts the sweep and drops its lock, which the root frees at the next edge. A move is counted when its write is answered done. For lane 0 with four taps, eight reads and one move hold the lock for about 200 cycles.
 

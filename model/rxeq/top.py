@@ -219,9 +219,13 @@ class TopModel:
         self.window = 0
         self.window_k = False
         self.v1 = 0
-        self.pc = [0] * 32
+        self.first1 = 0
+        self.group1 = 0
+        self.pc = [0] * 8
         self.pc_k = False
         self.v2 = 0
+        self.first2 = 0
+        self.group2 = 0
         self.acc = [0] * 32
         self.va = self.vb = self.vc = 0
         self.ja = self.jb = self.jc = 0
@@ -869,30 +873,40 @@ class TopModel:
         n["hist_k"] = [self.snoop_in_k] + self.hist_k[:HISTORY - 1]
         n["err"] = snoop >> 32
         n["err_k"] = self.snoop_in_k
-        n["window"] = (self.hist[3 + p] << 32) | self.hist[4 + p]
-        n["window_k"] = self.hist_k[3 + p] and self.hist_k[4 + p] and self.err_k
-        n["err2"] = self.err
+        # a word every fourth cycle, moved by eight delays in the cycles after
+        if count % 4 == 0:
+            n["window"] = (self.hist[3 + p] << 32) | self.hist[4 + p]
+            n["window_k"] = self.hist_k[3 + p] and self.hist_k[4 + p] and self.err_k
+            n["err2"] = self.err
+        else:
+            n["window"] = (self.window << 8) & WORD64
         n["v1"] = 1 if state == S_PASS else 0
+        n["first1"] = 1 if count < 4 else 0
+        n["group1"] = count % 4
 
-        # agreements of each delay
+        # agreements at eight delays
         window = self.window
         errors = self.err2
-        n["pc"] = [(~(errors ^ (window >> (32 - j))) & FULL).bit_count() for j in range(32)]
+        n["pc"] = [(~(errors ^ (window >> (32 - i))) & FULL).bit_count() for i in range(8)]
         n["pc_k"] = self.window_k
         n["v2"] = self.v1
+        n["first2"] = self.first1
+        n["group2"] = self.group1
 
-        acc = self.acc
         if self.v2:
-            acc = [a + 2 * c - 32 for a, c in zip(acc, self.pc)]
+            acc = list(self.acc)
+            base = 8 * self.group2
+            for i in range(8):
+                previous = 0 if self.first2 else acc[base + i]
+                acc[base + i] = previous + 2 * self.pc[i] - 32
+            n["acc"] = acc
             if not self.pc_k:
                 n["sweep_known"] = False
 
         # energies, one candidate a cycle
         rotate = state == S_ENERGY and 2 <= count <= 33
         if rotate:
-            n["shifted"] = acc[0] >> self.e_shift
-            acc = acc[1:] + [0]
-        n["acc"] = acc
+            n["shifted"] = self.acc[count - 2] >> self.e_shift
         n["va"] = 1 if rotate else 0
         n["ja"] = count - 2
         n["vb"] = self.va
@@ -946,7 +960,7 @@ class TopModel:
                 n.update(e_state=S_FILL, e_lane=lane, select_valid=1, count_q=0, pass_index=0,
                          k_exp=config & 0xF, e_shift=(config >> 4) & 0xF,
                          ratio=(config >> 8) & 0xFF, scale=(config >> 16) & 0xFF,
-                         total=0, kept=[(0, 0, 0)] * taps, acc=[0] * 32, sweep_known=True,
+                         total=0, kept=[(0, 0, 0)] * taps, sweep_known=True,
                          moved=[0] * taps)
             else:
                 n["next_lane"] = (lane + 1) & 15
@@ -978,7 +992,7 @@ class TopModel:
             else:
                 n["count_q"] = count + 1
         elif state == S_PASS:
-            if count == (1 << self.k_exp) - 1:
+            if count == (4 << self.k_exp) - 1:
                 n.update(e_state=S_ENERGY, count_q=0)
             else:
                 n["count_q"] = count + 1

@@ -237,19 +237,22 @@ def five_reflections(scale):
     driver.run_until(lambda: driver.top.sweeps == 1)
     kept = driver.top.kept
     positions = driver.transact(read(lane, TAP_POS, 4))[1:]
-    return placed, kept, positions
+    return placed, driver.top.weight, kept, positions
 
 
 def test_scale_test_keeps_cancelling_taps():
-    placed, kept, positions = five_reflections(scale=1)
+    placed, _, kept, positions = five_reflections(scale=1)
     # the fifth reflection is the strongest candidate, yet no tap moves
     assert kept[0][2] == FIVE[4][0] - 96
     assert positions == placed
 
 
 def test_larger_scale_moves_weakest_tap():
-    placed, kept, positions = five_reflections(scale=8)
-    assert positions == placed[:3] + [FIVE[4][0] - 96]
+    placed, weights, _, positions = five_reflections(scale=8)
+    weakest = min(range(4), key=lambda k: (abs(weights[k]), k))
+    expected = list(placed)
+    expected[weakest] = FIVE[4][0] - 96
+    assert positions == expected
 
 
 # Lane lock
