@@ -311,14 +311,15 @@ Read, targets 0 to 16                       Access 0 is raised at H, and access 
 Drain (error status)                        ``cfg_in_ready`` high, words taken and dropped up to ``cfg_in_last``
 Response                                    The header is loaded at Z + 1, where Z is the edge that ends the
                                             request: H for an error header with ``cfg_in_last``, the edge that
-                                            takes the packet's last word, the last read's C, or the C of an
-                                            access answered in reset. Then one word an edge while
-                                            ``cfg_out_ready`` is high
+                                            takes the last word of a drained packet or of a write to target
+                                            17, the C of the packet's last access, or the C of an access
+                                            answered in reset. Then one word an edge while ``cfg_out_ready``
+                                            is high
 Next header                                 ``cfg_in_ready`` rises at the edge that takes the response's last
                                             word, so the next header can be taken at the following edge
 ==========================================  ==================================================================
 
-While the management domain is in reset, ``cfg_in_ready`` and ``cfg_out_valid`` are low and ``cfg_out_data`` and ``cfg_out_last`` are 0. A word taken in the two cycles before the synchronized reset acts is lost with its packet.
+While the management domain is in reset, ``cfg_in_ready`` and ``cfg_out_valid`` are low and ``cfg_out_data`` and ``cfg_out_last`` are 0. ``cfg_in_ready`` rises at the first edge after the synchronized reset is released. A word taken in the two cycles before the synchronized reset acts is lost with its packet.
 
 Every access of a packet to a lane tile whose address range touches 0x10 to 0x1F carries a lock flag. Each of them except the packet's last also carries a hold flag. The last is the count-th access, or the write of the word that has ``cfg_in_last``.
 
