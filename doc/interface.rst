@@ -71,7 +71,7 @@ FFE
    ``u[n] = 2 x[n] + ((c_pre x[n+1] + c_post x[n-1]) >>> 4)``, with 6-bit signed ``c_pre`` and ``c_post``. u lies in -188 .. 190.
 
 Floating taps
-   ``v[n] = u[n] - sum over k < T of d[n - p_k] f_k``, with ``p_k = 96 + q_k``, 8-bit unsigned ``q_k`` and 7-bit signed ``f_k``. v is held in VW bits and never overflows, because ``|v| <= 190 + 64 T``.
+   ``v[n] = u[n] - sum over k < T of d[n - p_k] f_k``, with ``p_k = 96 + q_k``, 8-bit unsigned ``q_k`` and 7-bit signed ``f_k``. v is held in VW bits and never overflows, because ``abs(v) <= 190 + 64 T``.
 
 Tap 1
    ``zp[n] = sat(v[n] - h1, 9)`` and ``zm[n] = sat(v[n] + h1, 9)``, with 7-bit signed ``h1``. The decision is ``d[n] = (zp[n] >= 0)`` when ``d[n-1]`` is 1 and ``d[n] = (zm[n] >= 0)`` when it is 0.
@@ -109,15 +109,15 @@ Adaptation
 
 Each adapted quantity has an 18-bit signed integrator. Its tap is the integrator's top bits:
 
-==========  ======  ==============  ========  =========================
-Quantity    Bits    Integrator      Enable    Step field
-==========  ======  ==============  ========  =========================
-c_pre       6       bits 17..12     ADAPT 0   STEP 2..0
-c_post      6       bits 17..12     ADAPT 1   STEP 2..0
-h1          7       bits 17..11     ADAPT 2   STEP 6..4
-L           8       bits 17..10     ADAPT 3   STEP 14..12
-f_k         7       bits 17..11     ADAPT 4+k STEP 10..8
-==========  ======  ==============  ========  =========================
+==========  ======  ==============  ==========  =========================
+Quantity    Bits    Integrator      Enable      Step field
+==========  ======  ==============  ==========  =========================
+c_pre       6       bits 17..12     ADAPT 0     STEP 2..0
+c_post      6       bits 17..12     ADAPT 1     STEP 2..0
+h1          7       bits 17..11     ADAPT 2     STEP 6..4
+L           8       bits 17..10     ADAPT 3     STEP 14..12
+f_k         7       bits 17..11     ADAPT 4+k   STEP 10..8
+==========  ======  ==============  ==========  =========================
 
 At SUM, each quantity gets the sum over the word's 32 symbols of one sign product, each +1 or -1:
 
@@ -256,15 +256,15 @@ Lane lock and order of requests
 
 The register bus carries one access at a time, and the bridge wins over the search engine when both wait. The lane lock serializes the search engine's update sequence against software packets that touch the tap registers of the same lane (addresses 0x10 to 0x1F). The engine holds the lock from its first read to its last write. A software packet to a lane whose address range touches those addresses holds the lock from its first access to its last, and releases it at the end of the packet, on an error status, or when the lane or the DSP domain enters reset. The engine waits for a lock that a packet holds, and a packet waits for a lock that the engine holds. So software sees and writes the tap set either wholly before or wholly after an update.
 
-=====================================================  =========================================================
-Case                                                   Outcome
-=====================================================  =========================================================
-Software writes TAP_POS_k while an update waits        the packet finishes first, and the update reads its values
-Software writes TAP_WT_k during an update              the packet waits until the update ends, and its write stands
-Software reads taps during an update                   the read waits, and returns the tap set after the update
-Software writes ADAPT, STEP or other non-tap registers these are not locked, so the order is free
-Two software packets                                   in the order of the request stream
-=====================================================  =========================================================
+=======================================================  ============================================================
+Case                                                     Outcome
+=======================================================  ============================================================
+Software writes TAP_POS_k while an update waits          the packet finishes first, and the update reads its values
+Software writes TAP_WT_k during an update                the packet waits until the update ends, and its write stands
+Software reads taps during an update                     the read waits, and returns the tap set after the update
+Software writes ADAPT, STEP or other non-tap registers   these are not locked, so the order is free
+Two software packets                                     in the order of the request stream
+=======================================================  ============================================================
 
 Resets
 ------

@@ -38,7 +38,7 @@ Unit                              Function
 
 The history keeps 288 decision bits, which cover 96 to 351 UI for every symbol of a word. Write q_k = 32a + b. Symbol s of tap k reads the newest word only when a = 0 and s >= b. All other bits come from older words, which are already in the RES and history registers a cycle earlier, so the PRESEL register holds the older-word select one stage ahead of FLT. Each tap has one log shifter over the history, and FLT keeps only a 32-way shift of the newest word by b, a static 2:1 choice per symbol, the sign multiplexer and the sum. The selected bits, delayed three cycles, are reused by the LMS of f_k.
 
-The floating-tap sum is sized from ``FLOAT_TAPS``. The largest |v| before saturation is 190 + 64 T, and the tap-1 sums add another 64, so v needs 10 bits up to four taps and 11 bits at five or six. For example x[n] = +31 with both neighbours at -32 and c_pre = c_post = -32 gives u = 62 + 128 = 190, and six taps at f = -64 with d = +1 then give v = 574.
+The floating-tap sum is sized from ``FLOAT_TAPS``. The largest magnitude of v before saturation is 190 + 64 T, and the tap-1 sums add another 64, so v needs 10 bits up to four taps and 11 bits at five or six. For example x[n] = +31 with both neighbours at -32 and c_pre = c_post = -32 gives u = 62 + 128 = 190, and six taps at f = -64 with d = +1 then give v = 574.
 
 Datapath registers have no reset. Registers that adapt or configure have a synchronous reset. Clock gates sit on the integrators, the phase filter and the register bank, and each gate's enable is ORed with the reset, so that the synchronous reset is clocked in whatever the gate's own enable is. The input, decision and phase registers are on ungated leaves, because a gate would cost about 90 ps of the phase-code output budget.
 
