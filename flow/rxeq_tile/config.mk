@@ -22,11 +22,12 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
-# LVT comes first so that flops and clock buffers are LVT. SLVT is loaded for
-# repair only: tile_synth.tcl bars it from synthesis.
+# Synthesis maps RVT and LVT. LVT comes first, so that flops and clock buffers
+# are LVT, while the RVT cells keep leakage down for the later Vt recovery.
+# SLVT is loaded for timing repair only: tile_synth.tcl bars it from synthesis.
 export ASAP7_USE_VT = LVT RVT SLVT
 
-# Synthesis
+# Synthesis: no full-adder map and a single ABC pass with the delay script
 export SYNTH_SCRIPT = $(RXEQ_SCRIPTS)/tile_synth.tcl
 export ABC_CLOCK_PERIOD_IN_PS = 1241.2
 export ADDER_MAP_FILE =
@@ -50,8 +51,10 @@ export SCAN_CHAINS = 8
 export POST_FLOORPLAN_TCL = $(RXEQ_SCRIPTS)/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(RXEQ_SCRIPTS)/scan_stitch.tcl
 
-# Placement
-# Spread the cells evenly over the tile, a little above their own density
+# Placement: cells spread evenly over the tile, a little above their own density
 export PLACE_DENSITY_LB_ADDON = 0.10
 export POST_RESIZE_TCL = $(RXEQ_SCRIPTS)/tile_place_repair.tcl
+
+# Hold repair keeps 10 ps in hand, because hold inside a block reads a few ps
+# worse in flat timing than at the block's own level
 export HOLD_SLACK_MARGIN = 10

@@ -45,5 +45,5 @@ if [ $report -eq 1 ]; then
   results=$(orfs print-RESULTS_DIR | sed -n 's/^RESULTS_DIR: //p')
   mkdir -p "$root/runs"
   IMAGE_ODB="$results/3_place.odb" IMAGE_PNG="$root/runs/rxeq_tile_place.png" QT_QPA_PLATFORM=offscreen \
-    taskset -c "$cpus" openroad -gui -no_splash "$root/flow/scripts/place_image.tcl"
+    timeout 600 taskset -c "$cpus" openroad -gui -no_splash "$root/flow/scripts/place_image.tcl"
 fi

@@ -9,5 +9,5 @@ gui::fit
 # The whole die must be named, or the offscreen view saves nothing
 set die [[ord::get_db_block] getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
-save_image -area $area -resolution 0.05 $::env(IMAGE_PNG)
+save_image -area $area -resolution 0.12 $::env(IMAGE_PNG)
 exit
