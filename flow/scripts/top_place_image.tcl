@@ -1,0 +1,15 @@
+# Picture of the placed top with its fences, for openroad -gui under
+# QT_QPA_PLATFORM=offscreen:
+#   RXEQ_IMAGE_ODB=... RXEQ_IMAGE_PNG=runs/rxeq_place.png openroad -no_init -gui flow/scripts/top_place_image.tcl
+read_db $::env(RXEQ_IMAGE_ODB)
+
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Misc/Regions" visible true
+
+# The offscreen view saves only an area that is named
+set die [[ord::get_db_block] getDieArea]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
+save_image -area $area -resolution 0.3 $::env(RXEQ_IMAGE_PNG)
+exit

@@ -1,0 +1,106 @@
+# RXEQ top: sign-off configuration of the top level with its sixteen tiles
+include = ["signoff/rxeq.limits.toml", "signoff/rxeq_power.toml"]
+design = "designs/rxeq.json"
+patience = 3
+
+# stage picks the database, for a check ahead of routing: -D stage=3_place
+[vars]
+stage = "6_final"
+
+[files]
+synth = "build/flow/rxeq/results/asap7/rxeq/base/1_2_yosys.v"
+odb = "build/flow/rxeq/results/asap7/rxeq/base/$stage.odb"
+gds = "build/flow/rxeq/results/asap7/rxeq/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rxeq_func.sdc", "constraints/rxeq.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rxeq_shift.sdc", "constraints/rxeq.sdc"]
+
+# The tile as placed sixteen times: views written by flow/rxeq/run.sh from
+# the tile's database, one corner a session
+[[macro]]
+name = "rxeq_tile"
+lef = "build/flow/rxeq/tile_views/rxeq_tile.lef"
+gds = "build/flow/rxeq_tile/results/asap7/rxeq_tile/base/6_final.gds"
+lib = { slow = "build/flow/rxeq/tile_views/rxeq_tile_SS.lib", typical = "build/flow/rxeq/tile_views/rxeq_tile_TT.lib", fast = "build/flow/rxeq/tile_views/rxeq_tile_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's flops are swapped to scan flops after the floorplan and stitched into the tiles' chains after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a negative-level lockup latch separates clk_mgmt from clk_dsp flops within a scan chain"
+
+# Port budgets beyond the specification's functional ones: the scan ports
+# get 40% of the DSP period on each side, and in shift every other port keeps
+# its functional delay
+[[timing.port]]
+name = "scan_in*"
+input_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "scan_out*"
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "adc_data*"
+modes = ["shift"]
+input_ns = [0.0, 0.435]
+
+[[timing.port]]
+name = "dec_data*"
+modes = ["shift"]
+output_ns = [0.0, 0.435]
+
+[[timing.port]]
+name = "pi_code*"
+modes = ["shift"]
+output_ns = [0.0, 0.560]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+# Crossings: rst_n and the bridge's four-phase handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asynchronous and enters each domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.request", "u_endpoint.dsp_soft_reset", "u_endpoint.lane_soft_reset"]
+gated_by = ["u_reset.dsp_reset", "u_reset.u_dsp_sync.sync_out"]
+reason = "the bridge request and the soft reset bits are levels that clk_dsp takes through two-flop synchronizers, held clear by the DSP reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.acknowledge"]
+gated_by = ["u_reset.u_mgmt_sync.sync_out"]
+reason = "the bridge acknowledge is a level that clk_mgmt takes through a two-flop synchronizer, held clear by the management reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.held_*"]
+reason = "the access fields are held while the request is high, and clk_dsp loads them only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.answer_rdata", "u_bridge.answer_in_reset"]
+reason = "the answer is held while the acknowledge is high, and clk_mgmt captures it only once the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "static"
+from = ["u_tile_*.reg_rdata[2*]", "u_tile_*.reg_rdata[3*]"]
+reason = "no tile register has bits 22 to 31, so the tile ties those reg_rdata bits low and its timing view has no arc for them"
