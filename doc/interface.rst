@@ -8,7 +8,7 @@ Conventions
 
 All datapath values are integers in units of half an ADC LSB. Signed fields are two's complement. A decision bit of 1 stands for +1 and 0 for -1, and the same holds for error bits. Where a formula multiplies by a decision or an error, the bit is read as +1 or -1. ``sat(x, N)`` clamps x to the range of an N-bit signed integer. ``>>>`` is an arithmetic right shift (floor division by a power of two).
 
-``FLOAT_TAPS`` (written T below) is the number of floating taps per lane, a constant in ``rxeq_pkg``. The planned value is 4, and the accepted range is 2 to 6. The floating-tap sum is ``VW`` bits wide, with ``VW = 10`` for T up to 4 and ``VW = 11`` for 5 or 6.
+``FLOAT_TAPS`` (written T below) is the number of floating taps per lane, a constant in ``rxeq_pkg``. It is 2, chosen by trial synthesis (see the RXEQ specification, Tile size), and the design accepts 2 to 6. The floating-tap sum is ``VW`` bits wide, with ``VW = 10`` for T up to 4 and ``VW = 11`` for 5 or 6.
 
 Top ports
 ---------

@@ -85,26 +85,39 @@ All horizontal sizes are multiples of 0.432 um, the common multiple of the 0.054
 Tile size
 ^^^^^^^^^
 
-The pipeline holds at least 2,900 flops a tile. As SDFHx1 (1.35 um x 0.27 um, 0.3645 um2) they take about 1,060 um2. The shifters, sign multiplexers, carry-save sums and FFE products take about 920 um2 in some 5,600 cells, and the other 21,500 cells take about 0.10 um2 each. That is about 4,100 um2 of cells, or about 7,100 um2 at 58% utilization. The 58% counts the final cells, so the tile is sized from the scan flops, the synthesized logic, and the clock tree and repair buffers, not from the synthesized area alone. Swapping a DFFHQNx1 (0.2916 um2) for SDFHx1 adds 0.073 um2 a flop.
+The plan sized the tile at 49.680 um x 145.8 um from an estimate of 2,900 flops and 4,100 um2 of cells. The first synthesis of the full RTL gave more, because the FFE's 64 products, the tap shifters and the carry-save sums take more cells than estimated. ``FLOAT_TAPS`` sets most of the difference, so it was chosen from a trial synthesis of the tile at each value (``flow/rxeq_tile/run.sh synth FLOW_VARIANT=tN``, RTL of commit 25b0a73, SS libraries, before scan and repair):
 
-==================================  ==============================  ==================
+==========  ===============  =======  ===================
+FLOAT_TAPS  Synthesized      Flops    Cell area
+==========  ===============  =======  ===================
+2           32,537           3,659    4,171 um2
+3           36,959           3,857    4,641 um2
+4           40,490           4,055    5,034 um2
+==========  ===============  =======  ===================
+
+Two taps come nearest the 30,000 placed cells of the estimate, so ``FLOAT_TAPS`` is 2. The tile then needs the synthesized 4,171 um2, plus 267 um2 for the swap of 3,659 flops from DFFHQNx1 (0.2916 um2) to SDFHx1 (0.3645 um2), plus about 8% for the clock tree and the setup and hold buffers, which is about 4,780 um2 of final cells. At 58% that asks for a core of about 8,240 um2.
+
+==================================  ==============================  ========================================
 Item                                Value                           Derivation
-==================================  ==============================  ==================
-Tile width                          49.680 um                       115 x 0.432
-Tile height                         145.8 um                        540 rows of 0.27 um
-Tile area                           7,243 um2
-Sites per row                       920                             49.680 / 0.054
-==================================  ==============================  ==================
+==================================  ==============================  ========================================
+Tile width                          53.568 um                       124 x 0.432
+Tile height                         155.52 um                       576 rows of 0.27 um
+Tile area                           8,331 um2
+Core                                53.568 um x 154.98 um           one empty row at the north and south edge
+Sites per row                       992                             53.568 / 0.054
+==================================  ==============================  ========================================
+
+The 58% counts the final cells, so the figure that decides is the utilization of the routed tile, reported by ``scripts/check_floorplan.py``.
 
 Die and channels
 ^^^^^^^^^^^^^^^^
 
-The sixteen tiles sit in one row along the north edge, lane 0 at the west, 2 um below the die edge. Channels between tiles are 6.048 um (14 x 0.432) and hold no cells. Sixteen tiles and fifteen channels take 16 x 49.680 + 15 x 6.048 = 885.600 um. With side margins of 4.320 um (10 x 0.432) the die is 894.240 um wide. The south strip under the tiles holds all top logic and is about 15 um tall, which makes the die about 163 um tall and about 5.5:1. The exact outline is fixed by the top floorplan script and is stated in the README with the run that measured it.
+The sixteen tiles sit in one row along the north edge, lane 0 at the west, 2 um below the die edge. Channels between tiles are 6.048 um (14 x 0.432) and hold no cells. Sixteen tiles and fifteen channels take 16 x 53.568 + 15 x 6.048 = 947.808 um. With side margins of 4.320 um (10 x 0.432) the die is 956.448 um wide. The south strip under the tiles holds all top logic and is about 15 um tall, which makes the die about 173 um tall and about 5.5:1. The exact outline is fixed by the top floorplan script and is stated in the README with the run that measured it.
 
 Pin order and pitch
 ^^^^^^^^^^^^^^^^^^^
 
-The north edge carries 232 pins a lane, 3,712 in all, in the order of the pin-order file ``flow/pin_order.csv``: lanes west to east, and within each lane the 192 ADC bits by bit plane (bit 0 of samples 0 to 31, then bit 1, up to bit 5), then decisions 0 to 31, then phase bits 0 to 7. Pins sit on M5 at a pitch of four tracks (0.192 um), so a lane's group is 232 x 0.192 = 44.544 um wide and is centred in its tile with 2.568 um on each side. Each die pin lies straight above its tile pin, 2 um away. Clocks, reset, configuration and scan pins are on the south edge, with ``clk_dsp`` in the middle.
+The north edge carries 232 pins a lane, 3,712 in all, in the order of the pin-order file ``flow/pin_order.csv``: lanes west to east, and within each lane the 192 ADC bits by bit plane (bit 0 of samples 0 to 31, then bit 1, up to bit 5), then decisions 0 to 31, then phase bits 0 to 7. Pins sit on M5 at a pitch of four tracks (0.192 um), so a lane's group is 232 x 0.192 = 44.544 um wide and is centred in its tile with 4.512 um (94 tracks) on each side. Each die pin lies straight above its tile pin, 2 um away. Clocks, reset, configuration and scan pins are on the south edge, with ``clk_dsp`` in the middle.
 
 The bit-plane order spreads each sample across the tile's width. The input registers sit under their pins across the whole width, and the order is undone in the cycle that follows (HOLD).
 

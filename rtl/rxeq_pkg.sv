@@ -2,7 +2,7 @@
 package rxeq_pkg;
 
   // Floating taps per lane, 2 to 6
-  localparam int FLOAT_TAPS = 4;
+  localparam int FLOAT_TAPS = 2;
 
   // Word layout
   localparam int SYMBOLS = 32;

@@ -105,7 +105,7 @@ class TileModel:
     Values that the model cannot know are carried as 0 with a cleared known flag.
     """
 
-    def __init__(self, float_taps=4, trace=False):
+    def __init__(self, float_taps=2, trace=False):
         if not 2 <= float_taps <= 6:
             raise ValueError("float_taps must be 2 to 6")
         self.float_taps = float_taps

@@ -117,7 +117,7 @@ class TopModel:
     NAME_known flag. Values that the model cannot know read 0 with the flag clear.
     """
 
-    def __init__(self, float_taps=4):
+    def __init__(self, float_taps=2):
         self.float_taps = float_taps
         self.tiles = [TileModel(float_taps=float_taps) for _ in range(LANES)]
         self.stations = [_Station() for _ in range(LANES)]
