@@ -8,7 +8,7 @@ The testbenches contain no model of their own. All timing, arithmetic and status
 Vector files
 ------------
 
-``python3 model/gen_cases.py`` makes every case in about 40 s on three cores. A name on the command line (``tile_resets``, ``rxeq_lock``, ``reset_x``) makes only that case. The first line of each file says that it is generated, by what and with which seed, and the second says what the case does. Lanes run on ``rxeq.channel.Channel``: random NRZ symbols through a pulse with ISI, one or two reflections between 96 and 351 UI, noise and a slow phase drift. Where a case runs the phase loop, the channel's sampling phase follows the lane's ``pi_code``.
+``python3 model/gen_cases.py`` makes every case in about 40 s on three cores, for the ``FLOAT_TAPS`` that ``rtl/rxeq_pkg.sv`` sets. A name on the command line (``tile_resets``, ``rxeq_lock``, ``reset_x``) makes only that case. The first line of each file says that it is generated, by what and with which seed, and the second says what the case does. Lanes run on ``rxeq.channel.Channel``: random NRZ symbols through a pulse with ISI, one or two reflections between 96 and 351 UI, noise and a slow phase drift. Where a case runs the phase loop, the channel's sampling phase follows the lane's ``pi_code``.
 
 All fields are hexadecimal. A tile file has one line a ``clk_dsp`` cycle:
 
@@ -94,13 +94,18 @@ workload    All sixteen lanes on their own channels, adaptation and the phase lo
             configured through the request stream, the search sweeping every lane,
             register reads, marked words on every lane. Gives the figures and the
             activity for power
-config      Requests to the management registers, the DSP top registers and lanes 0,    DR-1      rxeq_config
-            7, 8 and 15, 16-word packets, address wrap at 0xFF. Every status: bad
-            opcode, bad target, bad length (count 0 or 17, a write header with
-            ``cfg_in_last``, short and long writes, a read with data words), target in
-            reset for a lane and for the DSP domain, and the order of precedence. Gaps
-            on the request stream and backpressure on the response stream, including a
-            response held for 40 cycles
+config      Requests to the management registers, both in one packet, to the DSP top    DR-1      rxeq_config
+            registers and to lanes 0, 7, 8 and 15, 16-word packets, address wrap at
+            0xFF. Every status: bad opcode, bad target, bad length (count 0 or 17, a
+            write header with ``cfg_in_last``, short and long writes, a read with data
+            words), target in reset for a lane and for the DSP domain, and the order
+            of precedence. Gaps on the request stream and backpressure on the response
+            stream, including a response held for 40 cycles
+registers   Every lane, in random order, gets random values in ADAPT (phase loop                  rxeq_registers
+            only), STEP, FFE, DFE, PHASE_CTRL, PHASE, the tap positions and the tap
+            weights through the request stream, and its registers are read back. The
+            lanes carry no samples, so their decisions show h1 and the floating taps,
+            and ``pi_code`` shows the phase loop's gains
 extremes    Full-scale samples on lanes 0, 7, 8 and 15. Lane 0 at the most negative     DR-3,     rxeq_extremes
             coefficients with every tap at -64, lane 15 at the most positive with       DR-4
             every tap at +63, at q = 0, 31, 32 and 255, written through the stream.
@@ -108,14 +113,16 @@ extremes    Full-scale samples on lanes 0, 7, 8 and 15. Lane 0 at the most negat
             lane 8
 search      Lane 3 with one reflection at 200 UI: its first sweep moves a tap to q =    R2-2      rxeq_search
             104. Lane 12 with FLOAT_TAPS + 1 reflections: its first sweep puts the
-            taps on the four largest, and its next two sweeps, with a move scale of
-            1/16, leave them there although the fifth qualifies
+            taps on the largest, and its next two sweeps, with a move scale of
+            1/16, leave them there although the weakest qualifies
 lock        Lane 7 swept over and over. In each sweep one software request to its tap   DR-5,     rxeq_lock
             registers (a write of TAP_POS_1 onto the reflection, a write of TAP_WT_0,   R2-3
             a read of two taps, a two-word write) reaches the bus root in a chosen
-            cycle, from three cycles before the engine takes the lane lock to three
-            after it lets go, until every cycle of the update window is covered. Then
-            16-word tap writes racing the update before, at and inside the window
+            cycle, from eight cycles before the engine takes the lane lock to three
+            after it lets go, until every cycle of the update window is covered. The
+            first two taps are read back after each request, which shows who came
+            first. Then 16-word tap writes racing the update before, at and inside the
+            window
 resets      ``rst_n`` at its minimum of four ``clk_mgmt`` cycles from the start state   DR-1,     rxeq_resets
             and in mid-traffic (adaptation, sweeps, a 16-word write, a stalled          DR-2
             response). DSP_RESET alone and in mid-traffic, LANE_RESET alone with its
@@ -131,7 +138,7 @@ crossing    ``rst_n`` at its minimum length starting in each ``clk_mgmt`` cycle 
             by an access in the first cycle the endpoint takes one
 ==========  ==========================================================================  ========  ==================
 
-``resets`` and ``crossing`` also run from a random start state. Every run compares all 512 decisions and 16 phase codes where known, ``cfg_in_ready``, and the whole response stream. The lane lock run is the longest, at about 43,000 ``clk_dsp`` cycles, because a sweep can race only one software request.
+``resets`` and ``crossing`` also run from a random start state. Every run compares all 512 decisions and 16 phase codes where known, ``cfg_in_ready``, and the whole response stream. The lane lock run is the longest, at about 29,000 ``clk_dsp`` cycles, because a sweep can race only one software request.
 
 Figures
 ^^^^^^^
@@ -151,3 +158,4 @@ What is not covered here
 ------------------------
 
 The testbenches do not exercise scan shift, which has its own simulation. ``snp_data`` is compared at the tile only, and at the top it shows through the search results. The decisions against the transmitted symbols, and the closed-loop quality of adaptation and the phase loop, are the model's own tests (``tests/model``) and are not measured on the RTL.
+

@@ -884,6 +884,15 @@ def top_config(seed):
         raise AssertionError("config: long write went past its count")
     expect([request_header(WRITE, TARGET_MGMT, LANE_RESET, 1), 0, 0], [0, 0, 1], BAD_LENGTH)
 
+    # Both management registers in one packet, each word to its own address
+    case.write(TARGET_MGMT, DSP_RESET, 0, 0x0060)
+    if case.read(TARGET_MGMT, DSP_RESET, 2) != [0, 0x0060]:
+        raise AssertionError("config: two-word management write")
+    case.read(6, regs.DFE, status=IN_RESET)
+    case.read(7, regs.DFE)
+    case.write(TARGET_MGMT, DSP_RESET, 0, 0)
+    case.read(6, regs.DFE)
+
     # Target in reset: one lane, then the whole DSP domain
     case.write(TARGET_MGMT, LANE_RESET, 1 << 5)
     case.run(10)
@@ -920,6 +929,25 @@ def top_config(seed):
     return case
 
 
+def top_registers(seed):
+    case = TopCase("registers", seed, "every register of every lane written with random values "
+                   "through the request stream and read back, with the phase loop running on each "
+                   "lane so that its controls show on pi_code")
+    rng = case.rng
+    top_start(case)
+
+    # Lanes are idle, so the decisions show h1 and the floating taps, and pi_code the phase loop
+    for lane in rng.sample(range(LANES), LANES):
+        case.write(lane, regs.ADAPT, 1 << 10, rng.getrandbits(32), rng.getrandbits(32),
+                   rng.getrandbits(32), rng.getrandbits(32), rng.getrandbits(32))
+        case.write(lane, regs.TAP_POS, *[rng.getrandbits(32) for _ in range(TAPS)])
+        case.write(lane, regs.TAP_WT, *[rng.getrandbits(32) for _ in range(TAPS)])
+        case.read(lane, regs.STEP, 5)
+        case.read(lane, regs.TAP_WT, TAPS)
+    case.run(40)
+    return case
+
+
 def top_extremes(seed):
     case = TopCase("extremes", seed, "full-scale samples on the end and middle lanes, extreme "
                    "coefficients and taps written through the request stream, adaptation at its "
@@ -932,12 +960,17 @@ def top_extremes(seed):
     top_start(case)
 
     # Most negative FFE with every tap at -64, and the most positive with every tap at +63,
-    # at positions 0, 31, 32 and 255
+    # with the taps taking positions 0, 31, 32 and 255 in turn
     case.write(0, regs.FFE, 0x2020, 0x40 | (0x80 << 8))
-    case.write(0, regs.TAP_POS, 0, 31, 32, 255, 0x40, 0x40, 0x40, 0x40)
     case.write(15, regs.FFE, 0x1F1F, 0x3F | (0x7F << 8))
-    case.write(15, regs.TAP_POS, 255, 32, 31, 0, 0x3F, 0x3F, 0x3F, 0x3F)
-    case.run(60)
+    positions = [0, 31, 32, 255]
+    for first in range(0, len(positions), TAPS):
+        chosen = [positions[(first + k) % len(positions)] for k in range(TAPS)]
+        case.write(0, regs.TAP_POS, *chosen)
+        case.write(0, regs.TAP_WT, *[0x40] * TAPS)
+        case.write(15, regs.TAP_POS, *chosen[::-1])
+        case.write(15, regs.TAP_WT, *[0x3F] * TAPS)
+        case.run(60)
 
     # Integrators pushed to their rails, and the phase loop across the wrap
     case.write(7, regs.ADAPT, ADAPT_ALL & ~(1 << 10), step_field(7, 7, 7, 7))
@@ -1156,7 +1189,8 @@ def top_search(seed):
                    "and a lane with FLOAT_TAPS + 1 reflections, where the scale test keeps the taps "
                    "that cancel the largest")
     single = (200, 0.15)
-    several = [(110, 0.20), (150, -0.17), (205, 0.15), (260, -0.13), (320, 0.05)][:TAPS + 1]
+    strong = [(110, 0.20), (150, -0.17), (205, 0.15), (260, -0.13), (230, 0.12), (180, -0.11)]
+    several = strong[:TAPS] + [(320, 0.05)]
     case.use_channel(3, reflections=[single], drift_ppm=0.3, amplitude=14)
     case.use_channel(12, reflections=several, drift_ppm=0.3, amplitude=16)
     top_start(case)
@@ -1242,10 +1276,11 @@ def top_lock(seed):
         lambda: read_packet(lane, regs.TAP_POS + 1, 2),
         lambda: write_packet(lane, regs.TAP_POS + 1, [reflection - 96, 3]),
     ]
-    wanted = list(range(-3, window + 4))
+    wanted = list(range(-8, window + 4))
     long_offsets = [-1, 1, window // 2]
     # One request a sweep, at the first header cycle that lands on an offset still wanted.
-    # Each round then clears the first taps, so that the next update has a move to make.
+    # Each round then reads the first taps, which shows who came first, and clears them, so
+    # that the next update has a move to make.
     sweep = len(seen["select"])
     rounds = 0
     most = 3 * (len(wanted) + len(long_offsets))
@@ -1277,12 +1312,13 @@ def top_lock(seed):
         bridges = len(seen["bridge"])
         case.send(packet)
         case.wait(packet)
-        # A request that comes first takes the lock and delays the engine's
+        # A request that comes first takes the lock and may delay the engine's
         placed = seen["bridge"][bridges] + 1 - predicted
         engine_late = seen["lock"][sweep - 1] != predicted
-        if placed != offset or engine_late != (offset <= 0):
+        if placed != offset or (engine_late and offset > 0):
             raise AssertionError(f"lock: request placed at {placed}, planned {offset}")
         targets.remove(offset)
+        case.read(lane, regs.TAP_POS, 2)
         case.write(lane, regs.TAP_POS, 0, 0, 0)
     if wanted or long_offsets:
         raise AssertionError(f"lock: offsets {wanted + long_offsets} not reached")
@@ -1322,6 +1358,7 @@ TILE_CASES = {
 TOP_CASES = {
     "workload": top_workload,
     "config": top_config,
+    "registers": top_registers,
     "extremes": top_extremes,
     "resets": top_resets,
     "crossing": top_crossing,
