@@ -1,0 +1,62 @@
+# RXEQ: build, check and hand-off entry points (see README)
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+root := $(CURDIR)
+tile_results := $(root)/build/flow/rxeq_tile/results/asap7/rxeq_tile/base
+top_results := $(root)/build/flow/rxeq/results/asap7/rxeq/base
+ODB ?= $(tile_results)/3_3_place_gp.odb
+
+.PHONY: test ci cases model-test bench tile-gp tile top top-synth views signoff \
+        check-tile-floorplan check-tile-floorplan-bad check-top-floorplan-bad reset-x
+
+# Landing checks, as CI runs them
+test ci:
+	bash scripts/ci.sh
+
+# Vector files, from the model
+cases:
+	python3 model/gen_cases.py
+
+model-test:
+	python3 -m pytest -q tests/model
+
+bench:
+	signoff run signoff/rxeq_tile.toml --only lock,design,bench --out build/bench-tile
+	signoff run signoff/rxeq.toml --only lock,design,bench --out build/bench-top
+
+reset-x:
+	bash tests/reset_x/run.sh
+
+# Tile flow
+tile-gp:
+	flow/rxeq_tile/run.sh $(tile_results)/3_3_place_gp.odb
+
+tile:
+	flow/rxeq_tile/run.sh finish
+
+views:
+	flow/rxeq_tile/run.sh views
+
+check-tile-floorplan:
+	openroad -python -no_splash -exit scripts/check_floorplan.py --odb $(ODB)
+
+check-tile-floorplan-bad:
+	$(MAKE) -f tests/cases/check_floorplan.mk swapped-pins
+
+# Top flow
+top-synth:
+	flow/rxeq/run.sh synth
+
+top:
+	flow/rxeq/run.sh views finish
+
+check-top-floorplan-bad:
+	$(MAKE) -f tests/cases/check_top_floorplan.mk bad-top-floorplan
+
+# Every level from a clean checkout to GDS, then sign-off and our own checks
+signoff: tile views top
+	signoff run signoff/rxeq_tile.toml --out build/signoff/rxeq_tile
+	signoff run signoff/rxeq.toml --out build/signoff/rxeq
+	bash tests/reset_x/run.sh
