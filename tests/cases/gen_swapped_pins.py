@@ -7,7 +7,7 @@ import os
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 DBU = 1000
-DIE = (49680, 145800)
+DIE = (53568, 155520)
 TRACK_ORIGIN = 12
 TRACK_PITCH = 48
 PIN_LENGTH = 300
