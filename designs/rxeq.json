@@ -25,16 +25,59 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_dsp", "period_ns": 1.2412, "target_ns": 1.2412},
-    {"port": "clk_mgmt", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk_dsp",
+      "period_ns": 1.2412,
+      "target_ns": 1.2412
+    },
+    {
+      "port": "clk_mgmt",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "bench": null,
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "rxeq_tb",
+    "files": [
+      "tb/rxeq_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=config",
+      "+test=registers",
+      "+test=extremes",
+      "+test=search",
+      "+test=lock",
+      "+test=resets",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=crossing",
+      "+test=crossing +verilator+rand+reset+2 +verilator+seed+13"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/rxeq/top.py",
-  "macros": ["rxeq_tile"],
+  "macros": [
+    "rxeq_tile"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/rxeq/config.mk", "sdc": ["constraints/rxeq.sdc"]},
+  "flow": {
+    "config": "flow/rxeq/config.mk",
+    "sdc": [
+      "constraints/rxeq.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
