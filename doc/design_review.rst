@@ -21,7 +21,7 @@ The plan was read against the requirements in separate passes on ordinary operat
      - A gated register bank never clocks in its synchronous reset, so adapt enables stay unknown after power-up, and a lane reset with adaptation off keeps the old h1.
      - high
      - Every clock gate's enable is ORed with its domain's reset, and the minimum reset length counts that cycle.
-     - four-state Icarus reset check (``tests/reset_x``), ``rxeq_tile:reset`` (lane reset in mid-traffic with adaptation off, against the model), gate-level runs from random starts (signoff gatesim)
+     - four-state Icarus reset check (``tests/reset_x``), ``rxeq_tile:resets`` (lane reset in mid-traffic with adaptation off, against the model), gate-level runs from random starts (signoff gatesim)
    * - DR-3
      - Splitting FLT into two stages makes the floating-tap loop four cycles long, so a tap at 96 UI reads a word that does not exist yet.
      - high
@@ -67,3 +67,8 @@ The plan was read against the requirements in separate passes on ordinary operat
      - medium
      - A software packet that touches a lane's tap registers holds the lane lock from its first to its last access, and releases it at packet end, on error or on reset.
      - ``rxeq:lock`` (a multi-word tap packet racing an update)
+   * - R3-1
+     - The first synthesis of the full RTL at four taps gave 40,490 cells and 4,055 flops, and the placed tile reached 73% utilization in the 49.680 um x 145.8 um outline before the clock tree and hold buffers, against 58% of the final cells.
+     - high
+     - FLOAT_TAPS is 2, from the trial synthesis at 2, 3 and 4 taps, and the tile is 53.568 um x 155.52 um. The die grows to 956.448 um wide and keeps about 5.5:1.
+     - the trial synthesis table in the specification (Tile size), the utilization check on the routed tile (``scripts/check_floorplan.py --final``)
