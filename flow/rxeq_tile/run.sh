@@ -7,6 +7,8 @@
 # every stage's database, so a later call restarts from the first stage whose
 # inputs changed; clean_floorplan and the like force a stage to run again.
 # The target report times the placed tile at SS and draws runs/rxeq_tile_place.png.
+# The target views writes the routed tile's LEF, netlist, SPEF and Liberty at
+# SS, TT and FF into build/flow/rxeq_tile/views, one openroad session a corner.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -16,14 +18,16 @@ cpus=${RXEQ_CPUS:-0-7}
 targets=()
 settings=()
 report=0
+views=0
 for argument in "$@"; do
   case $argument in
     *=*) settings+=("$argument") ;;
     report) report=1 ;;
+    views) views=1 ;;
     *) targets+=("$argument") ;;
   esac
 done
-[ ${#targets[@]} -gt 0 ] || [ $report -eq 1 ] || targets=(place)
+[ ${#targets[@]} -gt 0 ] || [ $report -eq 1 ] || [ $views -eq 1 ] || targets=(place)
 
 # The platform sets DONT_USE_CELLS itself, so only make's command line can add
 # to it. DFFHQx4 has no scan twin.
@@ -46,4 +50,12 @@ if [ $report -eq 1 ]; then
   mkdir -p "$root/runs"
   IMAGE_ODB="$results/3_place.odb" IMAGE_PNG="$root/runs/rxeq_tile_place.png" QT_QPA_PLATFORM=offscreen \
     timeout 600 taskset -c "$cpus" openroad -gui -no_splash "$root/flow/scripts/place_image.tcl"
+fi
+
+if [ $views -eq 1 ]; then
+  for corner in SS TT FF; do
+    VIEW_CORNER=$corner VIEW_DIR="$root/build/flow/rxeq_tile/views" \
+      VIEW_SDC="$root/constraints/rxeq_tile_views.sdc" \
+      orfs run RUN_SCRIPT="$root/flow/scripts/tile_views.tcl" RUN_LOG_NAME_STEM="views_$corner"
+  done
 fi
