@@ -21,6 +21,7 @@ module rxeq_tb;
   logic                 cfg_out_ready;
   logic                 scan_en;
   logic [7:0]           scan_in;
+  // Not compared: the routed netlist drives it from the stitched chains
   logic [7:0]           scan_out;
 
   rxeq dut (
@@ -326,8 +327,6 @@ module rxeq_tb;
       mismatch("mgmt", k, "cfg_out_data", 64'(cfg_out_data), 64'(m_out_data[k]));
     if (m_known[k][KNOWN_OUT_LAST] && cfg_out_last !== m_out_last[k])
       mismatch("mgmt", k, "cfg_out_last", 64'(cfg_out_last), 64'(m_out_last[k]));
-    if (scan_out !== 8'h00)
-      mismatch("mgmt", k, "scan_out", 64'(scan_out), 64'h0);
   endtask
 
   task automatic run_mgmt();

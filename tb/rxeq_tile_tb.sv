@@ -17,6 +17,7 @@ module rxeq_tile_tb;
   logic [63:0]  snp_data;
   logic         scan_en;
   logic [7:0]   scan_in;
+  // Not compared: the routed netlist drives it from the stitched chains
   logic [7:0]   scan_out;
 
   rxeq_tile dut (
@@ -107,8 +108,6 @@ module rxeq_tile_tb;
       mismatch("reg_rdata", 64'(reg_rdata), 64'(want_rdata));
     if (known[KNOWN_SNP] && snp_data !== want_snp)
       mismatch("snp_data", snp_data, want_snp);
-    if (scan_out !== 8'h00)
-      mismatch("scan_out", 64'(scan_out), 64'h0);
   endtask
 
   // Throughput and latency, taken from the pins
