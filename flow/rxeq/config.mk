@@ -40,8 +40,8 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # Floorplan: sizes derived in top_floorplan.tcl, which checks them
-export DIE_AREA = 0 0 894.24 162.92
-export CORE_AREA = 4.32 1.08 889.92 160.92
+export DIE_AREA = 0 0 956.448 172.64
+export CORE_AREA = 4.32 1.08 952.128 170.64
 export RXEQ_PIN_ORDER = $(RXEQ_ROOT)/flow/pin_order.csv
 export FOOTPRINT_TCL = $(RXEQ_SCRIPTS)/top_floorplan.tcl
 export MACRO_PLACE_HALO = 0 0

@@ -4,20 +4,20 @@
 # the 0.054 um site and the 0.048 um M5 pitch, so each tile lands on the same
 # site and M5 grid and a die pin can sit straight above its tile pin:
 #
-#   tile             49.680 um (115 x 0.432)
+#   tile             53.568 um (124 x 0.432)
 #   channel           6.048 um (14 x 0.432), no rows
 #   side margin       4.320 um (10 x 0.432)
-#   tile pitch       55.728 um (129 x 0.432)
-#   die width       894.240 um = 2 x 4.320 + 16 x 49.680 + 15 x 6.048
+#   tile pitch       59.616 um (138 x 0.432)
+#   die width       956.448 um = 2 x 4.320 + 16 x 53.568 + 15 x 6.048
 #
 # Up the die, the tile bottom is a multiple of 2.16 um, which keeps the rows
 # (0.27 um) and the M4 tracks (0.048 um) of tile and top in line:
 #
 #   strip rows        1.080 to 14.580 um (50 rows)
 #   gap               0.540 um
-#   tile             15.120 to 160.920 um (145.8 um, 540 rows)
+#   tile             15.120 to 170.640 um (155.52 um, 576 rows)
 #   north margin      2.000 um
-#   die height      162.920 um, so the die is 5.49:1
+#   die height      172.640 um, so the die is 5.54:1
 
 set block [ord::get_db_block]
 set tile_master [[ord::get_db] findMaster rxeq_tile]

@@ -4,7 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 LEFS = --lef $(LEF_DIR)/asap7_tech_1x_201209.lef --lef $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
        --lef tests/cases/top_floorplan_bad_tile.lef
-EXPECTED = "off the 0.432 um grid" "top at 160.650 um" "cells between lanes 3 and 4" \
+EXPECTED = "off the 0.432 um grid" "top at 170.370 um" "cells between lanes 3 and 4" \
            "adc_data\[12\] at x" "clk_dsp is not on the south edge" "scan_in\[0\] is not at the south-west" \
            "routed above M7"
 
