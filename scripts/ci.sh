@@ -37,7 +37,7 @@ step tile-floorplan-bad make -s check-tile-floorplan-bad
 step top-floorplan-bad make -s check-top-floorplan-bad
 step tile-early signoff run signoff/rxeq_tile.toml --early "$tile_odb" --out "$out/early-tile"
 step top-synth make -s top-synth
-step top-early signoff run signoff/rxeq.toml --early build/flow/rxeq/results/asap7/rxeq/base/1_synth.v --out "$out/early-top"
+step top-early signoff run signoff/rxeq.toml --early build/flow/rxeq/results/asap7/rxeq/base/1_2_yosys.v --out "$out/early-top"
 
 echo
 for name in "${failures[@]}"; do
