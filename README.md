@@ -1,0 +1,64 @@
+# RXEQ
+
+RXEQ is the DSP receive equalizer of a 16-lane 25.78 Gb/s NRZ backplane transceiver, in ASAP7 at 805.664 MHz. Each of sixteen hardened lane tiles takes 32 six-bit ADC samples per cycle and returns 32 decisions and an 8-bit phase-interpolator code, using a three-tap FFE, a loop-unrolled DFE, floating taps for reflections 96 to 351 UI back, sign-sign LMS adaptation and a Mueller-Müller timing loop. A control top holds the configuration endpoint on a 200 MHz management clock, the register bus to the tiles and a reflection search that places the floating taps. The design is written in SystemVerilog and implemented with OpenROAD-flow-scripts and our own floorplan, grid, clock, scan and repair scripts.
+
+![Top floorplan: sixteen tiles along the north edge, the control strip below](runs/rxeq_place.png)
+
+**Status: not signed off.** Both levels are placed at the real clocks, and the tile is routed to GDS. The open items are listed under "Open items" and in `signoff/pending`.
+
+## Targets and results
+
+| Target (requirements) | Result | Run |
+|---|---|---|
+| Throughput 412.5 Gb/s (512 decisions a cycle at 1.2412 ns) | 512 decisions a cycle measured, 412.5 Gb/s | top bench `+test=workload`, commit f1efff8 |
+| Latency within 10 cycles, pin to pin | 7 cycles from the cycle a word is driven to the cycle its decisions are on the pins (6 after capture) | tile and top bench `+test=workload`, commit f1efff8 |
+| Tap-1 select in one cycle, floating-tap loop within 3 cycles | RES resolves on the previous word's d[31] in one cycle; FLT, SPEC, RES span three stages | RTL structure; `rxeq_tile:extremes` (q = 0, 31, 32, 255) |
+| Bit-exact against the model | every decision, phase code, snoop word and register read agrees, cycle by cycle | `signoff --only bench` on both levels, commit f1efff8 |
+| DSP clock 805.664 MHz at SS, hold at SS and FF | tile routed: setup +20.2 ps, hold -6.0 ps at SS (scan-in to SI) | `build/signoff/rxeq_tile`, commit c3d0e14 |
+| | top placed: setup -3.1 ps at SS (search engine), tile views from the placed tile | `runs/rxeq_place.rst`, commit 7ddf991 |
+| About 30,000 cells a tile, 13,000 in the top | tile 32,537 synthesized (FLOAT_TAPS = 2); top 26,791 synthesized | flow synthesis, commits d7066d3 and 7ddf991 |
+| Tile utilization 58% | 53.3% placed; routed figure in `runs/` | `runs/rxeq_tile_place.rst` |
+| Outline about 5.5:1 | 956.448 um x 172.640 um, 5.54:1 | top floorplan, commit 7ddf991 |
+| Channels at most 10 um | 6.048 um, no cells | `scripts/check_top_floorplan.py`, commit 7ddf991 |
+| 3,712 lane pins on the north edge in pin-file order | passes | `scripts/check_floorplan.py`, `scripts/check_top_floorplan.py` |
+| SLVT at most 35% per level | tile 0.0%, top 0.3% at placement | place reports |
+| RVT at least 30% after recovery | not run (no leakage-recovery ECO yet) | |
+| Static IR drop 1% tile, 2% top | not measured yet | |
+| Coverage 90% lines and branches | tile 100% / 100%, top passes | `signoff --only coverage`, commit f1efff8 |
+| Mutants | tile 30/30 and 20/20 caught; top passes with 5 survivors | `signoff --only mutants` |
+
+## Running
+
+The project needs the tools installed on the `chip` machine: `signoff` (the sign-off command, which judges every level), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3 with pytest and NumPy.
+
+| Command | What it does |
+|---|---|
+| `make test` | the landing checks, as CI runs them (`scripts/ci.sh`) |
+| `make cases` | regenerates every vector file in `tests/cases` from the model |
+| `make model-test` | the model's own tests |
+| `make tile`, `make views`, `make top` | the flows: tile to GDS, the tile's hand-off views, the top |
+| `make signoff` | rebuilds every level from a clean checkout and runs `signoff` and our own checks |
+
+`build/` holds every result and is never committed.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `model/` | the Python reference model and the case generator |
+| `tb/`, `tests/` | the testbenches, generated cases, model tests and the four-state reset check |
+| `constraints/` | SDC by level and mode |
+| `flow/` | ORFS configurations, hook scripts and the pin-order file |
+| `signoff/` | sign-off configuration of each level, locked limits and the pending list |
+| `scripts/` | our own checks and the CI sequence |
+| `doc/` | specification, interface specification, design review, verification plan, model |
+| `runs/` | run records and layout pictures |
+
+## Open items
+
+- The tile's sign-off run fails hold by 6 ps on two scan-in paths, and structure on the unused register-bus bits (`reg_wdata[31:22]`, `reg_rdata[31:22]`).
+- The top is not yet routed, so its timing, power, IR drop, DRC and LVS are not measured.
+- The leakage-recovery ECO, the leakage report at TT and the hand-off release have not been run.
+- The top's synthesized size (26,791 cells) is twice its estimate, mostly in the search engine (12,016 cells).
+- The four-state reset check does not catch a register-bank clock gate without its reset term, because Icarus clocks the reset in through an unknown enable. The tile bench's reset runs catch that fault.
