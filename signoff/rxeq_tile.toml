@@ -4,8 +4,8 @@ design = "designs/rxeq_tile.json"
 
 [files]
 synth = "build/flow/rxeq_tile/results/asap7/rxeq_tile/base/1_2_yosys.v"
-odb = "build/flow/rxeq_tile/results/asap7/rxeq_tile/base/6_final.odb"
-gds = "build/flow/rxeq_tile/results/asap7/rxeq_tile/base/6_final.gds"
+odb = "build/flow/rxeq_tile/results/asap7/rxeq_tile/eco/6_final.odb"
+gds = "build/flow/rxeq_tile/results/asap7/rxeq_tile/eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -25,6 +25,18 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "each scan chain ends on a negative-level lockup latch ahead of its scan_out port"
+
+# No tile register is wider than 22 bits (PHASE_CTRL), and unused bits of
+# the 32-bit register bus read 0 and ignore writes
+[[allow]]
+what = "constant_output"
+names = ["reg_rdata[22]", "reg_rdata[23]", "reg_rdata[24]", "reg_rdata[25]", "reg_rdata[26]", "reg_rdata[27]", "reg_rdata[28]", "reg_rdata[29]", "reg_rdata[30]", "reg_rdata[31]"]
+reason = "bits 22 to 31 of every tile register read 0"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "bits 22 to 31 of every tile register ignore writes"
 
 # Port budgets of the tile: the top's north budgets plus 15 ps of wire at the
 # north edge, and 40% of the period on the tile side of the strip boundary

@@ -7,8 +7,11 @@
 # every stage's database, so a later call restarts from the first stage whose
 # inputs changed; clean_floorplan and the like force a stage to run again.
 # The target report times the placed tile at SS and draws runs/rxeq_tile_place.png.
-# The target views writes the routed tile's LEF, netlist, SPEF and Liberty at
-# SS, TT and FF into build/flow/rxeq_tile/views, one openroad session a corner.
+# The target eco repairs timing on the routed database (6_final of the base
+# variant) and routes the change, as the variant eco; the final report and
+# GDS follow. The target views writes the routed tile's LEF, netlist, SPEF
+# and Liberty at SS, TT and FF into build/flow/rxeq_tile/views, one openroad
+# session a corner, from the variant given (FLOW_VARIANT=eco after an ECO).
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -19,15 +22,17 @@ targets=()
 settings=()
 report=0
 views=0
+eco=0
 for argument in "$@"; do
   case $argument in
     *=*) settings+=("$argument") ;;
     report) report=1 ;;
     views) views=1 ;;
+    eco) eco=1 ;;
     *) targets+=("$argument") ;;
   esac
 done
-[ ${#targets[@]} -gt 0 ] || [ $report -eq 1 ] || [ $views -eq 1 ] || targets=(place)
+[ ${#targets[@]} -gt 0 ] || [ $report -eq 1 ] || [ $views -eq 1 ] || [ $eco -eq 1 ] || targets=(place)
 
 # The platform sets DONT_USE_CELLS itself, so only make's command line can add
 # to it. DFFHQx4 has no scan twin.
@@ -50,6 +55,18 @@ if [ $report -eq 1 ]; then
   mkdir -p "$root/runs"
   IMAGE_ODB="$results/3_place.odb" IMAGE_PNG="$root/runs/rxeq_tile_place.png" QT_QPA_PLATFORM=offscreen \
     timeout 600 taskset -c "$cpus" openroad -gui -no_splash "$root/flow/scripts/place_image.tcl"
+fi
+
+if [ $eco -eq 1 ]; then
+  routed=$(orfs print-RESULTS_DIR | sed -n 's/^RESULTS_DIR: //p')
+  patched=$(orfs print-RESULTS_DIR FLOW_VARIANT=eco | sed -n 's/^RESULTS_DIR: //p')
+  mkdir -p "$patched"
+  for suffix in odb sdc spef; do
+    cp "$routed/6_final.$suffix" "$patched/6_0_eco.$suffix"
+  done
+  orfs run RUN_SCRIPT="$root/flow/scripts/tile_eco.tcl" RUN_LOG_NAME_STEM=6_0_eco FLOW_VARIANT=eco \
+    DONT_USE_CELLS="$dont_use"
+  orfs do-6_report do-gds FLOW_VARIANT=eco DONT_USE_CELLS="$dont_use"
 fi
 
 if [ $views -eq 1 ]; then
