@@ -1,7 +1,7 @@
 # RXEQ top: sign-off configuration of the top level with its sixteen tiles
 include = ["signoff/rxeq.limits.toml", "signoff/rxeq_power.toml"]
 design = "designs/rxeq.json"
-patience = 3
+patience = 6
 
 # stage picks the database, for a check ahead of routing: -D stage=3_place
 [vars]
@@ -20,13 +20,12 @@ sdc = ["constraints/rxeq_func.sdc", "constraints/rxeq.sdc"]
 name = "shift"
 sdc = ["constraints/rxeq_shift.sdc", "constraints/rxeq.sdc"]
 
-# The tile as placed sixteen times: views written by flow/rxeq/run.sh from
-# the tile's database, one corner a session
+# The routed tile as placed sixteen times, by its hand-off views
 [[macro]]
 name = "rxeq_tile"
-lef = "build/flow/rxeq/tile_views/rxeq_tile.lef"
+lef = "build/flow/rxeq_tile/views/rxeq_tile.lef"
 gds = "build/flow/rxeq_tile/results/asap7/rxeq_tile/base/6_final.gds"
-lib = { slow = "build/flow/rxeq/tile_views/rxeq_tile_SS.lib", typical = "build/flow/rxeq/tile_views/rxeq_tile_TT.lib", fast = "build/flow/rxeq/tile_views/rxeq_tile_FF.lib" }
+lib = { slow = "build/flow/rxeq_tile/views/rxeq_tile_SS.lib", typical = "build/flow/rxeq_tile/views/rxeq_tile_TT.lib", fast = "build/flow/rxeq_tile/views/rxeq_tile_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -15,10 +15,11 @@ export VERILOG_FILES ?= $(RXEQ_RTL)/rxeq_pkg.sv \
                           $(sort $(wildcard $(RXEQ_RTL)/rxeq*.sv)))
 export SDC_FILE = $(RXEQ_ROOT)/constraints/rxeq.sdc
 
-# Tile views, written by run.sh from the tile's placed database
-export RXEQ_TILE_VIEWS ?= $(RXEQ_ROOT)/build/flow/rxeq/tile_views
+# Tile views: the routed tile's hand-off, and its GDS for the merge
+export RXEQ_TILE_VIEWS ?= $(RXEQ_ROOT)/build/flow/rxeq_tile/views
 export ADDITIONAL_LEFS = $(RXEQ_TILE_VIEWS)/rxeq_tile.lef
 export ADDITIONAL_LIBS = $(RXEQ_TILE_VIEWS)/rxeq_tile_SS.lib
+export ADDITIONAL_GDS = $(RXEQ_ROOT)/build/flow/rxeq_tile/results/asap7/rxeq_tile/base/6_final.gds
 
 # Corners: synthesis maps at SS, the flow repairs at SS and FF
 export CORNER = WC
@@ -64,3 +65,18 @@ export POST_DETAIL_PLACE_TCL = $(RXEQ_SCRIPTS)/top_place_repair.tcl
 export PLACE_DENSITY = 0.55
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 10
+
+# Clock tree. top_clock_trunk.tcl places the clk_dsp trunk and hands the tree
+# builder only the tap nets, the clock gate's net and clk_mgmt. The flow's own
+# repair after the tree is replaced by top_cts_repair.tcl, which reads the SDC
+# again so that port delays count from the built tree.
+export RXEQ_SDC = $(RXEQ_ROOT)/constraints/rxeq.sdc
+export PRE_CTS_TCL = $(RXEQ_SCRIPTS)/top_clock_trunk.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(RXEQ_SCRIPTS)/top_cts_repair.tcl
+
+# Routing: signals on M2 to M7, M8 and M9 carry only the grid. Clock nets
+# start at M5, so that the trunk runs on M6 along the strip.
+export MIN_CLK_ROUTING_LAYER = M5
+export PRE_FINAL_REPORT_TCL = $(RXEQ_SCRIPTS)/top_final_rc.tcl
+export SKIP_REPORT_METRICS = 1

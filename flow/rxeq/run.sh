@@ -3,19 +3,22 @@
 #
 #   flow/rxeq/run.sh [views] [TARGET...] [VARIABLE=VALUE...]
 #
-# "views" writes the tile's LEF and its Liberty at SS, TT and FF from the
-# tile's placed database (RXEQ_TILE_ODB) into build/flow/rxeq/tile_views.
-# The default target is place (synthesis to detailed placement), for example
+# The top reads the routed tile's hand-off views from
+# build/flow/rxeq_tile/views. "views" checks that they are there, or, with
+# RXEQ_TILE_ODB naming an unrouted tile database, writes early views from it
+# into build/flow/rxeq/tile_views and uses those instead. The default target
+# is place (synthesis to detailed placement), for example
 #
-#   flow/rxeq/run.sh views place
-#   flow/rxeq/run.sh clean_place place
+#   flow/rxeq/run.sh views finish
+#   RXEQ_TILE_ODB=.../3_place.odb flow/rxeq/run.sh views place
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
-cpus=${RXEQ_CPUS:-8-11}
-tile_odb=${RXEQ_TILE_ODB:-$root/build/flow/rxeq_tile/results/asap7/rxeq_tile/base/3_place.odb}
-views=${RXEQ_TILE_VIEWS:-$root/build/flow/rxeq/tile_views}
+cpus=${RXEQ_CPUS:-8-13}
+tile_odb=${RXEQ_TILE_ODB:-}
+views=${RXEQ_TILE_VIEWS:-$root/build/flow/rxeq_tile/views}
+[ -z "$tile_odb" ] || views=${RXEQ_TILE_VIEWS:-$root/build/flow/rxeq/tile_views}
 
 targets=()
 settings=()
@@ -30,10 +33,14 @@ done
 # Tile views, one corner a session
 if [ "${targets[0]}" = views ]; then
   for corner in SS TT FF; do
+    [ -n "$tile_odb" ] || continue
     TILE_ODB=$tile_odb ABSTRACT_CORNER=$corner ABSTRACT_DIR=$views \
       PLATFORM_DIR=$flow_home/platforms/asap7 \
       taskset -c "$cpus" openroad -no_init -threads 4 -exit \
       "$root/flow/scripts/top_tile_abstract.tcl"
+  done
+  for view in rxeq_tile.lef rxeq_tile_SS.lib rxeq_tile_TT.lib rxeq_tile_FF.lib; do
+    [ -s "$views/$view" ] || { echo "run.sh: no tile view $views/$view" >&2; exit 1; }
   done
   targets=("${targets[@]:1}")
   [ ${#targets[@]} -gt 0 ] || exit 0
@@ -48,7 +55,7 @@ orfs() {
     DESIGN_CONFIG="$root/flow/rxeq/config.mk" \
     WORK_HOME="$root/build/flow/rxeq" \
     RXEQ_TILE_VIEWS="$views" \
-    NUM_CORES=4 "${settings[@]}" "$@"
+    NUM_CORES=6 "${settings[@]}" "$@"
 }
 
 # SLVT is barred from synthesis and left to timing repair
