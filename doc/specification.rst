@@ -112,7 +112,16 @@ The 58% counts the final cells, so the figure that decides is the utilization of
 Die and channels
 ^^^^^^^^^^^^^^^^
 
-The sixteen tiles sit in one row along the north edge, lane 0 at the west, 2 um below the die edge. Channels between tiles are 6.048 um (14 x 0.432) and hold no cells. Sixteen tiles and fifteen channels take 16 x 53.568 + 15 x 6.048 = 947.808 um. With side margins of 4.320 um (10 x 0.432) the die is 956.448 um wide. The south strip under the tiles holds all top logic and is about 15 um tall, which makes the die about 173 um tall and about 5.5:1. The exact outline is fixed by the top floorplan script and is stated in the README with the run that measured it.
+The sixteen tiles sit in one row along the north edge, lane 0 at the west, 2 um below the die edge. Channels between tiles are 6.048 um (14 x 0.432) and hold no cells. Sixteen tiles and fifteen channels take 16 x 53.568 + 15 x 6.048 = 947.808 um. With side margins of 4.320 um (10 x 0.432) the die is 956.448 um wide. The south strip under the tiles holds all top logic and is about 15 um tall, which makes the die about 173 um tall. The outline fixed at RTL freeze is the one that the top floorplan run measured (``runs/rxeq_place.rst``, commit 7ddf991):
+
+=============================  ===========================================================
+Item                           Value
+=============================  ===========================================================
+Die width                      956.448 um (2 x 4.320 + 16 x 53.568 + 15 x 6.048)
+Die height                     172.640 um (2 um margin, 155.52 um of tile, 15.12 um of strip)
+Die area                       165,121 um2
+Aspect ratio                   5.54 : 1
+=============================  ===========================================================
 
 Pin order and pitch
 ^^^^^^^^^^^^^^^^^^^

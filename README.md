@@ -4,6 +4,8 @@ RXEQ is the DSP receive equalizer of a 16-lane 25.78 Gb/s NRZ backplane transcei
 
 ![Top floorplan: sixteen tiles along the north edge, the control strip below](runs/rxeq_place.png)
 
+**RTL freeze:** the RTL is frozen at commit d7066d3 (`FLOAT_TAPS` = 2). The outline that follows from it, 956.448 um x 172.640 um (5.54:1), is derived in the specification (Die and channels). Later RTL changes need a reason from a report, a review or a failing test.
+
 **Status: not signed off.** Both levels are placed at the real clocks, and the tile is routed to GDS. The open items are listed under "Open items" and in `signoff/pending`.
 
 ## Targets and results
