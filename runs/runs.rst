@@ -1,0 +1,48 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is at SS unless marked, in
+ps. Placement and global-route rows are the flow's own figures (estimated
+parasitics); routed rows are sign-off's, with extracted parasitics in every
+mode and corner. Hold before the clock tree is with ideal clocks. DRC counts
+the router's markers at the end of detailed routing. Area is the cell area
+with taps, and the utilization is of the core.
+
+Lane tile
+---------
+
+=============================================  ==========  ========  ========  ==============  ========  =====  ===================
+Run                                            Stage       WNS       TNS       Hold            Overflow  DRC    Area
+=============================================  ==========  ========  ========  ==============  ========  =====  ===================
+Four taps, 49.680 um outline, earlier RTL      placement   -125.3    -3,970.5  n/a             n/a       n/a    39,334 cells, 74.8%
+Four taps, intermediate RTL, placement repair  placement   -8.6      -69.6     n/a             n/a       n/a    37,813 cells, 71.0%
+Four taps, committed RTL                       placement   +68.8     0.0       +10.4           n/a       n/a    5,278 um2, 73.1%
+Two taps, 53.568 um x 155.52 um outline        placement   +78.5     0.0       +8.5            n/a       n/a    4,421 um2, 53.3%
+Clock tree and own repair at SS and FF         CTS         +43.0     0.0       +9.6 (FF)       n/a       n/a    4,572 um2, 55.1%
+Global route                                   GRT         +6.6      0.0       +10.0 (FF)      0         n/a    4,577 um2, 55.1%
+Detailed route, sign-off                       GDS         +20.2     0.0       -6.0 (FF)       0         0      4,577 um2, 55.1%
+Hold ECO on the routed tile, sign-off          GDS         +19.7     0.0       +9.2            0         0      4,580 um2, 55.2%
+=============================================  ==========  ========  ========  ==============  ========  =====  ===================
+
+The runs are described in ``runs/rxeq_tile_place.rst`` (placement) and
+``runs/rxeq_tile_route.rst`` (clock tree to sign-off).
+
+Top
+---
+
+Hold on the placed rows is with ideal clocks. Area is the strip's cell area,
+tiles aside.
+
+=============================================  ==========  ========  ===========  ==============  ========  =====  ===================
+Run                                            Stage       WNS       TNS          Hold            Overflow  DRC    Area
+=============================================  ==========  ========  ===========  ==============  ========  =====  ===================
+Four taps, no repair at placement              placement   -449.5    -143,951.2   n/a             n/a       n/a    33.7%
+Four taps, repair at placement                 placement   -13.9     -104.2       n/a             n/a       n/a    33.8%
+Two taps, tile views from the placed tile      placement   -3.1      -13.4        +23.3           n/a       n/a    3,894 um2, 30.4%
+Routed tile's views                            placement   -4.2      -29.9        n/a             n/a       n/a    n/a
+Own clk_dsp trunk, repair at SS and FF         CTS         -1.8      -3.0         +8.0            n/a       n/a    4,403 um2
+Global route                                   GRT         n/a       n/a          n/a             open      n/a    n/a
+=============================================  ==========  ========  ===========  ==============  ========  =====  ===================
+
+The runs are described in ``runs/rxeq_place.rst`` (placement) and
+``runs/rxeq_route.rst`` (routed tile views, clock tree, global route).
