@@ -46,8 +46,9 @@ check-tile-floorplan-bad:
 	$(MAKE) -f tests/cases/check_floorplan.mk swapped-pins
 
 # Top flow
+# Synthesis of the top on views of the tile database named by ODB, as CI has no routed tile
 top-synth:
-	flow/rxeq/run.sh synth
+	RXEQ_TILE_ODB=$(ODB) flow/rxeq/run.sh views synth
 
 top:
 	flow/rxeq/run.sh views finish
