@@ -140,6 +140,8 @@ foreach iterm [$port_net getITerms] {
 }
 
 lassign [node $pins 0] root_input root_x
+set root_output [[[lindex [$root_input getITerms] 0] getInst] findITerm Y]
+set root_output [$root_output getNet]
 foreach iterm [$root_input getITerms] {
   $iterm disconnect
   $iterm connect $port_net
@@ -161,16 +163,16 @@ foreach iterm $top_sinks {
 }
 
 # A clock gate's subtree is built on its own and is not balanced against the
-# local trees. The gate therefore takes its clock from the tap itself, ahead
-# of the local chain, since its own subtree is deeper.
+# local trees. Fed from a tap, the search engine's flops came 200 ps after
+# the tile registers. The gate now takes the root's output, so that its flops
+# come early, and top_cts_repair.tcl delays its clock with a buffer chain
+# until they arrive with the local trees' sinks.
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     set clock [$inst findITerm CLK]
-    set local [$clock getNet]
-    set tap [lsearch -inline -exact -index 0 $taps $local]
-    if {$tap eq ""} continue
+    if {[lsearch -exact -index 0 $taps [$clock getNet]] < 0} continue
     $clock disconnect
-    $clock connect [lindex $tap 2]
+    $clock connect $root_output
   }
 }
 

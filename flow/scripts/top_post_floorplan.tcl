@@ -106,5 +106,8 @@ for {set lane 0} {$lane < 16} {incr lane} {
 # south pins
 set die [$block getDieArea]
 set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+# The middle fence gets a lower fill than the stations. At 0.5 it came out of
+# repair at 59 to 68% of its area, and global route overflowed over it.
 set engines [cells_of {u_endpoint/* u_bridge/* u_bus/* u_reset/* u_search/*}]
-fence middle $engines $middle $strip_bottom $strip_top $fence_fill $taken
+set middle_fill 0.4
+fence middle $engines $middle $strip_bottom $strip_top $middle_fill $taken
