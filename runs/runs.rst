@@ -41,8 +41,12 @@ Four taps, repair at placement                 placement   -13.9     -104.2     
 Two taps, tile views from the placed tile      placement   -3.1      -13.4        +23.3           n/a       n/a    3,894 um2, 30.4%
 Routed tile's views                            placement   -4.2      -29.9        n/a             n/a       n/a    n/a
 Own clk_dsp trunk, repair at SS and FF         CTS         -1.8      -3.0         +8.0            n/a       n/a    4,403 um2
-Global route                                   GRT         n/a       n/a          n/a             open      n/a    n/a
+Global route, first run                        GRT         n/a       n/a          n/a             36,929    n/a    n/a
+Gate balanced, fences at 0.4, density 0.42     CTS         +1.5      0.0          +7.8            n/a       n/a    n/a
+Same, lower M3 to M7 adjustments               GRT         n/a       n/a          n/a             16,113    n/a    n/a
 =============================================  ==========  ========  ===========  ==============  ========  =====  ===================
 
 The runs are described in ``runs/rxeq_place.rst`` (placement) and
-``runs/rxeq_route.rst`` (routed tile views, clock tree, global route).
+``runs/rxeq_route.rst`` (routed tile views, clock tree, global route). Top
+overflow is the sum over the congestion report's entries, at iteration 20 for
+the first run and 15 for the current one, and neither run converged.

@@ -1,14 +1,11 @@
 Top on the routed tile, clock tree and global route
 ===================================================
 
-The top now reads the routed tile's hand-off views (LEF, and Liberty at SS,
-TT and FF from ``build/flow/rxeq_tile/views``) in place of the views that it
-wrote itself from the tile's placed database. It was taken again from
-synthesis through detailed placement, its own ``clk_dsp`` trunk and the clock
-tree, with ``flow/rxeq/run.sh views place`` and then ``cts``, on six cores.
-Global route was started with ``finish`` and was still removing overflow
-when this record was written, so the top has no routed database, GDS or
-sign-off run yet.
+The top reads the routed tile's hand-off views (LEF, and Liberty at SS, TT
+and FF from ``build/flow/rxeq_tile/views``). It was taken from the floorplan
+through its own ``clk_dsp`` trunk, the clock tree and global route with
+``flow/rxeq/run.sh finish``. Global route still ends with overflow, so the
+top has no routed database, GDS or sign-off run yet.
 
 Clock tree
 ----------
@@ -33,8 +30,9 @@ cell that is not a member out of a fence, exclusive or inclusive::
 
 The strip is placed by then, and the last legalizations move cells little.
 
-Latency at SS, from the built tree with placement parasitics (clock wires
-estimated on M6, where the trunk runs):
+Latency at SS, from the first run's tree with placement parasitics (clock
+wires estimated on M6, where the trunk runs). The trunk has not changed since,
+so only the gated branch's row is new:
 
 =============================================  =====================
 Figure                                         Value
@@ -42,62 +40,112 @@ Figure                                         Value
 ``clk_dsp`` pin to tile clock pin              277 to 286 ps
 Tile insertion from its SS Liberty             106 to 154 ps
 ``clk_dsp`` pin to tile registers              383 to 440 ps (limit 450)
-Search engine flops behind the gate            up to 656 ps
+Search engine flops behind the gate, mean      420 ps (568 before)
 ``clk_mgmt`` latency, skew                     197 to 239 ps, 42 ps
 =============================================  =====================
 
-The search engine's 1,661 flops sit behind one clock gate, whose subtree the
-tree builder builds on its own and does not balance against the taps. Fed from
-the root, the gate's flops arrived at 224 ps, about 200 ps before the tile
-registers. Fed from the tap next to it, they arrive up to 656 ps, about 200 ps
-after. That lateness is what the hold repair then paid for.
+The search engine's flops (1,660 sinks) sit behind one clock gate, whose
+subtree the tree builder builds on its own and does not balance against the
+local trees. Fed from the tap next to it, as in the first run, they arrived
+at a mean of 568 ps and up to 656 ps, against 416 ps for the local trees'
+sinks. That lateness is what the hold repair then paid for.
+
+The gate now takes the trunk root's output, so that its flops come early.
+``top_cts_repair.tcl`` then puts BUFx2 cells ahead of the gate's clock pin,
+one at a time, until the mean SS arrival of its flops reaches that of the
+local trees' sinks, which stand in for the tile registers::
+
+    gated branch: u_search/u_gate/u_cell, 1660 sinks, 4 delay buffers, mean arrival 420.4 ps against 415.8 ps on 2882 local sinks
 
 Repair after the tree
 ---------------------
 
 ``SKIP_CTS_REPAIR_TIMING`` is set, and ``top_cts_repair.tcl`` reads the SDC
 again with the tree built, so that the port delays count from the mean
-register arrival, and repairs setup and then hold with SS and FF loaded::
+register arrival, and repairs setup and then hold with SS and FF loaded. The
+first run and the current one (gate on the root with its delay chain, and
+the spread placement below)::
 
-    [INFO RSZ-0094] Found 324 endpoints with setup violations.
     [INFO RSZ-0046] Found 958 endpoints with hold violations.
     [INFO RSZ-0032] Inserted 5050 hold buffers.
 
-=================================  =============  =============
-Figure                             Before repair  After repair
-=================================  =============  =============
-Worst setup slack at SS            -66.6 ps       -1.8 ps
-Total negative slack at SS         n/a            -3.0 ps
-Worst hold slack                   -199.5 ps      +8.0 ps
-Hold buffers                       0              5,050
-=================================  =============  =============
+    [INFO RSZ-0046] Found 1570 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 1790 hold buffers.
 
-Placement on the routed views gave -4.2 ps of setup slack and -29.9 ps of TNS
-at SS, against -3.1 ps and -13.4 ps on the placed views, so the placement
-result holds. ``signoff run signoff/rxeq.toml -D stage=4_cts --only
-placement,macros,grid,levels`` passes placement, grid and macros on the built
-tree, so the routed tile's LEF and Liberty agree with the layout. It fails
-levels, because the tile's own run judged its ECO GDS and ended FAIL, while the
-top merges the base GDS that the hand-off views were written from.
+The hold endpoints are more but shallower, so a third of the buffers cover
+them. A run with the gate fix alone, at the old placement density, needed
+1,541.
 
 Global route
 ------------
 
-Global route (M2 to M7 for signals, M5 to M7 for clocks) reported overflow
-after its first pass and was past its eighteenth of 30 extra iterations about
-15 minutes in. Its congestion report was not yet written, so where the
-overflow lies is not known. The likely places are the middle of the strip,
-where the search engine and most of the 5,050 hold buffers sit, and the
-strip's horizontal tracks, which carry the register bus and the snoop chain
-the whole width of the die under tiles that block M1 to M6.
+The congestion reports (``congestion-N.rpt``, every five extra iterations)
+name each overflowing cell of the routing grid. In the first run almost all
+the overflow lay between x = 300 and 500 um, which is the middle fence with
+the search engine. Two kinds of entry make it up. In the strip, horizontal
+cells are full::
+
+    srcs: net:u_search/net4105 net:station_snoop\[327\] ... net:clknet_2_1__leaf_u_search\/clk_engine
+    comment: capacity:24 usage:26 overflow:2
+    bbox = (369.3600, 13.1100) - (369.9300, 13.6800) on Layer -
+
+and the router, short of room there, takes search engine nets up over the
+tiles, where M2 to M6 are blocked and the capacity is zero::
+
+    srcs: net:u_search/net4057
+    comment: capacity:0 usage:1 overflow:1
+    bbox = (439.4700, 129.3900) - (440.0400, 129.9600) on Layer -
+
+Horizontal overflow was over four times the vertical. The cell area in the
+strip, counted in 50 um columns of the built tree's database, showed why:
+the columns from 250 to 700 um were at 59 to 68% with 4,485 of the hold
+buffers, and the rest of the strip at 4 to 18%.
+
+We made three changes, all judged in one run:
+
+* The search engine's gate is balanced as described above.
+* Every fence is filled to 0.4 of its area in place of 0.5, and
+  ``PLACE_DENSITY`` is 0.42 in place of 0.55. With the middle fence alone
+  widened, the placer still packed it to 0.55 and left the rest empty. The
+  columns from 300 to 650 um then came out of repair at 61 to 75%, and the
+  overflow only moved to 400 to 500 um.
+* ``top_pre_grt.tcl`` lowers the global-route adjustment of M4 and M6 to
+  0.10 and of M3, M5 and M7 to 0.20, 0.15 and 0.15 (the platform gives 0.25
+  to all). M2 keeps 0.25 for pin access. It is set before global route only,
+  so the placer does not see it.
+
+The middle columns now hold 51 to 64% over 250 to 700 um. The overflow,
+summed over the report's entries:
+
+=====================================  ===========  ===========  ===========
+Run                                    Iteration 5  Iteration 10 Iteration 15
+=====================================  ===========  ===========  ===========
+First run (gate on a tap)              43,290       n/a          n/a
+Gate fix only, density 0.55            70,896       37,466       60,676
+Gate fix, density 0.42, adjustments    29,432       19,422       16,113
+=====================================  ===========  ===========  ===========
+
+The first run had 36,929 at iteration 20. The current run is still well short
+of zero, and what is left sits at 350 to 450 um and 550 to 650 um, the two
+halves of the search engine.
+
+=================================  ==================  ==================
+Figure at SS                       First run           Current run
+=================================  ==================  ==================
+Hold buffers                       5,050               1,790
+Worst setup slack after repair     -1.8 ps             +1.5 ps
+Total negative slack               -3.0 ps             0.0 ps
+Worst hold slack after repair      +8.0 ps             +7.8 ps
+Global-route overflow              36,929 (iter. 20)   16,113 (iter. 15)
+=================================  ==================  ==================
 
 Not run or not judged
 ---------------------
 
 Detailed route, fill, the GDS with the tile merged, and the full sign-off run
-were not reached. The figures above rest on placement parasitics. The clock
-skew at the top's port registers, hold at FF with extracted parasitics and the
-Vt shares after repair were not measured. The next steps are to bring the
-gated branch to the taps' latency (drive the gate from the level above its
-tap, or give the search engine a local chain of its own), which should remove
-most of the hold buffers, and then to judge global route again.
+were not reached. The figures above rest on placement parasitics. The strip
+is 13.5 um high, so the search engine lies along it as a row, and a cut across
+it meets most of its nets whatever the density. The next steps we see are to
+let signals use M8 over the strip (it now carries only the grid), or to give
+the search engine a taller part of the die. The tile's own flow was being run
+again while these runs read its views and base GDS.

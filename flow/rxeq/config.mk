@@ -62,7 +62,7 @@ export PRE_DETAIL_PLACE_TCL = $(RXEQ_SCRIPTS)/top_fence_members.tcl
 export POST_DETAIL_PLACE_TCL = $(RXEQ_SCRIPTS)/top_place_repair.tcl
 
 # Placement
-export PLACE_DENSITY = 0.55
+export PLACE_DENSITY = 0.42
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 10
 
@@ -78,5 +78,6 @@ export POST_CTS_TCL = $(RXEQ_SCRIPTS)/top_cts_repair.tcl
 # Routing: signals on M2 to M7, M8 and M9 carry only the grid. Clock nets
 # start at M5, so that the trunk runs on M6 along the strip.
 export MIN_CLK_ROUTING_LAYER = M5
+export PRE_GLOBAL_ROUTE_TCL = $(RXEQ_SCRIPTS)/top_pre_grt.tcl
 export PRE_FINAL_REPORT_TCL = $(RXEQ_SCRIPTS)/top_final_rc.tcl
 export SKIP_REPORT_METRICS = 1

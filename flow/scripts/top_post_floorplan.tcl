@@ -11,8 +11,10 @@ foreach row [$block getRows] {
 }
 
 # A fence is filled to this share of its area, so that the placer has room
-# for the repair buffers that join no group
-set fence_fill 0.5
+# for the repair buffers that join no group. PLACE_DENSITY sits just above
+# it. Where the target lay above the fill, the placer packed the middle fence
+# to the target and left the rest empty, and repair took it to 65 to 75%.
+set fence_fill 0.4
 
 proc cells_of {patterns} {
   set found {}
@@ -106,8 +108,5 @@ for {set lane 0} {$lane < 16} {incr lane} {
 # south pins
 set die [$block getDieArea]
 set middle [expr {([$die xMin] + [$die xMax]) / 2}]
-# The middle fence gets a lower fill than the stations. At 0.5 it came out of
-# repair at 59 to 68% of its area, and global route overflowed over it.
 set engines [cells_of {u_endpoint/* u_bridge/* u_bus/* u_reset/* u_search/*}]
-set middle_fill 0.4
-fence middle $engines $middle $strip_bottom $strip_top $middle_fill $taken
+fence middle $engines $middle $strip_bottom $strip_top $fence_fill $taken
