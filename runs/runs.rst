@@ -43,10 +43,10 @@ Routed tile's views                            placement   -4.2      -29.9      
 Own clk_dsp trunk, repair at SS and FF         CTS         -1.8      -3.0         +8.0            n/a       n/a    4,403 um2
 Global route, first run                        GRT         n/a       n/a          n/a             36,929    n/a    n/a
 Gate balanced, fences at 0.4, density 0.42     CTS         +1.5      0.0          +7.8            n/a       n/a    n/a
-Same, lower M3 to M7 adjustments               GRT         n/a       n/a          n/a             16,113    n/a    n/a
+Same, lower M3 to M7 adjustments               GRT         n/a       n/a          n/a             15,277    n/a    n/a
 =============================================  ==========  ========  ===========  ==============  ========  =====  ===================
 
 The runs are described in ``runs/rxeq_place.rst`` (placement) and
 ``runs/rxeq_route.rst`` (routed tile views, clock tree, global route). Top
-overflow is the sum over the congestion report's entries, at iteration 20 for
-the first run and 15 for the current one, and neither run converged.
+overflow is the sum over the congestion report's entries at the 20th extra
+iteration, and neither run converged.

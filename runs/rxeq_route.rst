@@ -117,17 +117,18 @@ We made three changes, all judged in one run:
 The middle columns now hold 51 to 64% over 250 to 700 um. The overflow,
 summed over the report's entries:
 
-=====================================  ===========  ===========  ===========
-Run                                    Iteration 5  Iteration 10 Iteration 15
-=====================================  ===========  ===========  ===========
-First run (gate on a tap)              43,290       n/a          n/a
-Gate fix only, density 0.55            70,896       37,466       60,676
-Gate fix, density 0.42, adjustments    29,432       19,422       16,113
-=====================================  ===========  ===========  ===========
+=====================================  ===========  ============  ============  ============
+Run                                    Iteration 5  Iteration 10  Iteration 15  Iteration 20
+=====================================  ===========  ============  ============  ============
+First run (gate on a tap)              43,290       n/a           n/a           36,929
+Gate fix only, density 0.55            70,896       37,466        60,676        stopped
+Gate fix, density 0.42, adjustments    29,432       19,422        16,113        15,277
+=====================================  ===========  ============  ============  ============
 
-The first run had 36,929 at iteration 20. The current run is still well short
-of zero, and what is left sits at 350 to 450 um and 550 to 650 um, the two
-halves of the search engine.
+The current run has less than half the first run's overflow, but it levels
+off well short of zero. What is left sits at 350 to 450 um and 550 to 650 um,
+the two halves of the search engine, and two thirds of it is nets pushed up
+over the tiles.
 
 =================================  ==================  ==================
 Figure at SS                       First run           Current run
@@ -136,7 +137,7 @@ Hold buffers                       5,050               1,790
 Worst setup slack after repair     -1.8 ps             +1.5 ps
 Total negative slack               -3.0 ps             0.0 ps
 Worst hold slack after repair      +8.0 ps             +7.8 ps
-Global-route overflow              36,929 (iter. 20)   16,113 (iter. 15)
+Global-route overflow, iter. 20    36,929              15,277
 =================================  ==================  ==================
 
 Not run or not judged
