@@ -22,9 +22,15 @@ Clock tree and own repair at SS and FF         CTS         +43.0     0.0       +
 Global route                                   GRT         +6.6      0.0       +10.0 (FF)      0         n/a    4,577 um2, 55.1%
 Detailed route, sign-off                       GDS         +20.2     0.0       -6.0 (FF)       0         0      4,577 um2, 55.1%
 Hold ECO on the routed tile, sign-off          GDS         +19.7     0.0       +9.2            0         0      4,580 um2, 55.2%
+Edge rails tied on M3, clock tree and repair   CTS         +42.6     0.0       +10.0 (FF)      n/a       n/a    n/a
+Edge rails tied on M3, global route            GRT         +4.9      0.0       +10.0 (FF)      0         n/a    4,578 um2, 55.1%
+Edge rails tied, routed, ECO, sign-off         GDS         +31.3     0.0       +10.0           0         0      4,581 um2, 55.2%
 =============================================  ==========  ========  ========  ==============  ========  =====  ===================
 
-The runs are described in ``runs/rxeq_tile_place.rst`` (placement) and
+The first routed tile also missed the tile's 1% of static drop on VSS
+(1.89%) on its edge rails. With the edge rails tied on M3 the drop is 0.36%,
+and that run signs off. The runs are described in
+``runs/rxeq_tile_place.rst`` (placement) and
 ``runs/rxeq_tile_route.rst`` (clock tree to sign-off).
 
 Top

@@ -11,7 +11,8 @@
 # variant) and routes the change, as the variant eco; the final report and
 # GDS follow. The target views writes the routed tile's LEF, netlist, SPEF
 # and Liberty at SS, TT and FF into build/flow/rxeq_tile/views, one openroad
-# session a corner, from the variant given (FLOW_VARIANT=eco after an ECO).
+# session a corner, from the variant given (FLOW_VARIANT=eco after an ECO),
+# and draws runs/rxeq_tile_route.png.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -75,4 +76,7 @@ if [ $views -eq 1 ]; then
       VIEW_SDC="$root/constraints/rxeq_tile_views.sdc" \
       orfs run RUN_SCRIPT="$root/flow/scripts/tile_views.tcl" RUN_LOG_NAME_STEM="views_$corner"
   done
+  results=$(orfs print-RESULTS_DIR | sed -n 's/^RESULTS_DIR: //p')
+  IMAGE_ODB="$results/6_final.odb" IMAGE_PNG="$root/runs/rxeq_tile_route.png" QT_QPA_PLATFORM=offscreen \
+    timeout 600 taskset -c "$cpus" openroad -gui -no_splash "$root/flow/scripts/route_image.tcl"
 fi
