@@ -32,10 +32,10 @@ Power at TT (workload)                  16.8 mW
 Static drop                             0.36% (2.5 mV) on VSS, at most 1%
 ======================================  ==============================================
 
-Sign-off (``signoff run signoff/rxeq_tile.toml -j 6``) passed every check
-but ``ir``, which failed only because the pending row of the earlier drop no
-longer had anything under it. The row was removed and ``--only ir`` was run
-again.
+Sign-off (``signoff run signoff/rxeq_tile.toml -j 6``) first passed every
+check but ``ir``, which failed only because the pending row of the earlier
+drop no longer had anything under it. With the row removed, the full run
+ends ``SIGNOFF PASS rxeq_tile: 28 passed``.
 
 Clock tree
 ----------
