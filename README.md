@@ -6,7 +6,7 @@ RXEQ is the DSP receive equalizer of a 16-lane 25.78 Gb/s NRZ backplane transcei
 
 **RTL freeze:** the RTL is frozen at commit d7066d3 (`FLOAT_TAPS` = 2). The outline that follows from it, 956.448 um x 172.640 um (5.54:1), is derived in the specification (Die and channels). Later RTL changes need a reason from a report, a review or a failing test.
 
-**Status: not signed off.** Both levels are placed at the real clocks, and the tile is routed to GDS. The open items are listed under "Open items" and in `signoff/pending`.
+**Status: not signed off.** The lane tile is routed and gives SIGNOFF PASS on its own level (`signoff run signoff/rxeq_tile.toml`, ECO database of commit d203fce). The top is placed with its clock tree built, but its global route still overflows, so the top has no routed database, no GDS and no full sign-off run. The open items are listed under "Open items" and in `signoff/pending`.
 
 ## Targets and results
 
@@ -16,16 +16,19 @@ RXEQ is the DSP receive equalizer of a 16-lane 25.78 Gb/s NRZ backplane transcei
 | Latency within 10 cycles, pin to pin | 7 cycles from the cycle a word is driven to the cycle its decisions are on the pins (6 after capture) | tile and top bench `+test=workload`, commit f1efff8 |
 | Tap-1 select in one cycle, floating-tap loop within 3 cycles | RES resolves on the previous word's d[31] in one cycle; FLT, SPEC, RES span three stages | RTL structure; `rxeq_tile:extremes` (q = 0, 31, 32, 255) |
 | Bit-exact against the model | every decision, phase code, snoop word and register read agrees, cycle by cycle | `signoff --only bench` on both levels, commit f1efff8 |
-| DSP clock 805.664 MHz at SS, hold at SS and FF | tile routed: setup +20.2 ps, hold -6.0 ps at SS (scan-in to SI) | `build/signoff/rxeq_tile`, commit c3d0e14 |
-| | top placed: setup -3.1 ps at SS (search engine), tile views from the placed tile | `runs/rxeq_place.rst`, commit 7ddf991 |
-| About 30,000 cells a tile, 13,000 in the top | tile 32,537 synthesized (FLOAT_TAPS = 2); top 26,791 synthesized | flow synthesis, commits d7066d3 and 7ddf991 |
-| Tile utilization 58% | 53.3% placed; routed figure in `runs/` | `runs/rxeq_tile_place.rst` |
+| DSP clock 805.664 MHz, setup at SS, hold at SS and FF, both modes | tile routed: setup +31.3 ps at SS, hold +10.0 ps, extracted, 5% OCV | tile sign-off run, commit d203fce |
+| | top after the clock tree: setup +1.5 ps, hold +7.8 ps at SS (flow figures, not routed) | `runs/rxeq_route.rst`, commit 974aa8b |
+| Insertion under 450 ps from `clk_dsp` to tile registers | 383 to 440 ps at SS through the own trunk (placement parasitics) | `runs/rxeq_route.rst` |
+| About 30,000 cells a tile, 13,000 in the top | tile 32,537 synthesized, 32,938 routed (FLOAT_TAPS = 2); top 26,791 synthesized | flow synthesis, commits d7066d3 and 7ddf991 |
+| Tile utilization 58% | 55.2% routed | tile sign-off run, commit d203fce |
 | Outline about 5.5:1 | 956.448 um x 172.640 um, 5.54:1 | top floorplan, commit 7ddf991 |
 | Channels at most 10 um | 6.048 um, no cells | `scripts/check_top_floorplan.py`, commit 7ddf991 |
-| 3,712 lane pins on the north edge in pin-file order | passes | `scripts/check_floorplan.py`, `scripts/check_top_floorplan.py` |
-| SLVT at most 35% per level | tile 0.0%, top 0.3% at placement | place reports |
+| 3,712 lane pins on the north edge in pin-file order | passes on the routed tile and the placed top | `scripts/check_floorplan.py --final`, `scripts/check_top_floorplan.py` |
+| SLVT at most 35% per level | tile 0.0% placed, top 0.3% placed | place reports |
 | RVT at least 30% after recovery | not run (no leakage-recovery ECO yet) | |
-| Static IR drop 1% tile, 2% top | not measured yet | |
+| Static IR drop: 1% tile, 2% top | tile 0.36% on VSS; top not measured | tile sign-off run, commit d203fce |
+| Power | tile 16.8 mW at TT on the workload | tile sign-off run, commit d203fce |
+| DRC and LVS | tile clean (0 markers beyond stock, LVS clean); top not run | tile sign-off run, commit d203fce |
 | Coverage 90% lines and branches | tile 100% / 100%, top passes | `signoff --only coverage`, commit f1efff8 |
 | Mutants | tile 30/30 and 20/20 caught; top passes with 5 survivors | `signoff --only mutants` |
 
@@ -59,8 +62,10 @@ The project needs the tools installed on the `chip` machine: `signoff` (the sign
 
 ## Open items
 
-- The tile's sign-off run fails hold by 6 ps on two scan-in paths, and structure on the unused register-bus bits (`reg_wdata[31:22]`, `reg_rdata[31:22]`).
-- The top is not yet routed, so its timing, power, IR drop, DRC and LVS are not measured.
+- The top's global route does not converge: 15,277 of overflow after 20 extra iterations, concentrated in the two halves of the search engine in the 13.5 um strip (`runs/rxeq_route.rst`). The routed checks of the top stand in `signoff/pending`.
+- Flat timing of the hierarchy, the scan shift simulation of the routed netlists and the Vt-share script exist under `scripts/` and `tests/scan/` but have been run only on placed databases, because the top has no routed netlist.
 - The leakage-recovery ECO, the leakage report at TT and the hand-off release have not been run.
-- The top's synthesized size (26,791 cells) is twice its estimate, mostly in the search engine (12,016 cells).
+- The top's synthesized size (26,791 cells) is twice its estimate, mostly in the search engine (12,016 cells), which is also where the strip congests.
+- The top's mutant run leaves five survivors that no port sequence found so far reaches (`u_endpoint.status_after_access`, `u_station_5.answer`, `u_station_13.reset`, `u_search.bus_lock` and one more); the check passes with them, and they still need better tests.
 - The four-state reset check does not catch a register-bank clock gate without its reset term, because Icarus clocks the reset in through an unknown enable. The tile bench's reset runs catch that fault.
+- One build of the tile had an empty supply wire removed from its database by hand before the GDS merge. The script that made it is fixed, so a clean rebuild needs no manual step, but that rebuild has not been run end to end.
