@@ -128,7 +128,8 @@ Gate fix, density 0.42, adjustments    29,432       19,422        16,113        
 The current run has less than half the first run's overflow, but it levels
 off well short of zero. What is left sits at 350 to 450 um and 550 to 650 um,
 the two halves of the search engine, and two thirds of it is nets pushed up
-over the tiles.
+over the tiles. At the 25th iteration it was 16,561, and we stopped the
+run there.
 
 =================================  ==================  ==================
 Figure at SS                       First run           Current run
