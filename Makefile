@@ -33,11 +33,13 @@ reset-x:
 tile-gp:
 	flow/rxeq_tile/run.sh $(tile_results)/3_3_place_gp.odb
 
+# Tile to GDS, then the timing ECO on the routed database
 tile:
 	flow/rxeq_tile/run.sh finish
+	flow/rxeq_tile/run.sh eco
 
 views:
-	flow/rxeq_tile/run.sh views
+	flow/rxeq_tile/run.sh views FLOW_VARIANT=eco
 
 check-tile-floorplan:
 	openroad -python -no_splash -exit scripts/check_floorplan.py --odb $(ODB)
