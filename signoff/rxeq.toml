@@ -24,7 +24,7 @@ sdc = ["constraints/rxeq_shift.sdc", "constraints/rxeq.sdc"]
 [[macro]]
 name = "rxeq_tile"
 lef = "build/flow/rxeq_tile/views/rxeq_tile.lef"
-gds = "build/flow/rxeq_tile/results/asap7/rxeq_tile/base/6_final.gds"
+gds = "build/flow/rxeq_tile/results/asap7/rxeq_tile/eco/6_final.gds"
 lib = { slow = "build/flow/rxeq_tile/views/rxeq_tile_SS.lib", typical = "build/flow/rxeq_tile/views/rxeq_tile_TT.lib", fast = "build/flow/rxeq_tile/views/rxeq_tile_FF.lib" }
 
 [[inserted]]
