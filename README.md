@@ -24,7 +24,8 @@ RXEQ is the DSP receive equalizer of a 16-lane 25.78 Gb/s NRZ backplane transcei
 | Outline about 5.5:1 | 956.448 um x 172.640 um, 5.54:1 | top floorplan, commit 7ddf991 |
 | Channels at most 10 um | 6.048 um, no cells | `scripts/check_top_floorplan.py`, commit 7ddf991 |
 | 3,712 lane pins on the north edge in pin-file order | passes on the routed tile and the placed top | `scripts/check_floorplan.py --final`, `scripts/check_top_floorplan.py` |
-| SLVT at most 35% per level | tile 0.0% placed, top 0.3% placed | place reports |
+| SLVT at most 35% per level | tile 0.0% routed (RVT 76.0%, `scripts/check_vt.py` on the routed netlist); top 0.3% placed | commit d203fce; `runs/rxeq_place.rst` |
+| Scan: eight chains through every tile and the top | tile: 8 chains of 457, shift simulation passes on the routed netlist (`tests/scan/run.sh --levels tile`); top stitched in 8 chains of 647 or 648 at placement, not simulated routed | commit d203fce; `runs/rxeq_place.rst` |
 | RVT at least 30% after recovery | not run (no leakage-recovery ECO yet) | |
 | Static IR drop: 1% tile, 2% top | tile 0.36% on VSS; top not measured | tile sign-off run, commit d203fce |
 | Power | tile 16.8 mW at TT on the workload | tile sign-off run, commit d203fce |
@@ -63,7 +64,7 @@ The project needs the tools installed on the `chip` machine: `signoff` (the sign
 ## Open items
 
 - The top's global route does not converge: 15,277 of overflow after 20 extra iterations, concentrated in the two halves of the search engine in the 13.5 um strip (`runs/rxeq_route.rst`). The routed checks of the top stand in `signoff/pending`.
-- Flat timing of the hierarchy, the scan shift simulation of the routed netlists and the Vt-share script exist under `scripts/` and `tests/scan/` but have been run only on placed databases, because the top has no routed netlist.
+- Flat timing of the hierarchy (`scripts/flat_timing.sh`) has been run only on placed and clock-tree databases, and the scan shift simulation and the Vt-share script only on the routed tile and the placed top, because the top has no routed netlist.
 - The leakage-recovery ECO, the leakage report at TT and the hand-off release have not been run.
 - The top's synthesized size (26,791 cells) is twice its estimate, mostly in the search engine (12,016 cells), which is also where the strip congests.
 - The top's mutant run leaves five survivors that no port sequence found so far reaches (`u_endpoint.status_after_access`, `u_station_5.answer`, `u_station_13.reset`, `u_search.bus_lock` and one more); the check passes with them, and they still need better tests.
