@@ -83,6 +83,7 @@ if {[catch {
 } message]} {
   fail "link: $message"
 }
+set_operating_conditions -analysis_type on_chip_variation
 
 # Every cell with a timing view, the physical-only ones aside
 set unlinked {}
@@ -155,9 +156,12 @@ foreach file [list constraints/rxeq_$mode.sdc constraints/rxeq.sdc] {
   }
 }
 if {!$ideal} {
-  set_propagated_clock [all_clocks]
+  foreach clock [all_clocks] {
+    if {![$clock is_propagated]} {
+      set_propagated_clock $clock
+    }
+  }
 }
-set_operating_conditions -analysis_type on_chip_variation
 
 # Whole design
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]

@@ -73,7 +73,9 @@ class Module:
 
     def on_scan_enable(self, bit):
         """Whether a net is the scan_en port, through buffers only."""
-        for _ in range(64):
+        seen = set()
+        while bit not in seen:
+            seen.add(bit)
             if self.inputs.get(bit) == ("scan_en", 0):
                 return True
             driver = self.drivers.get(bit)
