@@ -197,8 +197,9 @@ foreach {label pins} [list inward $inward outward $outward] {
       set worst [expr {min($worst, [get_property $path slack])}]
     }
     dict set boundary $label $side $worst
-    report_checks -through $pins -path_delay $side -group_path_count 5 -endpoint_path_count 1 \
-      -fields {slew cap input_pin} -digits 1 > $out/boundary_${label}_$side.txt
+    sta::redirect_file_begin $out/boundary_${label}_$side.txt
+    sta::report_path_ends $paths
+    sta::redirect_file_end
   }
 }
 
@@ -225,6 +226,15 @@ foreach pattern {adc_data* dec_data* pi_code*} {
   }
 }
 close $port_report
+
+# Worst path of each group, setup and hold
+set port_paths $out/north_port_paths.txt
+file delete $port_paths
+foreach {pattern option} {adc_data* -from dec_data* -to pi_code* -to} {
+  foreach delay {max min} {
+    report_checks $option [get_ports $pattern] -path_delay $delay -fields {slew cap input_pin} -digits 1 >> $port_paths
+  }
+}
 
 # Summary
 set ports_setup [tcl::mathfunc::min {*}[lmap group [dict keys $north] {dict get $north $group max}]]
