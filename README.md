@@ -64,7 +64,7 @@ The project needs the tools installed on the `chip` machine: `signoff` (the sign
 ## Open items
 
 - The top's global route does not converge: 15,277 of overflow after 20 extra iterations, concentrated in the two halves of the search engine in the 13.5 um strip (`runs/rxeq_route.rst`). The routed checks of the top stand in `signoff/pending`.
-- Flat timing of the hierarchy (`scripts/flat_timing.sh`, routed tile with the clock-tree top and estimated top parasitics) passes in `func` at SS (+8.0 ps setup, +20.3 ps hold) and fails hold in the other three sessions: -35.1 ps at FF (search engine flops into tile scan inputs, and `adc_data` at -13.4 ps), and -207.6 ps in `shift` on the bridge's crossing, where the `clk_mgmt` tree arrives about 300 ps before `clk_dsp`. These stand in `signoff/pending` under `flat_timing`. The scan shift simulation passes on the tile and on the clock-tree top with its tiles (8 chains of 7,959 to 7,976 flops), and the Vt script gives SLVT 0.6% in the top, because the top has no routed netlist.
+- Flat timing of the hierarchy (`scripts/flat_timing.sh`, routed tile with the clock-tree top and estimated top parasitics) passes in `func` at SS (+8.0 ps setup, +20.3 ps hold) and fails hold in the other three sessions: -35.1 ps at FF (search engine flops into tile scan inputs, and `adc_data` at -13.4 ps), and -207.6 ps in `shift` on the bridge's crossing, where the `clk_mgmt` tree arrives about 300 ps before `clk_dsp`. These stand in `signoff/pending` under `flat_timing`. The scan shift simulation passes on the tile and on the clock-tree top with its tiles (8 chains of 7,959 to 7,976 flops), and the Vt script gives SLVT 0.6% in the top. None of these has run on a routed top.
 - The leakage-recovery ECO, the leakage report at TT and the hand-off release have not been run.
 - The top's synthesized size (26,791 cells) is twice its estimate, mostly in the search engine (12,016 cells), which is also where the strip congests.
 - The top's mutant run leaves five survivors that no port sequence found so far reaches (`u_endpoint.status_after_access`, `u_station_5.answer`, `u_station_13.reset`, `u_search.bus_lock` and one more); the check passes with them, and they still need better tests.
