@@ -72,3 +72,18 @@ The plan was read against the requirements in separate passes on ordinary operat
      - high
      - FLOAT_TAPS is 2, from the trial synthesis at 2, 3 and 4 taps, and the tile is 53.568 um x 155.52 um. The die grows to 956.448 um wide and keeps about 5.5:1.
      - the trial synthesis table in the specification (Tile size), the utilization check on the routed tile (``scripts/check_floorplan.py --final``)
+   * - R4-1
+     - With the 13.5 um strip the search engine lay along it as a 350 um row, and the top's global route ended with 15,277 of overflow after 20 extra iterations, two thirds of it on nets pushed over the tiles, where M2 to M6 have no capacity.
+     - high
+     - The strip has 98 rows (26.46 um) and the channels are 9.936 um, so the die is 1014.768 um x 185.6 um (5.47:1). Over the tiles only M7 is free and it runs north to south, so the strip's height sets the top's east-west capacity.
+     - the top's global route on the new outline (run record "Top on the routed tile, clock tree and global route"), the top floorplan check (``scripts/check_top_floorplan.py``)
+   * - R4-2
+     - The reset derivation had the DSP side's reset-bit synchronizers sample from the second ``clk_dsp`` edge after ``rst_n`` rises while its bound assumed the third. With the second edge, a 13 ns pulse would let a stale DSP_RESET bit through.
+     - low
+     - The reset bits are held by the synchronized ``rst_n``, so they sample from the third edge and the request synchronizer from the fourth. The 12.5 ns bound and the 20 ns minimum stand. The release order is stated as at least 5 ns between the domains, less the skew between their synchronizers' clocks.
+     - ``rxeq:resets`` (``rst_n`` at its 20 ns minimum), the four-state reset check (``tests/reset_x``)
+   * - R4-3
+     - Both clocks are timed together in shift mode, and a ``clk_dsp`` flop keeps a hold check on its D pin with ``scan_en`` high. With its own short tree ``clk_mgmt`` came about 300 ps ahead of ``clk_dsp``, so each held field of the bridge missed hold in shift by up to 208 ps. A chain of cells matched at SS cannot match a wire-dominated trunk at FF as well.
+     - medium
+     - ``clk_mgmt`` gets a delay chain at its root that matches the mean SS arrival of the DSP flops. The residual at FF is repaired as hold in a second repair pass with the shift constraints after the tree.
+     - the top's sign-off run in shift mode at SS and FF, flat timing in shift mode (``scripts/flat_timing.sh``)

@@ -401,4 +401,4 @@ Reset distribution
 
 ``rst_n`` passes a two-flop synchronizer in each domain. In ``clk_mgmt`` its output is the synchronous reset of the endpoint, the management registers and the bridge's management side, which act at the third edge after ``rst_n`` changes. In ``clk_dsp`` the synchronized ``rst_n``, DSP_RESET and LANE_RESET (each bit through its own synchronizer, held clear while the synchronized ``rst_n`` is low) set one register of DSP-domain reset and sixteen registers of lane reset. The DSP reset acts in the bus root, the bridge's DSP side and the search engine at the fourth ``clk_dsp`` edge after ``rst_n`` or DSP_RESET changes. The root passes the DSP reset and the lane resets on through the stations with the accesses, so station L and the ``rst_n`` of tile L follow the root by h cycles. A lane's reset bit acts in the root and the engine at the fourth ``clk_dsp`` edge after the write of LANE_RESET and in tile L at edge 5 + h after it. Because a reset and an access travel the stations together, a station sees a lane's reset exactly as the root saw it when it granted the access.
 
-The management side clears a raised request no later than the third ``clk_mgmt`` edge after ``rst_n`` falls, and at that edge it also clears the reset bits. The DSP side's synchronizers of the reset bits sample again from the second ``clk_dsp`` edge after ``rst_n`` rises, and its request synchronizer from the third. Both must find the cleared values, which takes a low time of more than 3 x 5.0 - 2 x 1.2412 = 12.5 ns. The gated clocks, the station pipeline and the tiles need less, since each acts on one cycle of reset and the stations carry the reset as a pulse of its own length. ``rst_n`` must therefore be low for at least four ``clk_mgmt`` cycles (20 ns). Then the DSP domain leaves reset at least one ``clk_mgmt`` cycle before the management domain, so the first access after a reset finds the DSP side running.
+The management side clears a raised request no later than the third ``clk_mgmt`` edge after ``rst_n`` falls, and at that edge it also clears the reset bits. The DSP side's synchronizers of the reset bits sample again from the third ``clk_dsp`` edge after ``rst_n`` rises, once the synchronized ``rst_n`` has released them, and its request synchronizer, held by the DSP reset one register later, from the fourth. Both must find the cleared values, which takes a low time of more than 3 x 5.0 - 2 x 1.2412 = 12.5 ns. The gated clocks, the station pipeline and the tiles need less, since each acts on one cycle of reset and the stations carry the reset as a pulse of its own length. ``rst_n`` must therefore be low for at least four ``clk_mgmt`` cycles (20 ns). The DSP domain then leaves reset at the fourth ``clk_dsp`` edge after the rise (at most 4 x 1.2412 = 4.96 ns) and the management domain at the third ``clk_mgmt`` edge (at least 2 x 5.0 = 10 ns), so the first access after a reset finds the DSP side running. The 5 ns between them shrinks only by the skew between the two synchronizers' clocks, which is tens of ps.

@@ -112,15 +112,17 @@ The 58% counts the final cells, so the figure that decides is the utilization of
 Die and channels
 ^^^^^^^^^^^^^^^^
 
-The sixteen tiles sit in one row along the north edge, lane 0 at the west, 2 um below the die edge. Channels between tiles are 6.048 um (14 x 0.432) and hold no cells. Sixteen tiles and fifteen channels take 16 x 53.568 + 15 x 6.048 = 947.808 um. With side margins of 4.320 um (10 x 0.432) the die is 956.448 um wide. The south strip under the tiles holds all top logic and is about 15 um tall, which makes the die about 173 um tall. The outline fixed at RTL freeze is the one that the top floorplan run measured (``runs/rxeq_place.rst``, commit 7ddf991):
+The sixteen tiles sit in one row along the north edge, lane 0 at the west, 2 um below the die edge. Channels between tiles are 9.936 um (23 x 0.432) and hold no cells. Sixteen tiles and fifteen channels take 16 x 53.568 + 15 x 9.936 = 1006.128 um. With side margins of 4.320 um (10 x 0.432) the die is 1014.768 um wide. The south strip under the tiles holds all top logic in 98 rows (26.46 um), which makes the die 185.6 um tall.
+
+The strip height is set by the search engine's wiring, not by its area. Every signal in the strip runs on M2 to M7, and over the tiles, which use M1 to M6, only M7 is free and it runs north to south. So the strip's own horizontal tracks carry every east-west wire of the top. With a 13.5 um strip the search engine lay along it as a 350 um row, its horizontal wiring needed about four times its vertical, and global routing did not converge (15,277 of overflow after 20 extra iterations, run record "Top on the routed tile, clock tree and global route"). The strip is therefore twice as tall, and the channels are widened to 9.936 um so that the die keeps about 5.5:1.
 
 =============================  ===========================================================
 Item                           Value
 =============================  ===========================================================
-Die width                      956.448 um (2 x 4.320 + 16 x 53.568 + 15 x 6.048)
-Die height                     172.640 um (2 um margin, 155.52 um of tile, 15.12 um of strip)
-Die area                       165,121 um2
-Aspect ratio                   5.54 : 1
+Die width                      1014.768 um (2 x 4.320 + 16 x 53.568 + 15 x 9.936)
+Die height                     185.600 um (2 um margin, 155.52 um of tile, 0.54 um gap, 26.46 um of strip, 1.08 um below it)
+Die area                       188,341 um2
+Aspect ratio                   5.47 : 1
 =============================  ===========================================================
 
 Pin order and pitch
@@ -147,7 +149,7 @@ Clock           Period      Setup margin     Hold margin             Source
 
 The targets hold at SS (0.63 V, 100 C) for setup and hold and at FF for hold, with extracted parasitics and 5% on-chip variation. The two clocks are asynchronous. Every crossing goes through a synchronizer or is held stable under a synchronized qualifier, and is constrained with ``set_max_delay -ignore_clock_latency`` and a hold false path, never with clock groups.
 
-``clk_dsp`` enters at the middle of the south edge and drives a placed, buffered tree along the strip with equal wire lengths to the sixteen tile clock pins. The top's own DSP flops hang on local trees from the nearest tap, balanced to the tile registers' insertion delay. ``clk_mgmt`` has a local tree in the middle of the strip. The insertion delay from ``clk_dsp`` to the tile registers is held under 450 ps at SS, so the derates on the unshared clock paths stay near 20 ps.
+``clk_dsp`` enters at the middle of the south edge and drives a placed, buffered tree along the strip with equal wire lengths to the sixteen tile clock pins. The top's own DSP flops hang on local trees from the nearest tap, balanced to the tile registers' insertion delay. ``clk_mgmt`` has a local tree in the middle of the strip, behind a chain of delay buffers that brings its registers to the mean arrival of the DSP flops. The two clocks are timed together in shift mode, and the bridge's held fields reach ``clk_dsp`` flops whose D pins keep a hold check there. The insertion delay from ``clk_dsp`` to the tile registers is held under 450 ps at SS, so the derates on the unshared clock paths stay near 20 ps.
 
 Modes
 -----

@@ -15,11 +15,11 @@ export VERILOG_FILES ?= $(RXEQ_RTL)/rxeq_pkg.sv \
                           $(sort $(wildcard $(RXEQ_RTL)/rxeq*.sv)))
 export SDC_FILE = $(RXEQ_ROOT)/constraints/rxeq.sdc
 
-# Tile views: the routed tile's hand-off, and its GDS for the merge
+# Tile views: the routed tile's hand-off, and its ECO GDS for the merge
 export RXEQ_TILE_VIEWS ?= $(RXEQ_ROOT)/build/flow/rxeq_tile/views
 export ADDITIONAL_LEFS = $(RXEQ_TILE_VIEWS)/rxeq_tile.lef
 export ADDITIONAL_LIBS = $(RXEQ_TILE_VIEWS)/rxeq_tile_SS.lib
-export ADDITIONAL_GDS = $(RXEQ_ROOT)/build/flow/rxeq_tile/results/asap7/rxeq_tile/base/6_final.gds
+export ADDITIONAL_GDS = $(RXEQ_ROOT)/build/flow/rxeq_tile/results/asap7/rxeq_tile/eco/6_final.gds
 
 # Corners: synthesis maps at SS, the flow repairs at SS and FF
 export CORNER = WC
@@ -41,8 +41,8 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # Floorplan: sizes derived in top_floorplan.tcl, which checks them
-export DIE_AREA = 0 0 956.448 172.64
-export CORE_AREA = 4.32 1.08 952.128 170.64
+export DIE_AREA = 0 0 1014.768 185.6
+export CORE_AREA = 4.32 1.08 1010.448 183.6
 export RXEQ_PIN_ORDER = $(RXEQ_ROOT)/flow/pin_order.csv
 export FOOTPRINT_TCL = $(RXEQ_SCRIPTS)/top_floorplan.tcl
 export MACRO_PLACE_HALO = 0 0

@@ -7,7 +7,8 @@
 # build/flow/rxeq_tile/views. "views" checks that they are there, or, with
 # RXEQ_TILE_ODB naming an unrouted tile database, writes early views from it
 # into build/flow/rxeq/tile_views and uses those instead. The default target
-# is place (synthesis to detailed placement), for example
+# is place (synthesis to detailed placement). RXEQ_TOP_WORK moves the work
+# folder, for a trial beside the main run. For example
 #
 #   flow/rxeq/run.sh views finish
 #   RXEQ_TILE_ODB=.../3_place.odb flow/rxeq/run.sh views place
@@ -17,8 +18,9 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 cpus=${RXEQ_CPUS:-8-13}
 tile_odb=${RXEQ_TILE_ODB:-}
+work=${RXEQ_TOP_WORK:-$root/build/flow/rxeq}
 views=${RXEQ_TILE_VIEWS:-$root/build/flow/rxeq_tile/views}
-[ -z "$tile_odb" ] || views=${RXEQ_TILE_VIEWS:-$root/build/flow/rxeq/tile_views}
+[ -z "$tile_odb" ] || views=${RXEQ_TILE_VIEWS:-$work/tile_views}
 
 targets=()
 settings=()
@@ -53,7 +55,7 @@ dont_use="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*"
 orfs() {
   taskset -c "$cpus" make -C "$flow_home" \
     DESIGN_CONFIG="$root/flow/rxeq/config.mk" \
-    WORK_HOME="$root/build/flow/rxeq" \
+    WORK_HOME="$work" \
     RXEQ_TILE_VIEWS="$views" \
     NUM_CORES=6 "${settings[@]}" "$@"
 }

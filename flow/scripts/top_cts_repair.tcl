@@ -38,10 +38,10 @@ proc clock_sinks {net} {
   return $sinks
 }
 
-proc mean_arrival {pins} {
+proc mean_arrival {pins {property arrival_max_rise}} {
   set total 0.0
   foreach pin $pins {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    set total [expr {$total + [get_property $pin $property]}]
   }
   return [expr {$total / [llength $pins]}]
 }
@@ -54,38 +54,80 @@ foreach net [$block getNets] {
   }
 }
 set target [mean_arrival $local_sinks]
-set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set ::delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+
+# One delay buffer at a time ahead of the given loads, until the mean SS
+# arrival of the sinks reaches the target.
+proc delay_until {loads sinks target location name} {
+  set block [ord::get_db_block]
+  set arrival [mean_arrival $sinks]
+  set step 0.0
+  set count 0
+  while {$arrival + $step / 2 < $target && $count < 40} {
+    set buffer [odb::dbInst_create $block $::delay_master ${name}_$count]
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_${count}_out]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect [[lindex $loads 0] getNet]
+    foreach load $loads {
+      $load disconnect
+      $load connect $output
+    }
+    [$buffer findITerm Y] connect $output
+    set loads [list [$buffer findITerm A]]
+    incr count
+    estimate_parasitics -placement
+    set previous $arrival
+    set arrival [mean_arrival $sinks]
+    set step [expr {$arrival - $previous}]
+  }
+  puts [format "%s: %d sinks, %d delay buffers, mean arrival %.1f ps (early %.1f ps) against %.1f ps" \
+    $name [llength $sinks] $count $arrival [mean_arrival $sinks arrival_min_rise] $target]
+}
+
+puts [format "local trees: %d sinks, mean arrival %.1f ps (early %.1f ps)" \
+  [llength $local_sinks] $target [mean_arrival $local_sinks arrival_min_rise]]
 
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} continue
   set gated [clock_sinks [[$gate findITerm GCLK] getNet]]
-  set arrival [mean_arrival $gated]
-  set step 0.0
-  set count 0
-  while {$arrival + $step / 2 < $target && $count < 24} {
-    set clock [$gate findITerm CLK]
-    set name [string map {/ _} [$gate getName]]_delay_$count
-    set buffer [odb::dbInst_create $block $delay_master $name]
-    $buffer setLocation {*}[$gate getLocation]
-    $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block ${name}_out]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect [$clock getNet]
-    $clock disconnect
-    $clock connect $output
-    [$buffer findITerm Y] connect $output
-    incr count
-    estimate_parasitics -placement
-    set previous $arrival
-    set arrival [mean_arrival $gated]
-    set step [expr {$arrival - $previous}]
-  }
-  puts [format "gated branch: %s, %d sinks, %d delay buffers, mean arrival %.1f ps against %.1f ps on %d local sinks" \
-    [$gate getName] [llength $gated] $count $arrival $target [llength $local_sinks]]
+  delay_until [list [$gate findITerm CLK]] $gated $target [$gate getLocation] \
+    [string map {/ _} [$gate getName]]_delay
 }
+
+# clk_mgmt to the same latency
+#
+# Both clocks run together in shift mode, and the bridge's held fields feed
+# clk_dsp flops whose D pins keep a hold check with scan_en high. With its own
+# short tree clk_mgmt came about 300 ps ahead of clk_dsp there, so its root
+# gets the delay instead of every crossing bit.
+set mgmt_net [[$block findBTerm clk_mgmt] getNet]
+set mgmt_loads [$mgmt_net getITerms]
+set mgmt_sinks [clock_sinks $mgmt_net]
+set mgmt_pin [lindex [[$block findBTerm clk_mgmt] getBPins] 0]
+set mgmt_box [$mgmt_pin getBBox]
+delay_until $mgmt_loads $mgmt_sinks $target [list [$mgmt_box xMin] [expr {[$mgmt_box yMax] + [ord::microns_to_dbu 2.0]}]] \
+  clk_mgmt_delay
 
 repair_timing_helper -setup
 repair_timing_helper -hold
+
+# Shift mode: scan_en high, both clocks at 100 MHz and timed together
+set_case_analysis 1 [get_ports scan_en]
+set ::rxeq_mode shift
+read_sdc $::env(RXEQ_SDC)
+foreach {from to} {clk_mgmt clk_dsp clk_dsp clk_mgmt} {
+  unset_path_exceptions -from [get_clocks $from] -to [get_clocks $to]
+  unset_path_exceptions -hold -from [get_clocks $from] -to [get_clocks $to]
+}
+report_worst_slack -min -digits 1
+repair_timing_helper -hold
+
+# Back to the flow's functional constraints, scan_en free
+unset_case_analysis [get_ports scan_en]
+set ::rxeq_mode func
+read_sdc $::env(RXEQ_SDC)
 
 detailed_placement
 check_placement -verbose

@@ -5,19 +5,19 @@
 # site and M5 grid and a die pin can sit straight above its tile pin:
 #
 #   tile             53.568 um (124 x 0.432)
-#   channel           6.048 um (14 x 0.432), no rows
+#   channel           9.936 um (23 x 0.432), no rows
 #   side margin       4.320 um (10 x 0.432)
-#   tile pitch       59.616 um (138 x 0.432)
-#   die width       956.448 um = 2 x 4.320 + 16 x 53.568 + 15 x 6.048
+#   tile pitch       63.504 um (147 x 0.432)
+#   die width      1014.768 um = 2 x 4.320 + 16 x 53.568 + 15 x 9.936
 #
 # Up the die, the tile bottom is a multiple of 2.16 um, which keeps the rows
 # (0.27 um) and the M4 tracks (0.048 um) of tile and top in line:
 #
-#   strip rows        1.080 to 14.580 um (50 rows)
+#   strip rows        1.080 to 27.540 um (98 rows)
 #   gap               0.540 um
-#   tile             15.120 to 170.640 um (155.52 um, 576 rows)
+#   tile             28.080 to 183.600 um (155.52 um, 576 rows)
 #   north margin      2.000 um
-#   die height      172.640 um, so the die is 5.54:1
+#   die height      185.600 um, so the die is 5.47:1
 
 set block [ord::get_db_block]
 set tile_master [[ord::get_db] findMaster rxeq_tile]
@@ -26,7 +26,7 @@ if {$tile_master eq "NULL"} {
 }
 
 set lanes 16
-set channel 6.048
+set channel 9.936
 set side_margin 4.32
 set north_margin 2.0
 set strip_gap 0.54
