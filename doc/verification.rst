@@ -105,7 +105,9 @@ registers   Every lane, in random order, gets random values in ADAPT (phase loop
             only), STEP, FFE, DFE, PHASE_CTRL, PHASE, the tap positions and the tap
             weights through the request stream, and its registers are read back. The
             lanes carry no samples, so their decisions show h1 and the floating taps,
-            and ``pi_code`` shows the phase loop's gains
+            and ``pi_code`` shows the phase loop's gains. Then every lane gets random
+            samples and odd c_pre, c_post, h1 and L, so that the lowest bit of u
+            decides some of the signs
 extremes    Full-scale samples on lanes 0, 7, 8 and 15. Lane 0 at the most negative     DR-3,     rxeq_extremes
             coefficients with every tap at -64, lane 15 at the most positive with       DR-4
             every tap at +63, at q = 0, 31, 32 and 255, written through the stream.
@@ -159,3 +161,34 @@ What is not covered here
 
 The testbenches do not exercise scan shift, which has its own simulation. ``snp_data`` is compared at the tile only, and at the top it shows through the search results. The decisions against the transmitted symbols, and the closed-loop quality of adaptation and the phase loop, are the model's own tests (``tests/model``) and are not measured on the RTL.
 
+Mutants
+^^^^^^^
+
+Against the mutants that signoff draws from the RTL, the top runs catch 30 of 30 over all modules and 16 of 20 in control logic. The four control mutants that survive change no output under any input sequence that the specification allows, so no run is planned for them:
+
+==============================  ===================================================================
+Mutant                          Why no run catches it
+==============================  ===================================================================
+Endpoint status after the last  The in-reset status of a write's last access is never merged in. A
+access of a write               bridge access is answered in reset only if its lane's reset bit is
+                                set between the header and the grant. The bits change only through
+                                a packet to target 17, one packet is handled at a time, the header
+                                checks them, and a cleared bit reaches the root before any later
+                                access can
+Engine lock flag                The flag rises in the first THRESH cycle instead of the last. The
+                                root uses it only to release the engine's lane lock, which is
+                                already free in THRESH because it is taken at the first read's grant
+Station 5 answer                The answer is held high while the station is in reset, so a false
+                                answer reaches the root a few cycles after the DSP domain leaves
+                                reset. Only a bridge request raised no more than three cycles after
+                                that point could take it, and DSP_RESET (checked at the header) and
+                                the order in which ``rst_n`` releases the domains keep requests
+                                later
+Station 13 reset                Stuck at 0, so stations 14 and 15 never see the DSP reset. They
+                                differ only for an access to lane 14 or 15 that passes station 13
+                                outwards before the reset reaches it and inwards after it has
+                                passed, which needs a DSP reset of at most six cycles. DSP_RESET and
+                                ``rst_n`` at their minimum give about 16 cycles
+==============================  ===================================================================
+
+The last two would show with ``rst_n`` shorter than its minimum. The specification gives no behaviour for that, so no run tests it.

@@ -932,7 +932,8 @@ def top_config(seed):
 def top_registers(seed):
     case = TopCase("registers", seed, "every register of every lane written with random values "
                    "through the request stream and read back, with the phase loop running on each "
-                   "lane so that its controls show on pi_code")
+                   "lane so that its controls show on pi_code, then odd coefficients on random "
+                   "samples")
     rng = case.rng
     top_start(case)
 
@@ -945,6 +946,17 @@ def top_registers(seed):
         case.read(lane, regs.STEP, 5)
         case.read(lane, regs.TAP_WT, TAPS)
     case.run(40)
+
+    # Odd c_pre and c_post make u odd or even from symbol to symbol, and odd h1 and L put the
+    # slicer thresholds on odd values, so that the lowest bit of u decides some signs
+    for lane in range(LANES):
+        case.sources[lane] = lambda: random_word(rng, -32, 31)
+    for lane in rng.sample(range(LANES), LANES):
+        c_pre, c_post = (2 * rng.randrange(32) + 1 for _ in range(2))
+        h1 = 2 * rng.randrange(64) + 1
+        level = 2 * rng.randrange(16, 64) + 1
+        case.write(lane, regs.FFE, c_pre | (c_post << 8), h1 | (level << 8))
+    case.run(60)
     return case
 
 
