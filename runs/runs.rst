@@ -25,6 +25,7 @@ Hold ECO on the routed tile, sign-off          GDS         +19.7     0.0       +
 Edge rails tied on M3, clock tree and repair   CTS         +42.6     0.0       +10.0 (FF)      n/a       n/a    n/a
 Edge rails tied on M3, global route            GRT         +4.9      0.0       +10.0 (FF)      0         n/a    4,578 um2, 55.1%
 Edge rails tied, routed, ECO, sign-off         GDS         +31.3     0.0       +10.0           0         0      4,581 um2, 55.2%
+Same, rebuilt from a clean checkout            GDS         +31.3     0.0       +10.0           0         0      55.2%
 =============================================  ==========  ========  ========  ==============  ========  =====  ===================
 
 The first routed tile also missed the tile's 1% of static drop on VSS
@@ -50,6 +51,10 @@ Own clk_dsp trunk, repair at SS and FF         CTS         -1.8      -3.0       
 Global route, first run                        GRT         n/a       n/a          n/a             36,929    n/a    n/a
 Gate balanced, fences at 0.4, density 0.42     CTS         +1.5      0.0          +7.8            n/a       n/a    n/a
 Same, lower M3 to M7 adjustments               GRT         n/a       n/a          n/a             15,277    n/a    n/a
+26.46 um strip, tile clock-tree views          GRT         n/a       n/a          n/a             0         n/a    n/a
+26.46 um strip, routed tile views              CTS         +4.5      0.0          +5.8            n/a       n/a    n/a
+Same                                           GRT         +2.7      0.0          +10.0           0         n/a    n/a
+Same, pins a track wide (stopped)              DRT         n/a       n/a          n/a             0         18,797 n/a
 =============================================  ==========  ========  ===========  ==============  ========  =====  ===================
 
 The runs are described in ``runs/rxeq_place.rst`` (placement) and

@@ -141,6 +141,55 @@ Worst hold slack after repair      +8.0 ps             +7.8 ps
 Global-route overflow, iter. 20    36,929              15,277
 =================================  ==================  ==================
 
+The 26.46 um strip
+------------------
+
+The strip's height, not the density, was the cause. Over the tiles only M7 is
+free, and it runs north to south, so every east-west wire of the top uses the
+strip's own M2, M4 and M6 tracks. A block of 12,000 cells laid as a 350 um x
+13.5 um row needs far more horizontal wiring than the same block near square,
+which is what the four-to-one ratio of horizontal to vertical overflow showed.
+The strip now has 98 rows (26.46 um), and the channels grow from 6.048 to
+9.936 um so that the die keeps about 5.5:1 (1014.768 um x 185.6 um, 5.47:1).
+The fences, the trunk and the supply sources follow the new outline from their
+scripts. The middle fence is now 227 um wide, in five pieces between the
+stations of lanes 6 to 9.
+
+The first run on the new outline read views of the tile's clock-tree database,
+to judge routing before the routed tile was rebuilt. Global route converged
+there, and again on the routed tile's views::
+
+    [INFO GRT-0101] Running extra iterations to remove overflow.
+    [INFO GRT-0102] Start extra iteration 4/30
+    Total          8991804        701310            7.80%             0 /  0 /  0
+
+In the same run the tree repair gained two steps. The search engine's gate and
+``clk_mgmt`` each get delay buffers until the mean SS arrival of their flops
+matches the local trees' sinks, and a second hold pass runs with the shift
+constraints (``scan_en`` high, both clocks at 10 ns and timed together), since
+the bridge's held fields missed hold in shift by up to 208 ps in flat timing.
+``unset_path_exceptions`` clears the functional crossing exceptions for that
+pass (OpenROAD has no ``reset_path``)::
+
+    local trees: 2874 sinks, mean arrival 440.1 ps (early 241.2 ps)
+    u_search_u_gate_u_cell_delay: 1668 sinks, 8 delay buffers, mean arrival 438.0 ps (early 216.8 ps) against 440.1 ps
+    clk_mgmt_delay: 701 sinks, 13 delay buffers, mean arrival 436.8 ps (early 219.5 ps) against 440.1 ps
+
+The early figures are the FF corner's. Both chains match at SS and arrive
+about 22 to 24 ps early at FF, because they are cells while the trunk to the
+tiles is mostly wire. The flow's hold repair at FF covers that residual.
+
+=================================  ==================  ====================
+Figure (flow, SS unless marked)    13.5 um strip       26.46 um strip
+=================================  ==================  ====================
+Hold buffers after the tree        1,790               1,414 + 174 (shift)
+Setup slack after the tree         +1.5 ps             +4.5 ps
+Hold slack after the tree          +7.8 ps             +5.8 ps
+Global-route overflow              15,277 (iter. 20)   0 (iter. 4)
+Setup slack after global route     not reached         +2.7 ps, TNS 0
+Hold slack after global route      not reached         +10.0 ps
+=================================  ==================  ====================
+
 Not run or not judged
 ---------------------
 

@@ -141,10 +141,20 @@ Setup, worst at SS         +19.7 ps              +31.3 ps
 Hold, worst                +9.2 ps               +10.0 ps
 =========================  ====================  ====================
 
+Clean rebuild
+-------------
+
+The tile was built again from an empty ``build/`` on a new machine, with
+``make tile`` and ``make views`` on eight cores: 42 minutes to the base GDS,
+55 minutes with the ECO and the views. No step needed a hand edit. The ECO
+added or resized 45 cells. The sign-off run on the result gives SIGNOFF PASS
+(28 passed) with the same figures as above: setup +31.3 ps at SS, hold
++10.0 ps at FF, 55.2% utilization, 0.36% static drop, 16.8 mW at TT and no
+DRC marker beyond the stock block's.
+
 Not checked
 -----------
 
 Flat timing of the tile inside the top and the Vt shares of the routed tile
 are left to the project's own scripts and were not run here, and neither was
-the leakage recovery ECO. The base variant's ``6_final.gds`` is from the
-first build and is stale; the tile's GDS is the ECO variant's.
+the leakage recovery ECO. The tile's GDS is the ECO variant's.

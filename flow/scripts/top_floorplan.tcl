@@ -79,7 +79,10 @@ set m5 [[ord::get_db_tech] findLayer M5]
 set grid [$block findTrackGrid $m5]
 set track_origin [microns [lindex [$grid getGridPatternX 0] 0]]
 set track_pitch [microns [lindex [$grid getGridPatternX 0] 2]]
-set pin_size [list $track_pitch 0.3]
+# Pins are one M5 wire wide, as the tile's are. With pins a whole track wide,
+# detailed route kept one spacing and about three end-of-line markers at
+# every north pin.
+set pin_size [list [microns [$m5 getWidth]] 0.3]
 
 proc on_track {x origin pitch} {
   return [expr {$origin + round(($x - $origin) / $pitch) * $pitch}]
