@@ -52,8 +52,10 @@ check-tile-floorplan-bad:
 top-synth:
 	RXEQ_TILE_ODB=$(ODB) flow/rxeq/run.sh views synth
 
+# Top to GDS, then the ECO on its routed database
 top:
 	flow/rxeq/run.sh views finish
+	flow/rxeq/run.sh eco
 
 check-top-floorplan-bad:
 	$(MAKE) -f tests/cases/check_top_floorplan.mk bad-top-floorplan

@@ -87,3 +87,8 @@ The plan was read against the requirements in separate passes on ordinary operat
      - medium
      - ``clk_mgmt`` gets a delay chain at its root that matches the mean SS arrival of the DSP flops. The residual at FF is repaired as hold in a second repair pass with the shift constraints after the tree.
      - the top's sign-off run in shift mode at SS and FF, flat timing in shift mode (``scripts/flat_timing.sh``)
+   * - R4-4
+     - Each lane pin is wired straight to its tile pin 2 um below, so the 3,712 lane ports of the top meet the tiles' pins with no buffer between, and the top's sign-off rejects every one of them. The same wires leave the top no place for hold delay, and ``adc_data`` misses hold at FF by 6.4 ps.
+     - high
+     - Not yet fixed. A band of rows along the north edge is to hold one buffer a lane pin, with the tile's north budgets reduced by the buffer's delay and the tile closed again on them.
+     - the top's sign-off run (electrical, port buffers; slack, hold at FF), listed in ``signoff/pending``

@@ -190,13 +190,72 @@ Setup slack after global route     not reached         +2.7 ps, TNS 0
 Hold slack after global route      not reached         +10.0 ps
 =================================  ==================  ====================
 
+Detailed route
+--------------
+
+The first detailed route on the new outline kept about 15,000 markers on M5
+after its first pass, one metal-spacing and about three end-of-line markers at
+each north pin, while the tiles' south pins, which take their wires the same
+way, had none. The top's die pins were a whole M5 track wide (48 nm) where the
+tile's pins and the wires are 24 nm. With die pins of one wire width the first
+pass kept 95 and 45 markers on M5, and the route went to zero::
+
+    [INFO DRT-0199]   Number of violations = 14730.    (first pass)
+    [INFO DRT-0199]   Number of violations = 450.      (third)
+    [INFO DRT-0199]   Number of violations = 38.       (tenth to thirteenth, M3 shorts to supply stacks)
+    [INFO DRT-0199]   Number of violations = 0.
+
+The last 38 markers stood for several passes as M3 signal wires crossing the
+M3 pads of the supply stacks between the strip's rails and the M7 straps, in
+the search engine, and cleared in the later passes. Detailed route took
+79 minutes on six cores and 28.7 GB.
+
+Sign-off of the routed top and its ECO
+--------------------------------------
+
+``signoff run signoff/rxeq.toml`` on the routed database (``-D variant=base``)
+passed placement, grid, routing, IR, LVS, DRC, clocks, crossings, gate-level
+runs and mutants, and missed setup at SS by 48.1 ps, hold at FF by 6.4 ps,
+slew on 104 pins, and the port buffers. The equivalence checks also failed on
+the tiles' 128 scan inputs, which the stitch rewires to the top's flops. A
+tile reads them only with ``scan_en`` high, so the configuration now holds them
+at 0 in the functional comparison, with that reason.
+
+``flow/rxeq/run.sh eco`` (``flow/scripts/top_eco.tcl``) then repairs slew and
+timing on the routed database with its own parasitics and routes the change.
+Its first form repaired setup to no margin. It added or resized 429 cells
+and rerouted 547 nets to zero markers, and sign-off gives:
+
+=========================  ====================  ====================
+Sign-off figure            Routed                After the ECO
+=========================  ====================  ====================
+Setup, worst at SS         -48.1 ps (180 ends)   -34.9 ps (61 ends)
+Hold, worst (FF)           -6.4 ps (198 ends)    -3.6 ps (162 ends)
+Hold in shift at SS        +2.0 ps               passes
+Slew over the limit        104 pins at SS        none
+Port buffers               3,712 lane ports      3,712 lane ports
+Static drop, top grid      0.99%                 passes (limit 2%)
+DRC, LVS                   clean                 see below
+=========================  ====================  ====================
+
+The setup misses are in the search engine, from ``u_search/count`` through
+the operand selects (fanouts of 43 and 51 behind two buffers) into
+``u_search/shifted``. The ECO closed them to +0.8 ps on the parasitics it
+read, and the rerouted wires read 35 ps worse at sign-off. The ECO script
+therefore now repairs setup to a 40 ps margin. A run of it (variant
+``eco2``) reached +43.2 ps on its own parasitics; its sign-off is not in this
+record.
+
+The hold misses are all ``adc_data`` ports into the tiles at FF. The port's
+reference register is a search engine flop, whose branch matches the local
+trees at SS and comes about 24 ps early at FF, and the lane wires are 2 um
+with no buffer and no row to put one in. The port-buffer miss has the same
+cause. Both wait for a band of buffer rows along the north edge (design
+review R4-4).
+
 Not run or not judged
 ---------------------
 
-Detailed route, fill, the GDS with the tile merged, and the full sign-off run
-were not reached. The figures above rest on placement parasitics. The strip
-is 13.5 um high, so the search engine lies along it as a row, and a cut across
-it meets most of its nets whatever the density. The next steps we see are to
-let signals use M8 over the strip (it now carries only the grid), or to give
-the search engine a taller part of the die. The tile's own flow was being run
-again while these runs read its views and base GDS.
+The leakage-recovery ECO and the hand-off views of the top were not run. The
+scan shift simulation of the routed top with its tiles was not run on this
+database.

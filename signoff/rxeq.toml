@@ -3,14 +3,16 @@ include = ["signoff/rxeq.limits.toml", "signoff/rxeq_power.toml"]
 design = "designs/rxeq.json"
 patience = 6
 
-# stage picks the database, for a check ahead of routing: -D stage=3_place
+# stage picks the database, for a check ahead of routing (-D stage=3_place),
+# and variant the routed database before its ECO (-D variant=base)
 [vars]
 stage = "6_final"
+variant = "eco"
 
 [files]
 synth = "build/flow/rxeq/results/asap7/rxeq/base/1_2_yosys.v"
-odb = "build/flow/rxeq/results/asap7/rxeq/base/$stage.odb"
-gds = "build/flow/rxeq/results/asap7/rxeq/base/6_final.gds"
+odb = "build/flow/rxeq/results/asap7/rxeq/$variant/$stage.odb"
+gds = "build/flow/rxeq/results/asap7/rxeq/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -28,10 +30,10 @@ gds = "build/flow/rxeq_tile/results/asap7/rxeq_tile/eco/6_final.gds"
 lib = { slow = "build/flow/rxeq_tile/views/rxeq_tile_SS.lib", typical = "build/flow/rxeq_tile/views/rxeq_tile_TT.lib", fast = "build/flow/rxeq_tile/views/rxeq_tile_FF.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "rxeq_tile/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's flops are swapped to scan flops after the floorplan and stitched into the tiles' chains after global placement"
+reason = "the top's flops are swapped to scan flops after the floorplan and stitched into the tiles' chains after global placement, so each tile's scan inputs are rewired to the top flop ahead of it in x order; a tile reads them only with scan_en high"
 
 [[allow]]
 what = "latch"

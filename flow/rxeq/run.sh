@@ -11,6 +11,7 @@
 # folder, for a trial beside the main run. For example
 #
 #   flow/rxeq/run.sh views finish
+#   flow/rxeq/run.sh eco
 #   RXEQ_TILE_ODB=.../3_place.odb flow/rxeq/run.sh views place
 set -euo pipefail
 
@@ -59,6 +60,22 @@ orfs() {
     RXEQ_TILE_VIEWS="$views" \
     NUM_CORES=6 "${settings[@]}" "$@"
 }
+
+# Timing ECO on the routed database, as the variant eco (or RXEQ_ECO_VARIANT),
+# then the final report and GDS
+if [ "${targets[0]}" = eco ]; then
+  variant=${RXEQ_ECO_VARIANT:-eco}
+  routed=$(orfs print-RESULTS_DIR | sed -n 's/^RESULTS_DIR: //p')
+  patched=$(orfs print-RESULTS_DIR FLOW_VARIANT=$variant | sed -n 's/^RESULTS_DIR: //p')
+  mkdir -p "$patched"
+  for suffix in odb sdc spef; do
+    cp "$routed/6_final.$suffix" "$patched/6_0_eco.$suffix"
+  done
+  orfs run RUN_SCRIPT="$root/flow/scripts/top_eco.tcl" RUN_LOG_NAME_STEM=6_0_eco FLOW_VARIANT=$variant \
+    DONT_USE_CELLS="$dont_use"
+  orfs do-6_report do-gds FLOW_VARIANT=$variant DONT_USE_CELLS="$dont_use"
+  exit 0
+fi
 
 # SLVT is barred from synthesis and left to timing repair
 orfs synth DONT_USE_CELLS="$dont_use *_ASAP7_75t_SL"
