@@ -61,7 +61,18 @@ check-top-floorplan-bad:
 	$(MAKE) -f tests/cases/check_top_floorplan.mk bad-top-floorplan
 
 # Every level from a clean checkout to GDS, then sign-off and our own checks
+# Each own check runs even when an earlier one fails, and make fails at the end
+tile_final := $(root)/build/flow/rxeq_tile/results/asap7/rxeq_tile/eco/6_final.odb
+top_final := $(root)/build/flow/rxeq/results/asap7/rxeq/eco/6_final.odb
+
 signoff: tile views top
-	signoff run signoff/rxeq_tile.toml --out build/signoff/rxeq_tile
-	signoff run signoff/rxeq.toml --out build/signoff/rxeq
-	bash tests/reset_x/run.sh
+	status=0; \
+	signoff run signoff/rxeq_tile.toml --out build/signoff/rxeq_tile || status=1; \
+	signoff run signoff/rxeq.toml --out build/signoff/rxeq || status=1; \
+	bash tests/reset_x/run.sh || status=1; \
+	openroad -python -no_splash -exit scripts/check_floorplan.py --odb $(tile_final) --final || status=1; \
+	openroad -python -no_splash -exit scripts/check_top_floorplan.py $(top_final) --chains 8 || status=1; \
+	python3 scripts/check_vt.py || status=1; \
+	bash tests/scan/run.sh || status=1; \
+	bash scripts/flat_timing.sh || status=1; \
+	exit $$status

@@ -257,5 +257,8 @@ Not run or not judged
 ---------------------
 
 The leakage-recovery ECO and the hand-off views of the top were not run. The
-scan shift simulation of the routed top with its tiles was not run on this
-database.
+scan shift simulation of the routed top (after its first ECO) with its tiles
+passes on all eight chains of 7,959 to 7,976 flops, and the top floorplan
+check traces the same chains in the routed database. The Vt shares of the
+routed netlists are SLVT 0.0% and RVT 76.0% in the tile, SLVT 0.5% and RVT
+52.2% in the top.

@@ -19,6 +19,9 @@ TOP_LAYER = "M7"
 LANE_PORT = re.compile(r"(adc_data|dec_data|pi_code)\[")
 
 
+PHYSICAL_ONLY = ("FILLER", "DECAP", "TAPCELL")
+
+
 def load(args):
     db = odb.dbDatabase.create()
     if args.odb:
@@ -188,19 +191,43 @@ def check_layers(block, config, faults):
 
 
 def scan_step(net, chain):
-    """The next scan element on a net: (instance, output pin name), or None."""
-    for iterm in net.getITerms():
-        inst, pin = iterm.getInst(), iterm.getMTerm().getName()
-        master = inst.getMaster().getName()
-        if pin == "SI" and master.startswith("SDF"):
-            return inst, "QN"
-        if pin == f"scan_in[{chain}]" and inst.getMaster().isBlock():
-            return inst, f"scan_out[{chain}]"
-        if pin == "D" and inst.getName().startswith("scan_lockup"):
-            return inst, "Q"
-        if pin == "A" and inst.getName().startswith("scan_"):
-            return inst, "Y"
+    """The next scan element on a net, through repair and port buffers: (instance, output pin name), or None."""
+    nets, seen = [net], set()
+    while nets:
+        net = nets.pop(0)
+        if net.getId() in seen:
+            continue
+        seen.add(net.getId())
+        for iterm in net.getITerms():
+            inst, pin = iterm.getInst(), iterm.getMTerm().getName()
+            master = inst.getMaster().getName()
+            if pin == "SI" and master.startswith("SDF"):
+                return inst, "QN"
+            if pin == f"scan_in[{chain}]" and inst.getMaster().isBlock():
+                return inst, f"scan_out[{chain}]"
+            if pin == "D" and inst.getName().startswith("scan_lockup"):
+                return inst, "Q"
+        if len(seen) > 16:
+            break
+        for iterm in net.getITerms():
+            if iterm.getMTerm().getName() == "A" and iterm.getInst().getMaster().getName().startswith("BUF"):
+                output = iterm.getInst().findITerm("Y").getNet()
+                if output is not None:
+                    nets.append(output)
     return None
+
+
+def reaches(net, port):
+    """Whether a net drives the port, directly or through buffers."""
+    for _ in range(16):
+        if port in list(net.getBTerms()):
+            return True
+        buffers = [iterm.getInst() for iterm in net.getITerms()
+                   if iterm.getMTerm().getName() == "A" and iterm.getInst().getMaster().getName().startswith("BUF")]
+        if len(buffers) != 1 or buffers[0].findITerm("Y").getNet() is None:
+            return False
+        net = buffers[0].findITerm("Y").getNet()
+    return False
 
 
 def check_chains(block, chains, faults):
@@ -212,7 +239,7 @@ def check_chains(block, chains, faults):
             faults.append(f"chains: no scan_in[{chain}] or scan_out[{chain}] net")
             continue
         net, tiles, flops, steps = start.getNet(), [], 0, 0
-        while net is not None and end not in list(net.getBTerms()) and steps < limit:
+        while net is not None and not reaches(net, end) and steps < limit:
             step = scan_step(net, chain)
             if step is None:
                 break
@@ -223,7 +250,7 @@ def check_chains(block, chains, faults):
                 flops += 1
             net = inst.findITerm(output).getNet()
             steps += 1
-        if net is None or end not in list(net.getBTerms()):
+        if net is None or not reaches(net, end):
             faults.append(f"chains: chain {chain} breaks after {steps} elements")
         elif tiles != [f"u_tile_{lane}" for lane in range(LANES)]:
             faults.append(f"chains: chain {chain} passes the tiles as {', '.join(tiles)}")
@@ -236,7 +263,8 @@ def check_strip(block, dbu):
     rows = block.getRows()
     row_area = sum(row.getBBox().dx() * row.getBBox().dy() for row in rows)
     cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
-                    for inst in block.getInsts() if not inst.getMaster().isBlock())
+                    for inst in block.getInsts()
+                    if not inst.getMaster().isBlock() and not inst.getMaster().getName().startswith(PHYSICAL_ONLY))
     if row_area:
         print(f"strip: {cell_area / dbu ** 2:.0f} um2 of cells in {row_area / dbu ** 2:.0f} um2 of rows, "
               f"{100.0 * cell_area / row_area:.1f}%")

@@ -25,7 +25,7 @@ RXEQ is the DSP receive equalizer of a 16-lane 25.78 Gb/s NRZ backplane transcei
 | Channels at most 10 um | 9.936 um, no cells | top floorplan, commit a94cafc |
 | 3,712 lane pins on the north edge in pin-file order | passes on the routed tile and the placed top | `scripts/check_floorplan.py --final`, `scripts/check_top_floorplan.py` |
 | SLVT at most 35% per level | tile 0.0% (RVT 76.0%), top 0.5% (RVT 52.2%), routed netlists | `scripts/check_vt.py` on both sign-off netlists |
-| Scan: eight chains through every tile and the top | tile: 8 chains of 457, shift simulation passes on the routed netlist (`tests/scan/run.sh --levels tile`); top stitched in 8 chains of 647 or 648 at placement, not simulated routed | commit d203fce; `runs/rxeq_place.rst` |
+| Scan: eight chains through every tile and the top | 8 chains of 7,959 to 7,976 flops through all sixteen tiles and 647 or 648 top flops each; the shift simulation passes on the routed netlists of both levels | `tests/scan/run.sh`, `scripts/check_top_floorplan.py --chains 8` on the routed top |
 | RVT at least 30% after recovery | not run (no leakage-recovery ECO yet) | |
 | Static IR drop: 1% tile, 2% top | tile 0.36% on VSS; top grid 0.99% (routed, before its ECO) | sign-off runs of both levels |
 | Power | tile 16.8 mW at TT on the workload; top 278.6 mW with its sixteen tiles | sign-off runs of both levels |
