@@ -55,6 +55,8 @@ Same, lower M3 to M7 adjustments               GRT         n/a       n/a        
 26.46 um strip, routed tile views              CTS         +4.5      0.0          +5.8            n/a       n/a    n/a
 Same                                           GRT         +2.7      0.0          +10.0           0         n/a    n/a
 Same, pins a track wide (stopped)              DRT         n/a       n/a          n/a             0         18,797 n/a
+Pins one wire wide, routed, sign-off           GDS         -48.1     -3,462.0     -6.4 (FF)       0         0      4,172 um2
+Timing ECO on the routed top, sign-off         GDS         -34.9     -582.9       -3.6 (FF)       0         0      4,203 um2
 =============================================  ==========  ========  ===========  ==============  ========  =====  ===================
 
 The runs are described in ``runs/rxeq_place.rst`` (placement) and

@@ -224,7 +224,9 @@ at 0 in the functional comparison, with that reason.
 ``flow/rxeq/run.sh eco`` (``flow/scripts/top_eco.tcl``) then repairs slew and
 timing on the routed database with its own parasitics and routes the change.
 Its first form repaired setup to no margin. It added or resized 429 cells
-and rerouted 547 nets to zero markers, and sign-off gives:
+and rerouted 547 nets to zero markers, and sign-off gives (26 checks pass, among them DRC with the tiles' GDS
+merged, LVS traced to the cells' and tiles' pins, IR, power and the tiles'
+level runs):
 
 =========================  ====================  ====================
 Sign-off figure            Routed                After the ECO
@@ -234,8 +236,8 @@ Hold, worst (FF)           -6.4 ps (198 ends)    -3.6 ps (162 ends)
 Hold in shift at SS        +2.0 ps               passes
 Slew over the limit        104 pins at SS        none
 Port buffers               3,712 lane ports      3,712 lane ports
-Static drop, top grid      0.99%                 passes (limit 2%)
-DRC, LVS                   clean                 see below
+Static drop, top grid      0.99%                 0.99% (limit 2%)
+DRC, LVS                   clean                 clean
 =========================  ====================  ====================
 
 The setup misses are in the search engine, from ``u_search/count`` through

@@ -6,7 +6,7 @@ RXEQ is the DSP receive equalizer of a 16-lane 25.78 Gb/s NRZ backplane transcei
 
 **RTL freeze:** the RTL is frozen at commit d7066d3 (`FLOAT_TAPS` = 2). The outline, 1014.768 um x 185.6 um (5.47:1), is derived in the specification (Die and channels). It replaces the first outline (956.448 um x 172.640 um), whose 13.5 um strip did not route (design review R4-1). Later RTL changes need a reason from a report, a review or a failing test.
 
-**Status: not signed off.** The lane tile is routed and gives SIGNOFF PASS on its own level (`signoff run signoff/rxeq_tile.toml`, rebuilt from a clean checkout). The top is routed with its sixteen tiles merged and has had its first full sign-off run (`signoff run signoff/rxeq.toml` on the ECO database): it misses setup at SS by 34.9 ps in the search engine, hold at FF by 3.6 ps on `adc_data`, and the port-buffer rule on all 3,712 lane ports. These stand in `signoff/pending` and under Open items.
+**Status: not signed off.** The lane tile is routed and gives SIGNOFF PASS on its own level (`signoff run signoff/rxeq_tile.toml`, rebuilt from a clean checkout). The top is routed with its sixteen tiles merged and has had its first full sign-off run (`signoff run signoff/rxeq.toml` on the ECO database, 26 checks passed, DRC and LVS clean): it misses setup at SS by 34.9 ps in the search engine, hold at FF by 3.6 ps on `adc_data`, and the port-buffer rule on all 3,712 lane ports. These stand in `signoff/pending` and under Open items.
 
 ## Targets and results
 
