@@ -40,24 +40,24 @@ Top
 Hold on the placed rows is with ideal clocks. Area is the strip's cell area,
 tiles aside.
 
-=============================================  ==========  ========  ===========  ==============  ========  =====  ===================
-Run                                            Stage       WNS       TNS          Hold            Overflow  DRC    Area
-=============================================  ==========  ========  ===========  ==============  ========  =====  ===================
-Four taps, no repair at placement              placement   -449.5    -143,951.2   n/a             n/a       n/a    33.7%
-Four taps, repair at placement                 placement   -13.9     -104.2       n/a             n/a       n/a    33.8%
-Two taps, tile views from the placed tile      placement   -3.1      -13.4        +23.3           n/a       n/a    3,894 um2, 30.4%
-Routed tile's views                            placement   -4.2      -29.9        n/a             n/a       n/a    n/a
-Own clk_dsp trunk, repair at SS and FF         CTS         -1.8      -3.0         +8.0            n/a       n/a    4,403 um2
-Global route, first run                        GRT         n/a       n/a          n/a             36,929    n/a    n/a
-Gate balanced, fences at 0.4, density 0.42     CTS         +1.5      0.0          +7.8            n/a       n/a    n/a
-Same, lower M3 to M7 adjustments               GRT         n/a       n/a          n/a             15,277    n/a    n/a
-26.46 um strip, tile clock-tree views          GRT         n/a       n/a          n/a             0         n/a    n/a
-26.46 um strip, routed tile views              CTS         +4.5      0.0          +5.8            n/a       n/a    n/a
-Same                                           GRT         +2.7      0.0          +10.0           0         n/a    n/a
-Same, pins a track wide (stopped)              DRT         n/a       n/a          n/a             0         18,797 n/a
-Pins one wire wide, routed, sign-off           GDS         -48.1     -3,462.0     -6.4 (FF)       0         0      4,172 um2
-Timing ECO on the routed top, sign-off         GDS         -34.9     -582.9       -3.6 (FF)       0         0      4,203 um2
-=============================================  ==========  ========  ===========  ==============  ========  =====  ===================
+=============================================  ==========  ========  ===========  ==============  ========  ======  ===================
+Run                                            Stage       WNS       TNS          Hold            Overflow  DRC     Area
+=============================================  ==========  ========  ===========  ==============  ========  ======  ===================
+Four taps, no repair at placement              placement   -449.5    -143,951.2   n/a             n/a       n/a     33.7%
+Four taps, repair at placement                 placement   -13.9     -104.2       n/a             n/a       n/a     33.8%
+Two taps, tile views from the placed tile      placement   -3.1      -13.4        +23.3           n/a       n/a     3,894 um2, 30.4%
+Routed tile's views                            placement   -4.2      -29.9        n/a             n/a       n/a     n/a
+Own clk_dsp trunk, repair at SS and FF         CTS         -1.8      -3.0         +8.0            n/a       n/a     4,403 um2
+Global route, first run                        GRT         n/a       n/a          n/a             36,929    n/a     n/a
+Gate balanced, fences at 0.4, density 0.42     CTS         +1.5      0.0          +7.8            n/a       n/a     n/a
+Same, lower M3 to M7 adjustments               GRT         n/a       n/a          n/a             15,277    n/a     n/a
+26.46 um strip, tile clock-tree views          GRT         n/a       n/a          n/a             0         n/a     n/a
+26.46 um strip, routed tile views              CTS         +4.5      0.0          +5.8            n/a       n/a     n/a
+Same                                           GRT         +2.7      0.0          +10.0           0         n/a     n/a
+Same, pins a track wide (stopped)              DRT         n/a       n/a          n/a             0         18,797  n/a
+Pins one wire wide, routed, sign-off           GDS         -48.1     -3,462.0     -6.4 (FF)       0         0       4,172 um2
+Timing ECO on the routed top, sign-off         GDS         -34.9     -582.9       -3.6 (FF)       0         0       4,203 um2
+=============================================  ==========  ========  ===========  ==============  ========  ======  ===================
 
 The runs are described in ``runs/rxeq_place.rst`` (placement) and
 ``runs/rxeq_route.rst`` (routed tile views, clock tree, global route). Top
