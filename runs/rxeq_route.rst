@@ -244,9 +244,15 @@ The setup misses are in the search engine, from ``u_search/count`` through
 the operand selects (fanouts of 43 and 51 behind two buffers) into
 ``u_search/shifted``. The ECO closed them to +0.8 ps on the parasitics it
 read, and the rerouted wires read 35 ps worse at sign-off. The ECO script
-therefore now repairs setup to a 40 ps margin. A run of it (variant
-``eco2``) reached +43.2 ps on its own parasitics; its sign-off is not in this
-record.
+therefore now repairs setup to a 40 ps margin. A run of that form (variant
+``eco2``, 585 cells added or resized, 892 nets rerouted to zero markers)
+reached +43.2 ps on its own parasitics. Sign-off's slack, electrical and
+routing checks on it (``--only``, not a sign-off run) give setup -13.2 ps at
+SS on 4 endpoints (TNS -42 ps, ``u_search/count`` to the accumulators), hold
+-1.1 ps at FF on 82 ``adc_data`` endpoints, routing clean and the same
+port-buffer miss. That run read the ECO script after its comments had been
+edited, stopped on its last line with every result written, and its final
+report and GDS were made with ``do-6_report do-gds`` by hand.
 
 The hold misses are all ``adc_data`` ports into the tiles at FF. The port's
 reference register is a search engine flop, whose branch matches the local

@@ -17,7 +17,7 @@ RXEQ is the DSP receive equalizer of a 16-lane 25.78 Gb/s NRZ backplane transcei
 | Tap-1 select in one cycle, floating-tap loop within 3 cycles | RES resolves on the previous word's d[31] in one cycle; FLT, SPEC, RES span three stages | RTL structure; `rxeq_tile:extremes` (q = 0, 31, 32, 255) |
 | Bit-exact against the model | every decision, phase code, snoop word and register read agrees, cycle by cycle | `signoff --only bench` on both levels, commit f1efff8 |
 | DSP clock 805.664 MHz, setup at SS, hold at SS and FF, both modes | tile routed: setup +31.3 ps at SS, hold +10.0 ps, extracted, 5% OCV | tile sign-off run (clean rebuild) |
-| | top routed, after its ECO: setup -34.9 ps at SS (61 endpoints, search engine), hold -3.6 ps at FF (`adc_data`), shift hold passes at SS | top sign-off run, `runs/rxeq_route.rst` |
+| | top routed, after its ECO: setup -34.9 ps at SS (61 endpoints, search engine), hold -3.6 ps at FF (`adc_data`), shift hold passes at SS; with the ECO's 40 ps setup margin -13.2 ps (4 endpoints) and -1.1 ps | top sign-off run; slack checks alone on the margin ECO (`runs/rxeq_route.rst`) |
 | Insertion under 450 ps from `clk_dsp` to tile registers | missed: 494 ps at SS to the tiles' input registers, against 412 ps for the top's own flops | flat timing of the routed top with its tiles (`scripts/flat_timing.sh`) |
 | About 30,000 cells a tile, 13,000 in the top | tile 32,537 synthesized, 32,938 routed (FLOAT_TAPS = 2); top 26,791 synthesized | flow synthesis, commits d7066d3 and 7ddf991 |
 | Tile utilization 58% | 55.2% routed | tile sign-off run, commit d203fce |
@@ -64,7 +64,7 @@ The project needs the tools installed on the `chip` machine: `signoff` (the sign
 ## Open items
 
 - Lane ports without buffers. Every lane pin is wired straight to its tile pin 2 um below, so the top's sign-off rejects all 3,712 lane ports (a buffer or pad at each port), and the same wires leave no place for hold delay: `adc_data` misses hold at FF by 3.6 ps in sign-off and by 21.1 ps in flat timing. The fix is a band of buffer rows along the north edge with the tile's north budgets reduced by the buffer delay, which means closing the tile again (design review R4-4).
-- Setup at SS in the search engine: -34.9 ps on 61 endpoints after the ECO, from `u_search/count` through the operand selects. The ECO script now repairs setup to a 40 ps margin; its first run of that form reached +43.2 ps on its own parasitics, and its sign-off run has not been made.
+- Setup at SS in the search engine: -34.9 ps on 61 endpoints after the ECO that the full sign-off run judged, from `u_search/count` through the operand selects. The ECO script now repairs setup to a 40 ps margin, and sign-off's slack checks alone give that result -13.2 ps on 4 endpoints; a full sign-off run of it has not been made, and the signed-off configuration still names the first ECO's database.
 - Clock balance. The local trees stand in for the tile registers at SS, but flat timing puts the tiles' input registers at 494 ps at SS and 328 ps at FF, against the top flops' 412 and 268 ps, and over the 450 ps insertion budget. The trunk is to be made faster and the local chains matched to the tiles' own insertion from their views.
 - Flat timing (`scripts/flat_timing.sh`, routed top after its first ECO with the routed tiles) passes `shift` at SS, where the bridge crossing now holds with `clk_mgmt` delayed to the DSP flops, and fails the other three sessions on the two items above. These stand in `signoff/pending` under `flat_timing`.
 - The leakage-recovery ECO, the leakage report at TT and the hand-off views of the top have not been run.
