@@ -85,3 +85,9 @@ max = 10
 figure = "throughput_gbps"
 value = "bench_decisions_per_cycle / period_ns"
 min = 412.5
+
+# Outline fixed at RTL freeze: 1014.768 um x 185.6 um (5.47:1), sixteen tiles
+# sized for 58% utilization, channels under 10 um and the control strip
+[[goal]]
+figure = "die_area_um2"
+max = 188341

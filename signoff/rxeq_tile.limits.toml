@@ -40,3 +40,8 @@ min = 32
 figure = "lane_rate_gbd"
 value = "bench_decisions_per_cycle / period_ns"
 min = 25.78
+
+# Tile outline fixed at RTL freeze: 53.568 um x 155.52 um, sized for 58% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 8331
