@@ -65,6 +65,8 @@ module rxeq_search
   logic [7:0] ratio;
   logic [7:0] scale;
   logic [16:0] count;
+  logic count_in_energy_window;
+  logic [4:0] count_less_two;
   logic [2:0] pass_index;
   logic [7:0] sweeps;
   logic [7:0] moves;
@@ -173,9 +175,11 @@ module rxeq_search
   end
 
   // Accumulators, eight at a time. The energy stage reads them through the
-  // same operand multiplexers once the pass is over.
-  assign reading = state == ENERGY && count >= 17'd2 && count <= 17'd33;
-  assign energy_index = 5'(count - 17'd2);
+  // same operand multiplexers once the pass is over. Its window and index are
+  // registers kept in step with count, so that the operand selects do not wait
+  // for a 17-bit compare and subtract.
+  assign reading = state == ENERGY && count_in_energy_window;
+  assign energy_index = count_less_two;
   assign read_group = reading ? energy_index[4:3] : agreements_group;
 
   always_comb begin
@@ -349,6 +353,8 @@ module rxeq_search
       energy_valid_b <= 1'b0;
       energy_valid_c <= 1'b0;
       count <= '0;
+      count_in_energy_window <= 1'b0;
+      count_less_two <= 5'd30;
       pass_index <= '0;
     end else begin
       window_valid <= state == PASS;
@@ -386,6 +392,8 @@ module rxeq_search
               lane <= next_lane;
               select_valid <= 1'b1;
               count <= '0;
+              count_in_energy_window <= 1'b0;
+              count_less_two <= 5'd30;
               pass_index <= '0;
             end else begin
               next_lane <= next_lane + 4'd1;
@@ -396,8 +404,12 @@ module rxeq_search
             if (count == 17'(FILL_CYCLES - 1)) begin
               state <= PASS;
               count <= '0;
+              count_in_energy_window <= 1'b0;
+              count_less_two <= 5'd30;
             end else begin
               count <= count + 17'd1;
+              count_in_energy_window <= count >= 17'd1 && count <= 17'd32;
+              count_less_two <= count_less_two + 5'd1;
             end
           end
 
@@ -405,8 +417,12 @@ module rxeq_search
             if (count == (17'd4 << window_exponent) - 17'd1) begin
               state <= ENERGY;
               count <= '0;
+              count_in_energy_window <= 1'b0;
+              count_less_two <= 5'd30;
             end else begin
               count <= count + 17'd1;
+              count_in_energy_window <= count >= 17'd1 && count <= 17'd32;
+              count_less_two <= count_less_two + 5'd1;
             end
           end
 
@@ -414,9 +430,13 @@ module rxeq_search
             if (count == 17'(ENERGY_CYCLES - 1)) begin
               state <= pass_index == 3'd7 ? THRESH : PASS;
               count <= '0;
+              count_in_energy_window <= 1'b0;
+              count_less_two <= 5'd30;
               pass_index <= pass_index + 3'd1;
             end else begin
               count <= count + 17'd1;
+              count_in_energy_window <= count >= 17'd1 && count <= 17'd32;
+              count_less_two <= count_less_two + 5'd1;
             end
           end
 
@@ -424,10 +444,14 @@ module rxeq_search
             if (count == 17'(THRESH_CYCLES - 1)) begin
               state <= READ;
               count <= '0;
+              count_in_energy_window <= 1'b0;
+              count_less_two <= 5'd30;
               bus_valid <= 1'b1;
               bus_lock <= 1'b1;
             end else begin
               count <= count + 17'd1;
+              count_in_energy_window <= count >= 17'd1 && count <= 17'd32;
+              count_less_two <= count_less_two + 5'd1;
             end
           end
 
