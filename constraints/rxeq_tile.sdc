@@ -22,11 +22,11 @@ set_load 4 [all_outputs]
 set outside [at_mean_arrival clk_dsp]
 
 # North edge: ADC words in, decisions and phase code out
-set_input_delay {*}$outside -max 450 [get_ports adc_data*]
+set_input_delay {*}$outside -max 475 [get_ports adc_data*]
 set_input_delay {*}$outside -min 0 [get_ports adc_data*]
-set_output_delay {*}$outside -max 450 [get_ports dec_data*]
+set_output_delay {*}$outside -max 480 [get_ports dec_data*]
 set_output_delay {*}$outside -min 0 [get_ports dec_data*]
-set_output_delay {*}$outside -max 575 [get_ports pi_code*]
+set_output_delay {*}$outside -max 605 [get_ports pi_code*]
 set_output_delay {*}$outside -min 0 [get_ports pi_code*]
 
 # South edge: reset, register bus and snoop word

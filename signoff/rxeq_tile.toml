@@ -38,8 +38,8 @@ what = "unread_input"
 names = ["reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "bits 22 to 31 of every tile register ignore writes"
 
-# Port budgets of the tile: the top's north budgets plus 15 ps of wire at the
-# north edge, and 40% of the period on the tile side of the strip boundary
+# Port budgets of the tile: the top's north budgets plus the north band's
+# buffer and wires at SS, and 40% of the period on the tile side of the strip boundary
 [[timing.port]]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
@@ -47,15 +47,15 @@ load_ff = 4
 
 [[timing.port]]
 name = "adc_data*"
-input_ns = [0.0, 0.450]
+input_ns = [0.0, 0.475]
 
 [[timing.port]]
 name = "dec_data*"
-output_ns = [0.0, 0.450]
+output_ns = [0.0, 0.480]
 
 [[timing.port]]
 name = "pi_code*"
-output_ns = [0.0, 0.575]
+output_ns = [0.0, 0.605]
 
 [[timing.port]]
 name = "rst_n"
