@@ -137,6 +137,74 @@ def check_north_pins(block, tiles, order_file, faults):
         faults.append(f"north pins: the pin-order file lists {count} pins, not {LANES * 232}")
 
 
+def band_buffer(net):
+    """The one buffer on a lane port's net and nothing else, or None."""
+    iterms = list(net.getITerms())
+    if len(iterms) != 1 or len(list(net.getBTerms())) != 1:
+        return None
+    inst = iterms[0].getInst()
+    return inst if inst.getMaster().getName().startswith("BUF") else None
+
+
+def tile_side(buffer, port_pin):
+    """The buffer's net on the side away from the port."""
+    return buffer.findITerm("A" if port_pin == "Y" else "Y").getNet()
+
+
+def meets_tile(net, tile, tile_pin):
+    """Whether a net reaches the tile pin, directly or through buffers."""
+    nets, seen = [net], set()
+    while nets and len(seen) < 8:
+        net = nets.pop()
+        if net is None or net.getId() in seen:
+            continue
+        seen.add(net.getId())
+        for iterm in net.getITerms():
+            inst = iterm.getInst()
+            if inst.getName() == tile.getName() and iterm.getMTerm().getName() == tile_pin:
+                return True
+            if inst.getMaster().getName().startswith("BUF"):
+                for other in inst.getITerms():
+                    if other.getNet() is not None and other.getNet().getId() != net.getId() \
+                            and other.getMTerm().getSigType() == "SIGNAL":
+                        nets.append(other.getNet())
+    return False
+
+
+def check_band(block, tiles, order_file, dbu, faults):
+    """Each lane port drives or is driven by one buffer in the north band, under its pin."""
+    if len(tiles) < LANES:
+        return
+    band_bottom = max(tile.getBBox().yMax() for tile in tiles)
+    placed = 0
+    with open(order_file) as handle:
+        rows = csv.DictReader(line for line in handle if not line.startswith("#"))
+        for row in rows:
+            lane, tile_pin, top_pin = int(row["lane"]), row["tile_pin"], row["top_pin"]
+            bterm = block.findBTerm(top_pin)
+            if bterm is None or bterm.getNet() is None:
+                continue
+            buffer = band_buffer(bterm.getNet())
+            if buffer is None:
+                faults.append(f"band: {top_pin} has no buffer of its own")
+                continue
+            port_pin = "A" if bterm.getIoType() == "INPUT" else "Y"
+            if buffer.findITerm(port_pin).getNet().getId() != bterm.getNet().getId():
+                faults.append(f"band: {top_pin} meets {buffer.getName()} on the wrong pin")
+                continue
+            box, pins = buffer.getBBox(), pin_boxes(bterm)
+            pin_x = centre(pins[0].xMin(), pins[0].xMax()) if pins else None
+            if box.yMin() < band_bottom:
+                faults.append(f"band: {buffer.getName()} for {top_pin} is below the north band")
+            elif pin_x is None or abs(centre(box.xMin(), box.xMax()) - pin_x) > dbu:
+                faults.append(f"band: {buffer.getName()} is more than 1 um from the pin of {top_pin}")
+            elif not meets_tile(tile_side(buffer, port_pin), tiles[lane], tile_pin):
+                faults.append(f"band: {buffer.getName()} does not reach {tiles[lane].getName()}/{tile_pin}")
+            else:
+                placed += 1
+    print(f"band: {placed} lane ports with a buffer under their pin")
+
+
 def check_south_pins(block, dbu, faults):
     die = block.getDieArea()
     middle = centre(die.xMin(), die.xMax())
@@ -260,11 +328,14 @@ def check_chains(block, chains, faults):
 
 def check_strip(block, dbu):
     """Print the south strip's utilization: cells over the area of its rows."""
-    rows = block.getRows()
+    tops = [inst.getBBox().yMin() for inst in block.getInsts() if inst.getMaster().isBlock()]
+    limit = min(tops) if tops else block.getDieArea().yMax()
+    rows = [row for row in block.getRows() if row.getBBox().yMax() <= limit]
     row_area = sum(row.getBBox().dx() * row.getBBox().dy() for row in rows)
     cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
                     for inst in block.getInsts()
-                    if not inst.getMaster().isBlock() and not inst.getMaster().getName().startswith(PHYSICAL_ONLY))
+                    if not inst.getMaster().isBlock() and inst.getBBox().yMax() <= limit
+                    and not inst.getMaster().getName().startswith(PHYSICAL_ONLY))
     if row_area:
         print(f"strip: {cell_area / dbu ** 2:.0f} um2 of cells in {row_area / dbu ** 2:.0f} um2 of rows, "
               f"{100.0 * cell_area / row_area:.1f}%")
@@ -287,6 +358,7 @@ def main():
     faults = []
     tiles = check_tiles(block, dbu, faults)
     check_north_pins(block, tiles, args.pin_order, faults)
+    check_band(block, tiles, args.pin_order, dbu, faults)
     check_south_pins(block, dbu, faults)
     check_layers(block, args.config, faults)
     check_chains(block, args.chains, faults)

@@ -42,7 +42,7 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # Floorplan: sizes derived in top_floorplan.tcl, which checks them
 export DIE_AREA = 0 0 1014.768 185.6
-export CORE_AREA = 4.32 1.08 1010.448 183.6
+export CORE_AREA = 4.32 1.08 1010.448 185.49
 export RXEQ_PIN_ORDER = $(RXEQ_ROOT)/flow/pin_order.csv
 export FOOTPRINT_TCL = $(RXEQ_SCRIPTS)/top_floorplan.tcl
 export MACRO_PLACE_HALO = 0 0
@@ -52,12 +52,12 @@ export PDN_TCL = $(RXEQ_SCRIPTS)/top_pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# Placement regions and scan. Chains are stitched across the tiles once the
-# top's flops have a place.
+# Placement regions, the north band and scan. Lane pins get their buffers and
+# chains are stitched across the tiles once the top's flops have a place.
 export SCAN_CHAINS = 8
 export POST_FLOORPLAN_TCL = $(RXEQ_SCRIPTS)/top_post_floorplan.tcl
 export PRE_GLOBAL_PLACE_TCL = $(RXEQ_SCRIPTS)/top_pre_place.tcl
-export POST_GLOBAL_PLACE_TCL = $(RXEQ_SCRIPTS)/top_scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(RXEQ_SCRIPTS)/top_post_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(RXEQ_SCRIPTS)/top_fence_members.tcl
 export POST_DETAIL_PLACE_TCL = $(RXEQ_SCRIPTS)/top_place_repair.tcl
 

@@ -16,8 +16,12 @@
 #   strip rows        1.080 to 27.540 um (98 rows)
 #   gap               0.540 um
 #   tile             28.080 to 183.600 um (155.52 um, 576 rows)
-#   north margin      2.000 um
+#   gap               0.540 um
+#   north band      184.140 to 185.490 um (5 rows, over the tiles only)
 #   die height      185.600 um, so the die is 5.47:1
+#
+# The north band holds one buffer for each lane pin (top_north_band.tcl). Its
+# rows stop at the tile edges, so the channels stay empty.
 
 set block [ord::get_db_block]
 set tile_master [[ord::get_db] findMaster rxeq_tile]
@@ -30,6 +34,7 @@ set channel 9.936
 set side_margin 4.32
 set north_margin 2.0
 set strip_gap 0.54
+set band_rows 5
 set tile_width [ord::dbu_to_microns [$tile_master getWidth]]
 set tile_height [ord::dbu_to_microns [$tile_master getHeight]]
 set tile_pitch [expr {$tile_width + $channel}]
@@ -64,15 +69,36 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   set tile_left($lane) $tile_x
 }
 
-# Rows only in the strip, so that channels and tiles hold no cells
+# Rows in the strip, and in the north band over each tile, so that channels
+# and tiles hold no cells
+set band_bottom [expr {$tile_y + $tile_height + $strip_gap}]
+set band {}
 set removed 0
 foreach row [$block getRows] {
+  set row_bottom [microns [[$row getBBox] yMin]]
+  if {$row_bottom >= $band_bottom - 0.0005 && [llength $band] < $band_rows} {
+    lappend band [list [[$row getBBox] yMin] [$row getOrient] [$row getSite]]
+  }
   if {[microns [[$row getBBox] yMax]] > $strip_top + 0.0005} {
     odb::dbRow_destroy $row
     incr removed
   }
 }
+if {[llength $band] != $band_rows} {
+  error "top floorplan: core holds [llength $band] rows above $band_bottom um, the north band needs $band_rows"
+}
 puts "top floorplan: $removed rows removed above the strip at $strip_top um"
+
+foreach row $band {
+  lassign $row row_y orient site
+  set sites [expr {round($tile_width / [microns [$site getWidth]])}]
+  for {set lane 0} {$lane < $lanes} {incr lane} {
+    set name band_${lane}_[expr {[lsearch -exact $band $row]}]
+    odb::dbRow_create $block $name $site [ord::microns_to_dbu $tile_left($lane)] $row_y \
+      $orient HORIZONTAL $sites [$site getWidth]
+  }
+}
+puts "top floorplan: north band of $band_rows rows from $band_bottom um over each tile"
 
 # M5 track grid
 set m5 [[ord::get_db_tech] findLayer M5]

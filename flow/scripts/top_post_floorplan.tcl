@@ -7,6 +7,7 @@ set core [$block getCoreArea]
 set strip_bottom [$core yMin]
 set strip_top 0
 foreach row [$block getRows] {
+  if {[string match band_* [$row getName]]} continue
   set strip_top [expr {max($strip_top, [[$row getBBox] yMax])}]
 }
 

@@ -1,7 +1,8 @@
 # Before global placement
 
-# Each lane pin is wired straight down to its tile pin, 2 um away, so its net
-# gets no port buffer and no repair. The south ports are buffered as usual.
+# Lane nets are held until the north band buffers them after global placement
+# (top_north_band.tcl), so that the flow's port buffering passes them by. The
+# south ports are buffered as usual.
 set block [ord::get_db_block]
 set held 0
 foreach bterm [$block getBTerms] {

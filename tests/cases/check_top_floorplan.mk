@@ -6,7 +6,7 @@ LEFS = --lef $(LEF_DIR)/asap7_tech_1x_201209.lef --lef $(LEF_DIR)/asap7sc7p5t_28
        --lef tests/cases/top_floorplan_bad_tile.lef
 EXPECTED = "off the 0.432 um grid" "top at 170.370 um" "cells between lanes 3 and 4" \
            "adc_data\[12\] at x" "clk_dsp is not on the south edge" "scan_in\[0\] is not at the south-west" \
-           "routed above M7"
+           "routed above M7" "has no buffer of its own"
 
 .PHONY: bad-top-floorplan
 bad-top-floorplan:
