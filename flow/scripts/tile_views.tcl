@@ -25,6 +25,18 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 read_sdc $::env(VIEW_SDC)
 
 write_timing_model -library_name rxeq_tile_$corner -cell_name rxeq_tile $view_dir/rxeq_tile_$corner.lib
+
+# Mean clock arrival at the registers, from the clock pin. The top balances
+# its own flops to it (top_cts_repair.tcl).
+set clock_pins [all_registers -clock_pins]
+set total 0.0
+foreach pin $clock_pins {
+  set total [expr {$total + [get_property $pin arrival_max_rise]}]
+}
+set stream [open $view_dir/rxeq_tile_clock_$corner.txt w]
+puts $stream [format "mean_register_arrival_ps %.1f registers %d" \
+  [expr {$total / [llength $clock_pins]}] [llength $clock_pins]]
+close $stream
 report_clock_min_period
 report_clock_skew -digits 1
 

@@ -5,7 +5,8 @@
 # gets repeaters at equal spacing. A tap drives two tile pins and a chain of
 # two local buffers, and the top's own DSP sinks move to the nearest local
 # net, on which the tree builder grows their tree. The chain and that tree
-# stand in for the tiles' own insertion delay (106 to 154 ps at SS).
+# stand in for the tiles' own insertion delay, and top_cts_repair.tcl
+# lengthens the chain until they match the tile's view.
 
 # Hooks are sourced inside a proc, so the trunk's shared state is global
 global trunk_master taps buffer_count net_count longest_branch tap_y trunk_y row_height
@@ -69,6 +70,7 @@ proc place_buffer {name x y input_net} {
 set core [$block getCoreArea]
 set strip_top 0
 foreach row [$block getRows] {
+  if {[string match band_* [$row getName]]} continue
   set strip_top [expr {max($strip_top, [[$row getBBox] yMax])}]
 }
 set row_height [[lindex [$block getRows] 0] getBBox]

@@ -10,12 +10,13 @@ report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Gated branch to the local trees' latency
+# Top flops to the tile registers' latency
 #
-# The gate hangs on the trunk root (top_clock_trunk.tcl), so its flops come
-# early. Buffers go in ahead of its CLK pin, one at a time, until the mean SS
-# arrival of its flops reaches that of the local trees' sinks, which stand in
-# for the tile registers.
+# Buffers go in one at a time ahead of a branch until the mean SS arrival of
+# its flops reaches that of the tile registers: ahead of each local buffer,
+# ahead of the clock gate, which hangs on the trunk root
+# (top_clock_trunk.tcl) so that its flops come early, and ahead of clk_mgmt's
+# tree.
 proc clock_sinks {net} {
   set sinks {}
   set nets [list $net]
@@ -47,14 +48,26 @@ proc mean_arrival {pins {property arrival_max_rise}} {
 }
 
 set block [ord::get_db_block]
-set local_sinks {}
-foreach net [$block getNets] {
-  if {[string match clk_dsp_local_*_out [$net getName]]} {
-    lappend local_sinks {*}[clock_sinks $net]
-  }
-}
-set target [mean_arrival $local_sinks]
 set ::delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+
+# Target: the tile registers' mean SS arrival, the tile clock pins' arrival
+# plus the tile's own mean insertion from its SS view
+set clock_file $::env(RXEQ_TILE_VIEWS)/rxeq_tile_clock_SS.txt
+if {[catch {open $clock_file} stream]} {
+  error "top clock repair: $stream"
+}
+set line [gets $stream]
+close $stream
+if {![regexp {^mean_register_arrival_ps ([0-9.]+) } $line -> tile_insertion]} {
+  error "top clock repair: no mean arrival in $clock_file"
+}
+set tile_pins {}
+for {set lane 0} {$lane < 16} {incr lane} {
+  lappend tile_pins [get_pins u_tile_$lane/clk_dsp]
+}
+set target [expr {[mean_arrival $tile_pins] + $tile_insertion}]
+puts [format "tile registers: clock pins at %.1f ps, insertion %.1f ps, target %.1f ps" \
+  [mean_arrival $tile_pins] $tile_insertion $target]
 
 # One delay buffer at a time ahead of the given loads, until the mean SS
 # arrival of the sinks reaches the target.
@@ -86,8 +99,15 @@ proc delay_until {loads sinks target location name} {
     $name [llength $sinks] $count $arrival [mean_arrival $sinks arrival_min_rise] $target]
 }
 
-puts [format "local trees: %d sinks, mean arrival %.1f ps (early %.1f ps)" \
-  [llength $local_sinks] $target [mean_arrival $local_sinks arrival_min_rise]]
+# Local trees to the target, each behind its own chain ahead of the local
+# buffer. The chain is cells, as the tile's tree is, so that both scale alike
+# from SS to FF.
+foreach net [$block getNets] {
+  if {![regexp {^clk_dsp_local_(\d+)_out$} [$net getName] -> index]} continue
+  set local [$block findInst clk_dsp_local_$index]
+  delay_until [list [$local findITerm A]] [clock_sinks $net] $target [$local getLocation] \
+    clk_dsp_local_${index}_delay
+}
 
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} continue
