@@ -61,18 +61,40 @@ orfs() {
     NUM_CORES=6 "${settings[@]}" "$@"
 }
 
-# Timing ECO on the routed database, as the variant eco (or RXEQ_ECO_VARIANT),
-# then the final report and GDS
+# Timing ECO on the routed database, as the variant eco (or RXEQ_ECO_VARIANT):
+# rounds of sign-off's extraction and repair until a round starts with
+# nothing to repair, or RXEQ_ECO_ROUNDS (3) have run, then the final report
+# and GDS. Sign-off's configuration names the flow's own folder, so the ECO
+# runs only there.
 if [ "${targets[0]}" = eco ]; then
   variant=${RXEQ_ECO_VARIANT:-eco}
+  rounds=${RXEQ_ECO_ROUNDS:-3}
+  [ "$work" = "$root/build/flow/rxeq" ] || { echo "run.sh: the ECO runs in build/flow/rxeq only" >&2; exit 1; }
   routed=$(orfs print-RESULTS_DIR | sed -n 's/^RESULTS_DIR: //p')
   patched=$(orfs print-RESULTS_DIR FLOW_VARIANT=$variant | sed -n 's/^RESULTS_DIR: //p')
+  logs=$(orfs print-LOG_DIR FLOW_VARIANT=$variant | sed -n 's/^LOG_DIR: //p')
   mkdir -p "$patched"
-  for suffix in odb sdc spef; do
+  for suffix in odb sdc; do
     cp "$routed/6_final.$suffix" "$patched/6_0_eco.$suffix"
   done
-  orfs run RUN_SCRIPT="$root/flow/scripts/top_eco.tcl" RUN_LOG_NAME_STEM=6_0_eco FLOW_VARIANT=$variant \
-    DONT_USE_CELLS="$dont_use"
+  extracted=$root/build/signoff/rxeq_eco_rc
+  for round in $(seq 1 "$rounds"); do
+    # A run of some checks only is never signed off, so its status says
+    # nothing here. The extracted files must be there.
+    rm -rf "$extracted"
+    taskset -c "$cpus" signoff run "$root/signoff/rxeq.toml" -D variant=$variant -D stage=6_0_eco \
+      --only parasitics --out "$extracted" || true
+    for corner in SS FF; do
+      [ -s "$extracted/parasitics/$corner.spef" ] || { echo "run.sh: sign-off wrote no $corner parasitics" >&2; exit 1; }
+    done
+    RXEQ_ECO_SPEF_DIR=$extracted/parasitics orfs run RUN_SCRIPT="$root/flow/scripts/top_eco.tcl" \
+      RUN_LOG_NAME_STEM=6_0_eco_$round FLOW_VARIANT=$variant DONT_USE_CELLS="$dont_use"
+    if grep -q "^top ECO: 0 cells added or resized" "$logs/6_0_eco_$round.log"; then
+      break
+    fi
+    cp "$patched/6_1_fill.odb" "$patched/6_0_eco.odb"
+    cp "$patched/6_1_fill.sdc" "$patched/6_0_eco.sdc"
+  done
   orfs do-6_report do-gds FLOW_VARIANT=$variant DONT_USE_CELLS="$dont_use"
   exit 0
 fi

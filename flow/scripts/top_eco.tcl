@@ -1,11 +1,21 @@
-# Timing ECO on the routed top, with the routed parasitics
+# One timing ECO round on the routed top, with sign-off's parasitics
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_eco.odb 6_0_eco.sdc
 set_propagated_clock [all_clocks]
-read_spef -corner slow $::env(RESULTS_DIR)/6_0_eco.spef
-read_spef -corner fast $::env(RESULTS_DIR)/6_0_eco.spef
+
+# Sign-off extracts the layout as it stands before this round (run.sh). The
+# flow's own SPEF gave setup 35 ps better than sign-off found. Sign-off's
+# names use '|' as the divider.
+foreach {corner file} {slow SS fast FF} {
+  set spef $::env(RXEQ_ECO_SPEF_DIR)/$file.spef
+  sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
+  read_spef -corner $corner $spef
+  sta::set_path_divider /
+}
+puts "top ECO: before the round"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+report_tns -digits 1
 
 set block [ord::get_db_block]
 
@@ -21,12 +31,12 @@ foreach inst [$block getInsts] {
 # 320 ps slew limit at SS. Repair leaves a tenth of the limit spare.
 repair_design -slew_margin 10 -verbose
 
-# Without a margin this repair ended at +0.8 ps on the parasitics it reads,
-# and sign-off gave the rerouted result -34.9 ps on the search engine's
-# operand selects. Setup is therefore repaired to a 40 ps margin here.
-set ::env(SETUP_SLACK_MARGIN) 40
+set ::env(SETUP_SLACK_MARGIN) 5
 repair_timing_helper -setup
 repair_timing_helper -hold
+puts "top ECO: after repair, before routing"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 # New and resized cells move, every other cell stays locked
 set changed {}
@@ -63,7 +73,9 @@ dict for {name net} $signal_nets {
   }
 }
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+if {[llength $changed]} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
 
 # Fill and supplies
 filler_placement $::env(FILL_CELLS)
