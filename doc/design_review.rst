@@ -90,5 +90,15 @@ The plan was read against the requirements in separate passes on ordinary operat
    * - R4-4
      - Each lane pin is wired straight to its tile pin 2 um below, so the 3,712 lane ports of the top meet the tiles' pins with no buffer between, and the top's sign-off rejects every one of them. The same wires leave the top no place for hold delay, and ``adc_data`` misses hold at FF by 6.4 ps.
      - high
-     - Not yet fixed. A band of rows along the north edge is to hold one buffer a lane pin, with the tile's north budgets reduced by the buffer's delay and the tile closed again on them.
-     - the top's sign-off run (electrical, port buffers; slack, hold at FF), listed in ``signoff/pending``
+     - A north band of five rows over the tiles, inside the 2 um margin, holds one BUFx2 under each lane pin, placed by script in pin-order file order (specification, North band). The tile's north budgets carry the band buffer and its wires at SS (475 ps in, 480 ps and 605 ps out, specification, Port budgets), and the tile is closed again on them. Hold at ``adc_data`` is met in the band, where repair may add delay between the buffer and the tile pin.
+     - the top's sign-off run (electrical, port buffers; slack, hold at FF), the band rule of the top floorplan check (``scripts/check_top_floorplan.py``), flat timing of ``adc_data`` at FF (``scripts/flat_timing.sh``)
+   * - R4-5
+     - The top's local trees were matched to the mean arrival of their own sinks at SS, which stood in for the tile registers. Flat timing put the tiles' input registers at 494 ps at SS and 328 ps at FF against 412 ps and 268 ps for the top's flops, so ``adc_data`` missed hold at FF by 21.1 ps across the boundary.
+     - high
+     - The tile's view gives its registers' mean arrival from the clock pin, and the top's clock repair delays each local tree, the engine's gated branch and ``clk_mgmt`` until their flops' mean SS arrival equals the tile registers'. The delay is cells, as the tile's tree is, so the match carries to FF (specification, Clocks).
+     - the mean arrival table of flat timing at SS and FF (``scripts/flat_timing.sh``), the top's sign-off run (clocks, port skew)
+   * - R4-6
+     - The search engine's energy stage decoded its window and index from the 17-bit ``count`` in the same cycle as the operand selects, and the routed top missed setup at SS by 34.9 ps on 61 endpoints from ``u_search/count`` through the selects.
+     - medium
+     - Two registers kept in step with ``count`` hold the window flag and the index, so the selects start from flops. Cycle timing is unchanged.
+     - the top bench (all runs against the model), the formal check that the two registers equal their definitions in every reachable state (RXEQ verification plan, Formal checks), the top's sign-off run (slack)

@@ -120,7 +120,8 @@ The strip height is set by the search engine's wiring, not by its area. Every si
 Item                           Value
 =============================  ===========================================================
 Die width                      1014.768 um (2 x 4.320 + 16 x 53.568 + 15 x 9.936)
-Die height                     185.600 um (2 um margin, 155.52 um of tile, 0.54 um gap, 26.46 um of strip, 1.08 um below it)
+Die height                     185.600 um (2 um north margin, 155.52 um of tile, 0.54 um gap, 26.46 um of strip, 1.08 um below it)
+North margin                   2.000 um (0.54 um gap, 5 band rows of 0.27 um, 0.11 um to the die edge)
 Die area                       188,341 um2
 Aspect ratio                   5.47 : 1
 =============================  ===========================================================
@@ -129,6 +130,11 @@ Pin order and pitch
 ^^^^^^^^^^^^^^^^^^^
 
 The north edge carries 232 pins a lane, 3,712 in all, in the order of the pin-order file ``flow/pin_order.csv``: lanes west to east, and within each lane the 192 ADC bits by bit plane (bit 0 of samples 0 to 31, then bit 1, up to bit 5), then decisions 0 to 31, then phase bits 0 to 7. Pins sit on M5 at a pitch of four tracks (0.192 um), so a lane's group is 232 x 0.192 = 44.544 um wide and is centred in its tile with 4.512 um (94 tracks) on each side. Each die pin lies straight above its tile pin, 2 um away. Clocks, reset, configuration and scan pins are on the south edge, with ``clk_dsp`` in the middle.
+
+North band
+^^^^^^^^^^
+
+Every lane port has its own buffer (BUFx2, RVT) in a band of five rows along the north edge, so that the neighbour sees one known cell at each pin and the top has a place for hold delay on ``adc_data``. The band's rows start 0.54 um above the tiles, as the strip ends 0.54 um below them, and run over each tile's width only, so the channels stay empty. A buffer sits under its pin. Neighbouring pins are 0.192 um apart and a buffer is 0.27 um wide, so the pins alternate between the two middle rows, and the outer rows are left for tap cells and for the hold buffers that repair adds. The band's rails are M1 and M2 followpins and climb to the M7 straps like the strip's rails. A buffer on an input port drives the tile pin, and one on an output port drives the port from the tile pin.
 
 The bit-plane order spreads each sample across the tile's width. The input registers sit under their pins across the whole width, and the order is undone in the cycle that follows (HOLD).
 
@@ -149,7 +155,7 @@ Clock           Period      Setup margin     Hold margin             Source
 
 The targets hold at SS (0.63 V, 100 C) for setup and hold and at FF for hold, with extracted parasitics and 5% on-chip variation. The two clocks are asynchronous. Every crossing goes through a synchronizer or is held stable under a synchronized qualifier, and is constrained with ``set_max_delay -ignore_clock_latency`` and a hold false path, never with clock groups.
 
-``clk_dsp`` enters at the middle of the south edge and drives a placed, buffered tree along the strip with equal wire lengths to the sixteen tile clock pins. The top's own DSP flops hang on local trees from the nearest tap, balanced to the tile registers' insertion delay. ``clk_mgmt`` has a local tree in the middle of the strip, behind a chain of delay buffers that brings its registers to the mean arrival of the DSP flops. The two clocks are timed together in shift mode, and the bridge's held fields reach ``clk_dsp`` flops whose D pins keep a hold check there. The insertion delay from ``clk_dsp`` to the tile registers is held under 450 ps at SS, so the derates on the unshared clock paths stay near 20 ps.
+``clk_dsp`` enters at the middle of the south edge and drives a placed, buffered tree along the strip with equal wire lengths to the sixteen tile clock pins. The top's own DSP flops hang on local trees from the nearest tap, balanced to the tile registers' insertion delay. The tile's hand-off view gives its registers' mean arrival from the clock pin at each corner (168 ps at SS for the tile closed before the north band). After the tree is built, the top adds delay buffers ahead of each local tree until its flops' mean SS arrival equals the tile pins' arrival plus that figure. The delay is cells, as the tile's own tree is, so the two scale alike and the match holds at FF as well. ``clk_mgmt`` has a local tree in the middle of the strip, behind a chain of delay buffers that brings its registers to the mean arrival of the DSP flops. The two clocks are timed together in shift mode, and the bridge's held fields reach ``clk_dsp`` flops whose D pins keep a hold check there. The insertion delay from ``clk_dsp`` to the tile registers is held under 450 ps at SS, so the derates on the unshared clock paths stay near 20 ps.
 
 Modes
 -----
@@ -159,19 +165,21 @@ Modes
 Port budgets
 ------------
 
-Port delays count from the mean clock arrival at the registers. The top's own DSP flops are balanced to the tile registers' arrival, so the top's mean is the tile's, and the tile's north budgets are the top's plus 15 ps for the top's wires at the north edge.
+Port delays count from the mean clock arrival at the registers. The top's own DSP flops are balanced to the tile registers' arrival, so the top's mean is the tile's. The tile's north budgets are the top's plus the north band's buffer and wires at SS.
+
+The band buffer's delay comes from the RVT Liberty at SS with a BUFx2 driving the input, as the specification's neighbour does. It is 28 ps into 1 fF and 37 ps into 4 fF. An input buffer drives about 2 um of M5 and the tile pin (about 1.5 fF, 30 ps), and an output buffer drives the neighbour's 4 fF (37 ps). With the 5% late derate and a few picoseconds for the wires and slopes, we allow 40 ps on inputs and 45 ps on outputs.
 
 =======================  ==================  ==================  ===========================================
 Ports                    Top                 Tile                Derivation
 =======================  ==================  ==================  ===========================================
-``adc_data``             435 ps input        450 ps input        top budget plus 15 ps of north-edge wire
-``dec_data``             435 ps output       450 ps output       top budget plus 15 ps
-``pi_code``              560 ps output       575 ps output       top budget plus 15 ps
+``adc_data``             435 ps input        475 ps input        top budget plus 40 ps of band buffer and wire
+``dec_data``             435 ps output       480 ps output       top budget plus 45 ps of band buffer and wire
+``pi_code``              560 ps output       605 ps output       top budget plus 45 ps
 ``cfg_*``                2.5 ns              n/a                 management clock
 register bus, snoop      n/a                 496 ps each side    40% of 1241.2 ps on each side of the strip
 =======================  ==================  ==================  ===========================================
 
-With a 35 ps uncertainty, ``pi_code`` leaves the tile 1241.2 - 575 - 35 = 631 ps from the mean clock arrival for its register's clock-to-output and wire, which is why the phase code register sits under its pin on an ungated leaf.
+With a 35 ps uncertainty, ``pi_code`` leaves the tile 1241.2 - 605 - 35 = 601 ps from the mean clock arrival for its register's clock-to-output and wire, which is why the phase code register sits under its pin on an ungated leaf.
 
 Timing and Vt
 -------------
