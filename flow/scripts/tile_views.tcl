@@ -19,9 +19,18 @@ foreach library [lsort [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{RVT
 }
 read_db $::env(RESULTS_DIR)/6_final.odb
 
-# Parasitics from the routed wires
+# Parasitics from the routed wires. The technology LEF gives the cuts no
+# resistance, so they take the platform's via figures first. Extraction alone
+# leaves the timer without wires, and the views written so had 119 ps of
+# register insertion at SS where the wires give 167 ps, so the SPEF is read
+# back.
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $view_dir/rxeq_tile.spef
+read_spef $view_dir/rxeq_tile.spef
 read_sdc $::env(VIEW_SDC)
 
 write_timing_model -library_name rxeq_tile_$corner -cell_name rxeq_tile $view_dir/rxeq_tile_$corner.lib
@@ -44,5 +53,4 @@ report_clock_skew -digits 1
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/rxeq_tile.lef
   write_verilog -remove_cells [find_physical_only_masters] $view_dir/rxeq_tile.v
-  write_spef $view_dir/rxeq_tile.spef
 }
