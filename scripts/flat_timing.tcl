@@ -130,13 +130,21 @@ puts $spef_report $spef_log
 puts $spef_report $annotation
 close $spef_report
 
-# A driver that nothing loads needs no parasitics (the tree's dummy loads)
+# A driver that nothing loads needs no parasitics (the tree's dummy loads).
+# The dummy loads' outputs are open, and OpenSTA gives a pin without a net
+# as the handle NULL. Passed on to get_pins -of_objects, that word is looked
+# up as a name and warns once per driver, so it is tested here instead.
 set unannotated 0
 foreach line [split $annotation \n] {
   set name [string trim $line]
   if {$name eq "" || [string match Found* $name]} continue
-  set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
-  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL"} {
+    incr lost
+    continue
+  }
+  set net [$pin net]
+  if {$net ne "NULL" && [llength [get_pins -of_objects $net -filter "direction == input"]]} {
     incr unannotated
   }
 }
@@ -150,10 +158,28 @@ if {!$ideal} {
   set ::clock_tree_built 1
 }
 cd $root
-foreach file [list constraints/rxeq_$mode.sdc constraints/rxeq.sdc] {
-  if {[catch {source $file} message]} {
-    fail "$file: $message"
+set constraints [list constraints/rxeq_$mode.sdc constraints/rxeq.sdc]
+if {[info exists ::env(RXEQ_EXTRA_SDC)] && $::env(RXEQ_EXTRA_SDC) ne ""} {
+  lappend constraints $::env(RXEQ_EXTRA_SDC)
+}
+
+# A name that matches nothing only warns, and the command then drops the
+# constraint or applies it to fewer objects. The SDC's messages are caught to
+# fail on such a warning, and are written to the log after.
+sta::redirect_string_begin
+set failed [catch {
+  foreach file $constraints {
+    source $file
   }
+} message]
+set sdc_log [sta::redirect_string_end]
+puts -nonewline $sdc_log
+if {$failed} {
+  fail "$file: $message"
+}
+set missing [regexp -all -inline -line {^Warning \d+: .*(?:not found|no valid objects).*$} $sdc_log]
+if {[llength $missing]} {
+  fail "constraints: [llength $missing] warnings of objects not found, first \"[lindex $missing 0]\""
 }
 if {!$ideal} {
   foreach clock [all_clocks] {
@@ -162,6 +188,8 @@ if {!$ideal} {
     }
   }
 }
+
+write_sdc -no_timestamp $out/constraints.sdc
 
 # Whole design
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -236,6 +264,57 @@ foreach {pattern option} {adc_data* -from dec_data* -to pi_code* -to} {
   }
 }
 
+# Clock arrival of three register groups, for balancing the tree. Fanout and
+# fanin trace every arc, so that case analysis on scan_en cannot change the
+# groups between modes.
+set clock_pins {}
+foreach pin [all_registers -edge_triggered -rise_clock clk_dsp -clock_pins] {
+  dict set clock_pins [get_full_name [$pin instance]] $pin
+}
+set arrival_groups {"top flops" {} "tile inputs" {} "tile outputs" {}}
+dict for {name pin} $clock_pins {
+  if {![string match u_tile_* $name]} {
+    dict lappend arrival_groups "top flops" $pin
+  }
+}
+foreach {group pins} [list \
+  "tile inputs" [get_fanout -from [get_ports adc_data*] -flat -endpoints_only -trace_arcs all] \
+  "tile outputs" [get_fanin -to [get_ports {dec_data* pi_code*}] -flat -startpoints_only -trace_arcs all]] {
+  foreach pin $pins {
+    set name [get_full_name [$pin instance]]
+    if {[string match u_tile_* $name] && [dict exists $clock_pins $name]} {
+      dict lappend arrival_groups $group [dict get $clock_pins $name]
+    }
+  }
+}
+set arrival_rules {
+  "top flops" "rising-edge clk_dsp flops outside the tiles"
+  "tile inputs" "tile flops with a data pin in the fanout of adc_data"
+  "tile outputs" "tile flops in the fanin of dec_data and pi_code"
+}
+set arrival_table [list "clk_dsp arrival at $corner, mean over the clock pins of each group" \
+  [format "%-12s %6s %9s %9s  %s" group flops "max (ps)" "min (ps)" "found as"]]
+dict for {group rule} $arrival_rules {
+  set pins [lsort -unique [dict get $arrival_groups $group]]
+  if {![llength $pins]} {
+    fail "clock arrival: no registers in $group ($rule)"
+  }
+  set means {}
+  foreach side {max min} {
+    set total 0.0
+    foreach pin $pins {
+      set arrival [get_property $pin arrival_${side}_rise]
+      if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
+        fail "clock arrival: none at [get_full_name $pin]"
+      }
+      set total [expr {$total + $arrival}]
+    }
+    lappend means [format %.1f [expr {$total / [llength $pins]}]]
+  }
+  lappend arrival_table [format "%-12s %6d %9s %9s  %s" $group [llength $pins] {*}$means $rule]
+}
+puts [join $arrival_table \n]
+
 # Summary
 set ports_setup [tcl::mathfunc::min {*}[lmap group [dict keys $north] {dict get $north $group max}]]
 set ports_hold [tcl::mathfunc::min {*}[lmap group [dict keys $north] {dict get $north $group min}]]
@@ -252,6 +331,8 @@ foreach label {inward outward} {
   puts $summary [format "%-9s boundary   setup %8s ps  hold %8s ps" $label \
     [ps [dict get $boundary $label max]] [ps [dict get $boundary $label min]]]
 }
+puts $summary ""
+puts $summary [join $arrival_table \n]
 close $summary
 
 set verdict PASS
