@@ -4,13 +4,33 @@ load_design 6_0_eco.odb 6_0_eco.sdc
 set_propagated_clock [all_clocks]
 
 # Sign-off extracts the layout as it stands before this round (run.sh). The
-# flow's own SPEF gave setup 35 ps better than sign-off found. Sign-off's
-# names use '|' as the divider.
+# flow's own SPEF gave setup 35 ps better than sign-off found.
+#
+# Sign-off's SPEF divides with '|' and keeps every '/' as part of a name. Here
+# a module's cells keep their path (u_search/...), but a name that a tool made
+# from a net's name (clknet_leaf_0_u_search/clk_engine) holds an escaped '/'.
+# Read as it is, the search engine's clock tree went without parasitics and
+# came 60 ps early, so the names are rewritten to match first.
 foreach {corner file} {slow SS fast FF} {
-  set spef $::env(RXEQ_ECO_SPEF_DIR)/$file.spef
-  sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
+  set source $::env(RXEQ_ECO_SPEF_DIR)/$file.spef
+  if {[lindex [exec grep -m1 {^\*DIVIDER} $source] 1] ne "|"} {
+    error "top ECO: $source does not divide names with '|'"
+  }
+  set spef $::env(RESULTS_DIR)/6_0_eco_$file.spef
+  exec sed -E -e {s#^\*DIVIDER \|#*DIVIDER /#} \
+    -e {/^\*NAME_MAP/,/^\*D_NET/ { /^\*[0-9]+ u_[A-Za-z0-9_]+\//! { /^\*[0-9]+ / { s#\\/#/#g; s#/#\\/#g } } }} \
+    $source > $spef
   read_spef -corner $corner $spef
-  sta::set_path_divider /
+}
+
+# Every driver that has a load must have its wires
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name] || [string match clkload* $name]} continue
+  error "top ECO: no parasitics for $name"
 }
 puts "top ECO: before the round"
 report_worst_slack -max -digits 1
