@@ -64,21 +64,25 @@ orfs() {
 # Timing ECO on the routed database, as the variant eco (or RXEQ_ECO_VARIANT):
 # rounds of sign-off's extraction and repair until a round starts with
 # nothing to repair, or RXEQ_ECO_ROUNDS (3) have run, then the final report
-# and GDS. Sign-off's configuration names the flow's own folder, so the ECO
-# runs only there.
+# and GDS. RXEQ_ECO_FIRST_ROUND above 1 goes on from the database that the
+# round before it left. Sign-off's configuration names the flow's own folder,
+# so the ECO runs only there.
 if [ "${targets[0]}" = eco ]; then
   variant=${RXEQ_ECO_VARIANT:-eco}
   rounds=${RXEQ_ECO_ROUNDS:-3}
+  first=${RXEQ_ECO_FIRST_ROUND:-1}
   [ "$work" = "$root/build/flow/rxeq" ] || { echo "run.sh: the ECO runs in build/flow/rxeq only" >&2; exit 1; }
   routed=$(orfs print-RESULTS_DIR | sed -n 's/^RESULTS_DIR: //p')
   patched=$(orfs print-RESULTS_DIR FLOW_VARIANT=$variant | sed -n 's/^RESULTS_DIR: //p')
   logs=$(orfs print-LOG_DIR FLOW_VARIANT=$variant | sed -n 's/^LOG_DIR: //p')
   mkdir -p "$patched"
-  for suffix in odb sdc; do
-    cp "$routed/6_final.$suffix" "$patched/6_0_eco.$suffix"
-  done
+  if [ "$first" -eq 1 ]; then
+    for suffix in odb sdc; do
+      cp "$routed/6_final.$suffix" "$patched/6_0_eco.$suffix"
+    done
+  fi
   extracted=$root/build/signoff/rxeq_eco_rc
-  for round in $(seq 1 "$rounds"); do
+  for round in $(seq "$first" "$rounds"); do
     # A run of some checks only is never signed off, so its status says
     # nothing here. The extracted files must be there.
     rm -rf "$extracted"

@@ -39,6 +39,17 @@ report_tns -digits 1
 
 set block [ord::get_db_block]
 
+# With sign-off's parasitics this session's slack is sign-off's, so a layout
+# that meets both is left as it is. The margins below only cover the reroute
+# of what a round changes.
+if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
+  puts "top ECO: 0 cells added or resized, setup and hold met"
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  orfs_write_sdc $::env(RESULTS_DIR)/6_final.sdc
+  exit
+}
+
 # Timing repair
 remove_fillers
 global_route -start_incremental
@@ -77,8 +88,30 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Their nets lose their wires and are routed again
+# Their nets lose their wires and are routed again, and so do the nets of
+# the cells beside them. A neighbour's pin that a new cell crowds keeps its
+# old access in its wire, and detailed route then stopped with DRT-1231 (no
+# access point) on the scan enable of a flop beside a hold buffer.
+set rows {}
+foreach inst [$block getInsts] {
+  dict lappend rows [[$inst getBBox] yMin] $inst
+}
+set reach [ord::microns_to_dbu 0.3]
+set near {}
 foreach inst $changed {
+  set box [$inst getBBox]
+  foreach y [list [$box yMin] [expr {[$box yMin] - [$box dy]}] [expr {[$box yMin] + [$box dy]}]] {
+    if {![dict exists $rows $y]} continue
+    foreach other [dict get $rows $y] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] + $reach >= [$box xMin] && [$other_box xMin] - $reach <= [$box xMax]} {
+        dict set near [$other getName] $other
+      }
+    }
+  }
+}
+foreach inst [concat $changed [dict values $near]] {
+  if {[[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
