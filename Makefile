@@ -9,7 +9,8 @@ top_results := $(root)/build/flow/rxeq/results/asap7/rxeq/base
 ODB ?= $(tile_results)/3_3_place_gp.odb
 
 .PHONY: test ci cases model-test bench tile-gp tile top top-synth views signoff \
-        check-tile-floorplan check-tile-floorplan-bad check-top-floorplan-bad reset-x
+        check-tile-floorplan check-tile-floorplan-bad check-top-floorplan-bad reset-x \
+        lkg-tile lkg-top handoff check-views-bad
 
 # Landing checks, as CI runs them
 test ci:
@@ -76,3 +77,105 @@ signoff: tile views top
 	bash tests/scan/run.sh || status=1; \
 	bash scripts/flat_timing.sh || status=1; \
 	exit $$status
+
+# Leakage recovery on the closed databases, each level with its own sign-off
+# run and the Vt floor. The tile comes first, since the top reads its views.
+# The folders can be moved for a trial on copies.
+LKG_CPUS ?= 0-3
+LKG_THREADS ?= 4
+tile_work ?= build/flow/rxeq_tile
+top_work ?= build/flow/rxeq
+signed ?= build/signoff
+tile_signoff_vars = -D work=$(tile_work)
+top_signoff_vars = -D work=$(top_work) -D tile=$(tile_work) -D tile_signoff=$(signed)/rxeq_tile_lkg
+
+top_orfs = MAKEFLAGS= taskset -c $(LKG_CPUS) make -C $(FLOW_HOME) --no-print-directory \
+  DESIGN_CONFIG=$(root)/flow/rxeq/config.mk WORK_HOME=$(abspath $(top_work)) \
+  RXEQ_TILE_VIEWS=$(abspath $(tile_work))/views_lkg NUM_CORES=$(LKG_THREADS)
+tile_orfs = MAKEFLAGS= taskset -c $(LKG_CPUS) make -C $(FLOW_HOME) --no-print-directory \
+  DESIGN_CONFIG=$(root)/flow/rxeq_tile/config.mk WORK_HOME=$(abspath $(tile_work)) NUM_CORES=$(LKG_THREADS)
+
+# Sign-off's run in $1 must have read the database $2
+same_database = python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["inputs"].values(), sep="\n")' \
+  $1/report.json 2>/dev/null | grep -qx $$(sha256sum $2 | cut -d' ' -f1) || \
+  { echo "$1 is not a sign-off run on $2"; exit 1; }
+
+tile_closed = $(tile_work)/results/asap7/rxeq_tile/eco
+tile_recovered = $(tile_work)/results/asap7/rxeq_tile/lkg
+top_closed = $(top_work)/results/asap7/rxeq/eco
+top_recovered = $(top_work)/results/asap7/rxeq/lkg
+
+# Sign-off extracts the closed database unless its run is already there
+lkg-tile:
+	($(call same_database,$(signed)/rxeq_tile_closed,$(tile_closed)/6_final.odb)) >/dev/null || \
+	taskset -c $(LKG_CPUS) signoff run signoff/rxeq_tile_lkg.toml $(tile_signoff_vars) -D variant=eco \
+	  --only parasitics --out $(signed)/rxeq_tile_closed || true
+	RXEQ_CPUS=$(LKG_CPUS) RXEQ_LKG_PARASITICS=$(abspath $(signed))/rxeq_tile_closed/parasitics \
+	  flow/rxeq_tile/run.sh lkg WORK_HOME=$(abspath $(tile_work)) NUM_CORES=$(LKG_THREADS)
+	status=0; \
+	taskset -c $(LKG_CPUS) signoff run signoff/rxeq_tile_lkg.toml $(tile_signoff_vars) --out $(signed)/rxeq_tile_lkg || status=1; \
+	python3 scripts/check_vt.py --recovered $(signed)/rxeq_tile_lkg/layout/final.v || status=1; \
+	exit $$status
+
+lkg-top:
+	($(call same_database,$(signed)/rxeq_closed,$(top_closed)/6_final.odb)) >/dev/null || \
+	taskset -c $(LKG_CPUS) signoff run signoff/rxeq_lkg.toml $(top_signoff_vars) -D variant=eco \
+	  --only parasitics --out $(signed)/rxeq_closed || true
+	$(call same_database,$(signed)/rxeq_closed,$(top_closed)/6_final.odb)
+	mkdir -p $(top_recovered)
+	cp $(top_closed)/6_final.odb $(top_recovered)/6_0_lkg.odb
+	cp $(top_closed)/6_final.sdc $(top_recovered)/6_0_lkg.sdc
+	RXEQ_LKG_PARASITICS=$(abspath $(signed))/rxeq_closed/parasitics $(top_orfs) run \
+	  RUN_SCRIPT=$(root)/flow/scripts/top_lkg.tcl RUN_LOG_NAME_STEM=6_0_lkg FLOW_VARIANT=lkg
+	$(top_orfs) do-6_report do-gds FLOW_VARIANT=lkg \
+	  ADDITIONAL_GDS=$(abspath $(tile_work))/results/asap7/rxeq_tile/lkg/6_final.gds
+	status=0; \
+	taskset -c $(LKG_CPUS) signoff run signoff/rxeq_lkg.toml $(top_signoff_vars) --out $(signed)/rxeq_lkg || status=1; \
+	python3 scripts/check_vt.py --recovered $(signed)/rxeq_lkg/layout/final.v || status=1; \
+	exit $$status
+
+# Hand-off views from the recovered databases and their sign-off runs, one
+# corner or mode a session, then read back. Netlists and parasitics are
+# sign-off's own, so that their names agree.
+handoff_dir ?= build/handoff
+
+handoff:
+	$(call same_database,$(signed)/rxeq_tile_lkg,$(tile_recovered)/6_final.odb)
+	$(call same_database,$(signed)/rxeq_lkg,$(top_recovered)/6_final.odb)
+	mkdir -p $(handoff_dir)
+	for corner in SS TT FF; do \
+	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(abspath $(handoff_dir)) HANDOFF_PARASITICS=$(abspath $(signed))/rxeq_tile_lkg/parasitics \
+	    HANDOFF_CLOCKS=$(root)/constraints/rxeq_tile_views.sdc \
+	    $(tile_orfs) run RUN_SCRIPT=$(root)/flow/scripts/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_$$corner \
+	    FLOW_VARIANT=lkg || exit 1; \
+	done
+	for corner in SS TT FF; do \
+	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(abspath $(handoff_dir)) HANDOFF_PARASITICS=$(abspath $(signed))/rxeq_lkg/parasitics \
+	    HANDOFF_CLOCKS=$(root)/flow/scripts/handoff_top_clocks.tcl HANDOFF_TILE_LIB=$(abspath $(handoff_dir))/rxeq_tile_CORNER.lib \
+	    $(top_orfs) run RUN_SCRIPT=$(root)/flow/scripts/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_$$corner \
+	    FLOW_VARIANT=lkg || exit 1; \
+	done
+	for mode in func shift; do \
+	  HANDOFF_MODE=$$mode HANDOFF_DIR=$(abspath $(handoff_dir)) HANDOFF_PARASITICS=$(abspath $(signed))/rxeq_tile_lkg/parasitics \
+	    HANDOFF_SDC="$(root)/constraints/rxeq_tile_$$mode.sdc $(root)/constraints/rxeq_tile.sdc" \
+	    $(tile_orfs) run RUN_SCRIPT=$(root)/flow/scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_$$mode \
+	    FLOW_VARIANT=lkg || exit 1; \
+	  HANDOFF_MODE=$$mode HANDOFF_DIR=$(abspath $(handoff_dir)) HANDOFF_PARASITICS=$(abspath $(signed))/rxeq_lkg/parasitics \
+	    HANDOFF_SDC="$(root)/constraints/rxeq_$$mode.sdc $(root)/constraints/rxeq.sdc" \
+	    HANDOFF_TILE_LIB=$(abspath $(handoff_dir))/rxeq_tile_CORNER.lib \
+	    $(top_orfs) run RUN_SCRIPT=$(root)/flow/scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_$$mode \
+	    FLOW_VARIANT=lkg || exit 1; \
+	done
+	cp $(tile_recovered)/6_final.gds $(handoff_dir)/rxeq_tile.gds
+	cp $(top_recovered)/6_final.gds $(handoff_dir)/rxeq.gds
+	cp $(signed)/rxeq_tile_lkg/layout/final.v $(handoff_dir)/rxeq_tile.v
+	cp $(signed)/rxeq_lkg/layout/final.v $(handoff_dir)/rxeq.v
+	for corner in SS FF; do \
+	  cp $(signed)/rxeq_tile_lkg/parasitics/$$corner.spef $(handoff_dir)/rxeq_tile_$$corner.spef; \
+	  cp $(signed)/rxeq_lkg/parasitics/$$corner.spef $(handoff_dir)/rxeq_$$corner.spef; \
+	done
+	cp flow/pin_order.csv $(handoff_dir)/pin_order.csv
+	taskset -c $(LKG_CPUS) python3 scripts/check_views.py --dir $(handoff_dir)
+
+check-views-bad:
+	$(MAKE) -f tests/cases/check_views.mk moved-pin
