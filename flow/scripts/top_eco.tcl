@@ -100,7 +100,7 @@ set reach [ord::microns_to_dbu 0.3]
 set near {}
 foreach inst $changed {
   set box [$inst getBBox]
-  foreach y [list [$box yMin] [expr {[$box yMin] - [$box dy]}] [expr {[$box yMin] + [$box dy]}]] {
+  foreach y [list [$box yMin] [expr {[$box yMin] - [$box getDY]}] [expr {[$box yMin] + [$box getDY]}]] {
     if {![dict exists $rows $y]} continue
     foreach other [dict get $rows $y] {
       set other_box [$other getBBox]
