@@ -26,6 +26,7 @@ Edge rails tied on M3, clock tree and repair   CTS         +42.6     0.0       +
 Edge rails tied on M3, global route            GRT         +4.9      0.0       +10.0 (FF)      0         n/a    4,578 um2, 55.1%
 Edge rails tied, routed, ECO, sign-off         GDS         +31.3     0.0       +10.0           0         0      4,581 um2, 55.2%
 Same, rebuilt from a clean checkout            GDS         +31.3     0.0       +10.0           0         0      55.2%
+North-band budgets, make tile and views        GDS         +31.7     0.0       +10.0           0         0      4,581 um2, 55.2%
 =============================================  ==========  ========  ========  ==============  ========  =====  ===================
 
 The first routed tile also missed the tile's 1% of static drop on VSS

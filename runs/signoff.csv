@@ -36,3 +36,21 @@ rxeq_tile,setup_slack_ns,0.031743
 rxeq_tile,synth_cells,32537
 rxeq_tile,timed_endpoints,14938
 rxeq_tile,wire_length_um,167216
+rxeq_tile-lkg,bench_cycles,2432
+rxeq_tile-lkg,bench_decisions_per_cycle,32
+rxeq_tile-lkg,bench_latency_cycles,7
+rxeq_tile-lkg,bench_steady_from_ns,11
+rxeq_tile-lkg,bench_steady_to_ns,3019
+rxeq_tile-lkg,cell_area_um2,4530.56
+rxeq_tile-lkg,core_area_um2,8301.97
+rxeq_tile-lkg,die_area_um2,8330.9
+rxeq_tile-lkg,excepted_endpoints,0
+rxeq_tile-lkg,exceptions,2
+rxeq_tile-lkg,hold_slack_ns,0.010295
+rxeq_tile-lkg,lane_rate_gbd,25.7815
+rxeq_tile-lkg,period_ns,1.2412
+rxeq_tile-lkg,power_mw,16.4233
+rxeq_tile-lkg,setup_slack_ns,8.6e-05
+rxeq_tile-lkg,synth_cells,32537
+rxeq_tile-lkg,timed_endpoints,14938
+rxeq_tile-lkg,wire_length_um,167216
