@@ -91,15 +91,28 @@ foreach inst [$block getInsts] {
 # Their nets lose their wires and are routed again, and so do the nets of
 # the cells beside them. A neighbour's pin that a new cell crowds keeps its
 # old access in its wire, and detailed route then stopped with DRT-1231 (no
-# access point) on the scan enable of a flop beside a hold buffer.
+# access point) on the scan enable of a flop beside a hold buffer. The north
+# band is left out: its rows lie between the tiles and the lane pins, global
+# route stopped on congestion there (GRT-0232) with its neighbours' wires
+# taken out too, and hold buffers in the band routed clean without it.
+set strip_top 1e12
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set strip_top [expr {min($strip_top, [[$inst getBBox] yMin])}]
+  }
+}
 set rows {}
 foreach inst [$block getInsts] {
-  dict lappend rows [[$inst getBBox] yMin] $inst
+  set box [$inst getBBox]
+  if {[$box yMax] <= $strip_top} {
+    dict lappend rows [$box yMin] $inst
+  }
 }
 set reach [ord::microns_to_dbu 0.3]
 set near {}
 foreach inst $changed {
   set box [$inst getBBox]
+  if {[$box yMax] > $strip_top} continue
   foreach y [list [$box yMin] [expr {[$box yMin] - [$box getDY]}] [expr {[$box yMin] + [$box getDY]}]] {
     if {![dict exists $rows $y]} continue
     foreach other [dict get $rows $y] {
