@@ -80,7 +80,13 @@ while {[gets $csv line] >= 0} {
   }
   set tile_net [$bterm getNet]
   $tile_net setDoNotTouch 0
-  set port_net [odb::dbNet_create $block north_port_$position]
+
+  # The port's net keeps the port's name, and the tile side gets a new one.
+  # A netlist writer names a port's net after the port, so a tile net left
+  # with that name joined the tile pin straight to the port in the netlist
+  # that sign-off reads, past the buffer.
+  $tile_net rename north_lane_$position
+  set port_net [odb::dbNet_create $block $top_pin]
   set buffer [odb::dbInst_create $block $band_master north_buffer_$position]
   $bterm disconnect
   $bterm connect $port_net

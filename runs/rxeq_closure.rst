@@ -1,0 +1,169 @@
+Top closure: north band, search engine select, clock balance, ECO on sign-off's parasitics
+==========================================================================================
+
+The routed top of the previous closure (first ECO) missed setup at SS by
+34.9 ps in the search engine, hold at FF by 3.6 ps on ``adc_data``, and the
+port-buffer rule on all 3,712 lane ports. Flat timing missed hold at FF by
+21.1 ps on ``adc_data`` as well. This run record covers the changes made for
+each class and the runs that judged them. Figures are in ps at SS unless
+marked.
+
+Lane ports
+----------
+
+Sign-off's electrical check wants a buffer at every port that switches. The
+lane pins were wired straight to the tile pins 2 um below::
+
+    FAIL  electrical   port_buffers: 3712 ports have no buffer or pad
+
+The north band (specification, North band) takes five rows of the 2 um
+margin, 0.54 um above the tiles and over each tile's width only. After global
+placement ``flow/scripts/top_north_band.tcl`` reads the pin-order file, moves
+each lane port to a net of its own and puts one BUFx2 (RVT) under its pin, in
+the two middle rows by turns::
+
+    north band: 3712 buffers placed
+
+The port's short net is kept out of repair (dont_touch) and the tile side is
+left free, so that hold repair can add delay there. The top floorplan check
+now holds each lane port to exactly one buffer in the band, within 1 um of its
+pin, that reaches the tile pin.
+
+The tile's north budgets grow by the band buffer at SS (specification, Port
+budgets): 475 ps on ``adc_data``, 480 ps on ``dec_data`` and 605 ps on
+``pi_code``. The tile of the previous closure passed its slack checks on them
+unchanged (setup +31.3, hold +10.0), and the tile rebuilt by ``make tile`` and
+``make views`` on the new constraints signs off (SIGNOFF PASS, setup +31.7,
+hold +10.0 at FF, 16.76 mW).
+
+Tile views without wires
+------------------------
+
+While the tile's mean register arrival was added to its views, the figure
+came out at 119 ps at SS from the views session and 167 ps from a session with
+the tile's SPEF. ``extract_parasitics`` alone does not annotate the timer, so
+``flow/scripts/tile_views.tcl`` had written every earlier Liberty view of the
+tile with no wire delay at all. The views session now sets the platform's via
+resistance on the cut layers (the technology LEF has none), extracts, writes
+the SPEF and reads it back:
+
+==========================  ==================  ==================
+Mean register arrival       Views before (ps)   Views now (ps)
+==========================  ==================  ==================
+SS                          119.1               167.3
+TT                          88.4                129.3
+FF                          70.8                108.1
+==========================  ==================  ==================
+
+The top's flow up to routing in this record ran on the previous tile's views,
+which have the same fault. The ECO and sign-off read the new views.
+
+Search engine
+-------------
+
+The 61 failing endpoints all started at ``u_search/count``. The energy stage
+compared the 17-bit count against 2 and 33 and subtracted 2 in the same
+cycle as the operand selects, and the result fanned out to 94 select loads
+behind two buffers::
+
+    u_search/count[1]$_SDFFE_PP0P_/QN   0.5205
+    u_search/_14868_/Y (AND2x4)          0.7856
+    u_search/place3064/Y (BUFx6f)        0.9324   51 loads
+    u_search/shifted[1]$_DFFE_PP_/D      1.6268   slack -0.0349
+
+Two registers now follow ``count`` at every assignment: the window flag and
+the index (count minus 2). The selects start from flops, and the engine's
+cycle timing is unchanged (design review R4-6). The top bench passes all 14
+items on the new RTL.
+
+Clock balance
+-------------
+
+The previous tree matched the top's local trees to the mean arrival of their
+own sinks. The top's clock repair (``flow/scripts/top_cts_repair.tcl``) now
+reads the tile's mean register arrival from its SS view and adds BUFx2 cells
+ahead of each local buffer, the engine's clock gate and ``clk_mgmt``'s root
+until their flops' mean SS arrival equals the tile pins' arrival plus that
+figure::
+
+    tile registers: clock pins at 298.9 ps, insertion 168.1 ps, target 467.0 ps
+    clk_dsp_local_0_delay: 311 sinks, 1 delay buffers, mean arrival 461.5 ps (early 251.3 ps) against 467.0 ps
+
+Mean arrivals at the clock tree stage (placement parasitics), against the
+tile registers (tile clock pins plus the tile's own insertion):
+
+===============================  ==========  ==========
+Group                            SS (ps)     FF (ps)
+===============================  ==========  ==========
+Tile registers                   465.9       297.0
+Top DSP flops, ungated           461.7       286.3
+Search engine flops              477.9       273.9
+``clk_mgmt`` flops               471.9       268.8
+===============================  ==========  ==========
+
+ECO on sign-off's parasitics
+----------------------------
+
+The first ECO repaired on the flow's own SPEF, which has no via resistance,
+and ended 35 ps better than sign-off found. ``flow/scripts/top_eco.tcl`` now
+reads sign-off's SS and FF parasitics of the database it starts from, and
+``flow/rxeq/run.sh eco`` runs rounds of extraction and repair until a round
+finds nothing to repair. Read as sign-off writes it, the SPEF left the search
+engine's clock tree without wires: tool-made names such as
+``clknet_leaf_0_u_search/clk_engine`` hold an escaped slash in the database,
+and 281 drivers went unannotated. With the names matched, the ECO session on
+the earlier routed top gives sign-off's own figure:
+
+=================================================  ==========  ============
+Session on the earlier routed top (before ECO)     Setup       TNS
+=================================================  ==========  ============
+Sign-off                                           -48.1       -3,462.0
+ECO session, sign-off's SPEF as written            -40.1       n/a
+ECO session, names matched                         -48.1       -3,461.7
+=================================================  ==========  ============
+
+The blanket 40 ps setup margin of the previous ECO is now 5 ps.
+
+Global route against sign-off
+-----------------------------
+
+In the build of ``make signoff`` on a clean checkout, the top's flow saw no
+setup miss at global route, and sign-off's extraction of the routed top found
+-21.9 ps before the ECO. ``flow/scripts/top_correlate.tcl`` times the worst
+endpoints of the routed top on sign-off's SPEF and the same endpoints on the
+global-route estimate of ``5_1_grt.odb``. The worst path is the same in both,
+from ``u_search/count_less_two[3]`` through two BUFx10 (fanouts 43 and 56)
+into ``shifted[8]``::
+
+    global route   u_search/count_less_two[3]$_SDFFE_PP1P_/QN  12.1 fF  slew 155.1  129.5 ps
+    sign-off       u_search/count_less_two[3]$_SDFFE_PP1P_/QN  13.8 fF  slew 177.5  137.4 ps
+    global route   data path 1,135.5 ps, slack +27.4
+    sign-off       data path 1,181.8 ps, slack -21.9
+
+The clocks move together (launch 16 ps and capture 16 ps earlier when routed),
+and the data path is 46 ps (4%) slower. Every stage loses a little, most where
+a weak driver sees 12 to 14% more capacitance than the estimate gives. The
+platform's layer figures already carry via resistance, so the gap is in the
+capacitance. Scaling the layer capacitance of M2 to M7 by 1.12 in the same
+session brings the estimate to sign-off's figure within a few ps:
+
+==============================================  ==============  ==============  =====================
+Setup at SS, ps                                 Worst           Same endpoint   Routed minus estimate,
+                                                                as sign-off's   120 worst endpoints
+==============================================  ==============  ==============  =====================
+Sign-off extraction, routed (before the ECO)    -21.9           -21.9           n/a
+Global-route estimate, platform figures         +27.4           +27.4           mean -21.4 (-60.6 to +7.8)
+Global-route estimate, capacitance x 1.12       -19.4           -16.2           mean +5.1 (-18.1 to +32.6)
+==============================================  ==============  ==============  =====================
+
+Hold does not follow the scale. The worst hold endpoint before the ECO
+(-24.6 ps at SS) is a scan input of ``u_search/sweep_sum[3]`` fed by
+``u_station_5``. Routed, the station's flop is clocked at 385.3 ps (early)
+and the engine's at 491.9 ps (late), and the same endpoint had +24.0 ps on
+the estimate (+34.1 ps with the scale). The cause of that clock difference
+was not looked into. The ECO adds hold buffers for
+these endpoints.
+
+The scale has not been put into the flow's global-route stage. The top of
+this closure was built and signed off without it, and a change there would
+need the top rebuilt before sign-off.

@@ -6,7 +6,7 @@ RXEQ is the DSP receive equalizer of a 16-lane 25.78 Gb/s NRZ backplane transcei
 
 **RTL freeze:** the RTL is frozen at commit d7066d3 (`FLOAT_TAPS` = 2). The outline, 1014.768 um x 185.6 um (5.47:1), is derived in the specification (Die and channels). It replaces the first outline (956.448 um x 172.640 um), whose 13.5 um strip did not route (design review R4-1). Later RTL changes need a reason from a report, a review or a failing test.
 
-**Status: not signed off.** The lane tile is routed and gives SIGNOFF PASS on its own level (`signoff run signoff/rxeq_tile.toml`, rebuilt from a clean checkout). The top is routed with its sixteen tiles merged and has had its first full sign-off run (`signoff run signoff/rxeq.toml` on the ECO database, 26 checks passed, DRC and LVS clean): it misses setup at SS by 34.9 ps in the search engine, hold at FF by 3.6 ps on `adc_data`, and the port-buffer rule on all 3,712 lane ports. These stand in `signoff/pending` and under Open items.
+**Status: not signed off.** `make signoff` was run on a clean checkout at commit 92be69e. The tile was rebuilt, closed by its ECO and gives SIGNOFF PASS (setup +31.7 ps at SS, hold +10.0 ps at FF, 16.76 mW, run `rxeq_tile` in `runs/signoff.csv`), and its leakage-recovery ECO gives SIGNOFF PASS as well (run `rxeq_tile-lkg`). The build stopped in the top's ECO on a script fault, which was fixed (commits after 92be69e), and the rest ran by the same commands. On sign-off's own extraction the routed top missed setup by 21.9 ps and hold by 24.6 ps before its ECO, and met both after two rounds (+9.5 ps and +6.3 ps in the ECO session). Its sign-off run passes slack, clocks, crossings, LVS and routing, and fails structure, equivalence and RTL equivalence, because the north band's script left each lane's tile-side net with the port's name, so the netlist that sign-off reads joins the lane pins past the band buffers. The script is fixed and the top has not been rebuilt with it. These stand in `signoff/pending` and under Open items. The sign-off run's drc, ir and power checks had not ended when this was written.
 
 ## Targets and results
 
@@ -17,9 +17,9 @@ RXEQ is the DSP receive equalizer of a 16-lane 25.78 Gb/s NRZ backplane transcei
 | Tap-1 select in one cycle, floating-tap loop within 3 cycles | RES resolves on the previous word's d[31] in one cycle; FLT, SPEC, RES span three stages | RTL structure; `rxeq_tile:extremes` (q = 0, 31, 32, 255) |
 | Bit-exact against the model | every decision, phase code, snoop word and register read agrees, cycle by cycle | `signoff --only bench` on both levels, commit f1efff8 |
 | DSP clock 805.664 MHz, setup at SS, hold at SS and FF, both modes | tile routed: setup +31.3 ps at SS, hold +10.0 ps, extracted, 5% OCV | tile sign-off run (clean rebuild) |
-| | top routed, after its ECO: setup -34.9 ps at SS (61 endpoints, search engine), hold -3.6 ps at FF (`adc_data`), shift hold passes at SS; with the ECO's 40 ps setup margin -13.2 ps (4 endpoints) and -1.1 ps | top sign-off run; slack checks alone on the margin ECO (`runs/rxeq_route.rst`) |
+| | top routed with the north band, after two ECO rounds on sign-off's parasitics: sign-off's slack check passes (the netlist it read joins the lane ports past the band, see Open items) | top sign-off run of the `make signoff` build, `runs/rxeq_closure.rst` |
 | Insertion under 450 ps from `clk_dsp` to tile registers | missed: 494 ps at SS to the tiles' input registers, against 412 ps for the top's own flops | flat timing of the routed top with its tiles (`scripts/flat_timing.sh`) |
-| About 30,000 cells a tile, 13,000 in the top | tile 32,537 synthesized, 32,938 routed (FLOAT_TAPS = 2); top 26,791 synthesized | flow synthesis, commits d7066d3 and 7ddf991 |
+| About 493,000 placed cells (30,000 a tile, 13,000 in the top) | 564,452: tile 32,953 each, top 37,204 (search engine 11,833, stations 8,905, hold buffers 6,285, band 3,712) | `scripts/count_cells.py` on the routed databases of the `make signoff` build |
 | Tile utilization 58% | 55.2% routed | tile sign-off run, commit d203fce |
 | Outline about 5.5:1 | 1014.768 um x 185.6 um, 5.47:1 | top floorplan, commit a94cafc |
 | Channels at most 10 um | 9.936 um, no cells | top floorplan, commit a94cafc |
@@ -63,12 +63,10 @@ The project needs the tools installed on the `chip` machine: `signoff` (the sign
 
 ## Open items
 
-- Lane ports without buffers. Every lane pin is wired straight to its tile pin 2 um below, so the top's sign-off rejects all 3,712 lane ports (a buffer or pad at each port), and the same wires leave no place for hold delay: `adc_data` misses hold at FF by 3.6 ps in sign-off and by 21.1 ps in flat timing. The fix is a band of buffer rows along the north edge with the tile's north budgets reduced by the buffer delay, which means closing the tile again (design review R4-4).
-- Setup at SS in the search engine: -34.9 ps on 61 endpoints after the ECO that the full sign-off run judged, from `u_search/count` through the operand selects. The ECO script now repairs setup to a 40 ps margin, and sign-off's slack checks alone give that result -13.2 ps on 4 endpoints; a full sign-off run of it has not been made, and the signed-off configuration still names the first ECO's database.
-- Clock balance. The local trees stand in for the tile registers at SS, but flat timing puts the tiles' input registers at 494 ps at SS and 328 ps at FF, against the top flops' 412 and 268 ps, and over the 450 ps insertion budget. The trunk is to be made faster and the local chains matched to the tiles' own insertion from their views.
-- Flat timing (`scripts/flat_timing.sh`, routed top after its first ECO with the routed tiles) passes `shift` at SS, where the bridge crossing now holds with `clk_mgmt` delayed to the DSP flops, and fails the other three sessions on the two items above. These stand in `signoff/pending` under `flat_timing`.
-- The leakage-recovery ECO, the leakage report at TT and the hand-off views of the top have not been run.
-- The top's synthesized size (26,791 cells) is twice its estimate, mostly in the search engine (12,016 cells).
-- The top's mutant run leaves four control-logic survivors (16 of 20 caught, the bar is 14). No input sequence that the specification allows reaches them, by the reasoning in the verification plan (Mutants); that reasoning was not checked by simulation or a proof.
+- North band netlist. `flow/scripts/top_north_band.tcl` gave each lane port a new net and left the tile-side net with the port's name, so the netlist that sign-off reads joins each lane pin to its tile pin past the band buffer. The top's sign-off run fails structure (3,072 undriven buffer inputs, 3,712 ports with fighting drivers, 640 loops), equivalence and RTL equivalence on it. The script now renames the tile-side net. The top must be rebuilt from global placement with it and signed off again.
+- Flat timing (`scripts/flat_timing.sh`) has not run on the new top, for the same reason. Its last result, before the north band, fails three of four sessions.
+- Global route against sign-off: the estimate gave setup +27.4 ps at SS where sign-off's extraction of the routed top gives -21.9 ps on the same endpoint. A capacitance scale of 1.12 on M2 to M7 brings the estimate within a few ps (`runs/rxeq_closure.rst`), and has not been put into the flow.
+- Clock insertion: the top's clock repair targets the tile registers at 476.4 ps at SS (tile pins 309.1 ps plus 167.3 ps inside the tile), over the 450 ps budget. The budget has not yet been derived again.
+- The top's leakage-recovery ECO, the block's leakage report and the hand-off views have not been run. The scripts are in the repository (`make lkg-tile`, `make lkg-top`, `make handoff`).
+- The top's mutant run now leaves five control-logic survivors (the four in the verification plan and a reset constant of the search engine's `count_less_two`). The formal checks meant to settle them are not yet in the repository.
 - The four-state reset check does not catch a register-bank clock gate without its reset term, because Icarus clocks the reset in through an unknown enable. The tile bench's reset runs catch that fault.
-- Flat timing's sessions print "object 'NULL' not found" warnings from the first line of `scripts/flat_timing.tcl`; their cause was not looked into.
