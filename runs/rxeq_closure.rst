@@ -167,3 +167,43 @@ these endpoints.
 The scale has not been put into the flow's global-route stage. The top of
 this closure was built and signed off without it, and a change there would
 need the top rebuilt before sign-off.
+
+The build of make signoff
+-------------------------
+
+``make signoff`` ran on a clean checkout at commit 92be69e. The tile, its ECO
+and its views took about 50 minutes and came out as in the tile's earlier
+sign-off (setup +31.7, hold +10.0). The top reached the clock tree at +100.1
+and global route without setup misses, and routed with 0 violations. Its
+first ECO round stopped after repair on a script fault (``dy`` is no method
+of a box). With that fixed, global route stopped on congestion (GRT-0232)
+once the nets of every cell beside a changed one were taken out, 5,147 nets
+in all, because the band's rows lie between the tiles and the lane pins.
+Neighbours are now taken in the strip only. The ECO then ran by the same
+command:
+
+==================================  ==========  ==========  ===========
+ECO round (sign-off's SPEF, SS/FF)  Setup       Hold        Cells
+==================================  ==========  ==========  ===========
+Round 1, before repair              -21.9       -24.6       n/a
+Round 1, after repair (estimate)    +10.1       +10.0       1,119 added or resized, 4,425 nets rerouted, 0 DRC
+Round 2, before repair              +9.5        +6.3        none needed
+==================================  ==========  ==========  ===========
+
+The round-2 figures are sign-off's own extraction of the routed result, read
+in the ECO session. The sign-off run of the result passed slack, clocks,
+crossings, LVS and routing, and failed on the band's netlist::
+
+    FAIL  structure    4 of 7 items passed
+      fail undriven: 3072 undriven nets and pins ... north_buffer_0.A ...
+      fail drivers: 3712 nets with drivers that can fight ... adc_data[0] ...
+    FAIL  equiv        5 of 7 items passed
+      fail outputs: 640 of 675 outputs differ from the synthesised netlist
+
+The band script moved each lane port to a new net and left the tile's net
+with the port's name. In the netlist that name is the port itself, so the
+tile pin sits on the port and the buffer hangs beside it. The database is
+connected as intended (the top floorplan check passes, 3,712 lane ports with
+a buffer under their pin), but sign-off judges the netlist. The script now
+renames the tile-side net and gives the port's net the port's name. The top
+has not been rebuilt with it, and flat timing was not run on this build.
