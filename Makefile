@@ -10,7 +10,7 @@ ODB ?= $(tile_results)/3_3_place_gp.odb
 
 .PHONY: test ci cases model-test bench tile-gp tile top top-synth views signoff \
         check-tile-floorplan check-tile-floorplan-bad check-top-floorplan-bad reset-x \
-        lkg-tile lkg-top handoff check-views-bad
+        lkg-tile lkg-top handoff check-views-bad formal
 
 # Landing checks, as CI runs them
 test ci:
@@ -29,6 +29,11 @@ bench:
 
 reset-x:
 	bash tests/reset_x/run.sh
+
+# Formal checks of the control top and their bad cases, on cores 12 to 14
+# unless FORMAL_CPUS says otherwise (see the verification plan, Mutants)
+formal:
+	bash tests/formal/run.sh
 
 # Tile flow
 tile-gp:

@@ -156,6 +156,97 @@ Icarus 13 cannot read the RTL directly. It rejects bit selects of packed-array e
 
 The cases ``reset_x_tile_noreset`` and ``reset_x_top_noreset`` skip the reset. The script runs them every time and fails unless the check rejects them, which it does (the tile's first read is answered with unknown data, and at the top every stream control stays X). A clock gate on the tile's register bank whose enable lacks the reset term is not caught by this check, since the unknown enable lets Icarus clock the reset in. The ``resets`` runs of both testbenches catch it, from a zero and from a random start.
 
+Formal checks
+-------------
+
+``make formal`` runs ``tests/formal/run.sh``, which proves properties of the control top with SymbiYosys (yosys with ``read_slang``, ABC's ``pdr`` after ``scorr``, or k-induction in yices where stated). Each check runs in ``build/formal/FILE_TASK`` on cores 12 to 14 (``FORMAL_CPUS``), three at a time, with a limit of 900 s. A proof counts only as PASS. Every check file also has a bad case, a mutant copy of one RTL file made by ``tests/formal/mutate.sh`` or an environment below the specification's, which must fail with a counterexample on a named assertion. The run fails if a tool is missing, a proof fails, is undecided or times out, or a bad case passes. ``build/formal/summary.txt`` lists each result and its time.
+
+The checks build on each other. Only the crossing check sees both clocks and the top's ports, with the real endpoint, bridge and reset distribution, and its assumptions are the specification's:
+
+* ``clk_dsp`` at 1.2412 ns and ``clk_mgmt`` at 5.0 ns, asynchronous, never sharing an edge: four or five ``clk_dsp`` edges in each ``clk_mgmt`` cycle, in any order (RXEQ specification, Clocks; interface specification, Crossings);
+* ``rst_n`` asynchronous and low for at least 20 ns, that is 32 half periods of ``clk_dsp`` and four ``clk_mgmt`` edges; its high time is free, and it may start high, with nothing claimed before the first reset (interface specification, Reset distribution);
+* the request and response stream inputs free at every ``clk_mgmt`` edge (interface specification, Top ports);
+* ``scan_en`` at 0 (RXEQ specification, Modes).
+
+DSP_RESET and LANE_RESET are not assumed: the endpoint's RTL writes them. From these the crossing check proves the environment of the register bus (``tests/formal/dsp_env.sv``), which the bus checks assume from any state in a cycle of DSP reset. The engine check proves the engine's quiet time after a reset (``tests/formal/engine_env.sv``), which the bus checks assume of a free engine. The bus checks take each tile as its register access timing (``tests/formal/tile_model.sv``), which the tile access check proves against the tile's register bank.
+
+================================  ==============================================================  ========================================
+Check                             What it proves                                                  Bad case, which must fail
+================================  ==============================================================  ========================================
+``crossing.sby proof``            From the first reset on: every DSP reset lasts 12 cycles at     ``short_reset``: ``rst_n`` of 2
+                                  least; every lane is in reset with the DSP domain; the bridge   ``clk_mgmt`` edges and 12 half periods
+                                  raises no access in the 8 cycles after a DSP reset; a bridge    (``reset_length``)
+                                  access targets a lane or target 16, and finds its lane out of
+                                  reset unless the whole domain is; the management side leaves
+                                  its first reset after the DSP domain. The bus answers the
+                                  bridge freely
+``engine.sby engine``             The engine raises no access and no lock flag in the 8 cycles    ``lock_early``: survivor 103
+                                  after a DSP reset; its lock flag is high exactly from the       (``flag_with_update``)
+                                  first read's request to the end of the update; the root's
+                                  engine lock is free in THRESH. Resets, the bridge, the
+                                  stations' answers and the end of an update are free
+``tile_access.sby access``        The tile's register bank raises ``reg_ack`` exactly when the    ``request_in_reset``: a request taken in
+                                  access timing of the bus checks does, for any requests, resets  reset (``ack_as_model``)
+                                  and datapath values
+``bus.sby protocol``              A station answers only the access that the root granted: while  ``protocol_station5``,
+                                  the root runs, a lane answer reaches it only with a lane        ``protocol_station13``: survivors 90 and
+                                  access open; the bridge is never answered "in reset"; station   99 (``answer_with_access`` or
+                                  L and the ``rst_n`` of tile L follow the root's resets by h     ``bridge_never_in_reset``;
+                                  cycles. It needs less of the environment: DSP resets after the  ``station_reset_follows`` of lane 13)
+                                  first of 3 cycles, and no quiet time
+``bus.sby shadow_station5``       The root and stations 7 to 0, against a copy on survivor 90,    ``shadow_station5_early``: the bridge
+                                  give the bridge and the engine every grant, answer, read value  quiet for 4 cycles only
+                                  and DSP top register alike, drive the east half alike, and      (``bridge_answer_agrees``)
+                                  give every west tile the same requests and resets
+``bus.sby shadow_station13``      Stations 8 to 15, against a copy on survivor 99 fed by the      ``shadow_station13_short``: DSP resets
+                                  same root, give the root the same answers and every east tile   of 3 cycles, across which an access to
+                                  the same requests and resets                                    lane 15 is answered
+``endpoint.sby status``           A packet whose access returns "in reset" makes no further       ``status_mutant``: survivor 101
+                                  access and is answered target in reset, or bad length, for any  (``status_after_in_reset``)
+                                  answers of the bridge
+``endpoint.sby quiet``            With the bridge never holding an answer "in reset" once the     ``loud``: without the bus protocol's
+                                  management domain runs, which the bus protocol proves and the   result (``no_access_in_reset``)
+                                  crossing check orders after the first DSP reset, no access of
+                                  a packet is found in reset
+``search.sby shadow``             ``count_in_energy_window`` and ``count_less_two`` equal         ``bad_reset``: a reset value one off;
+                                  ``count >= 2 && count <= 33`` and ``count - 2`` modulo 32 from  ``fill_start``: survivor 96
+                                  the first reset edge on, in every state, and the energy         (``index_as_before``)
+                                  stage's window and index are those it read from ``count``
+                                  before. All inputs free
+``search_miter.sby fill_start``   The engine and a copy on survivor 96, from the same state, any  ``energy_start``: ``count_less_two`` one
+                                  state, on the same inputs, give the same outputs in every       off when the energies start
+                                  cycle (k-induction, depth 3)                                    (``index_agrees``)
+================================  ==============================================================  ========================================
+
+The last run, on the RTL of commit a120af9 (unchanged since 92be69e), gave every result as expected in about 13 minutes on three cores. Times vary with the load: over the runs of these checks the crossing proof took 109 to 349 s and ``shadow_station5``, the longest, 515 to 608 s.
+
+======================================  ========  ====================================  =====
+Check                                   Expected  Result                                Time
+======================================  ========  ====================================  =====
+``tile_access.sby access``              pass      PASS                                  1 s
+``tile_access.sby request_in_reset``    fail      FAIL, ``ack_as_model``                1 s
+``search.sby shadow``                   pass      PASS                                  9 s
+``search.sby bad_reset``                fail      FAIL, ``index_as_before``             8 s
+``search.sby fill_start``               fail      FAIL, ``index_as_before``             8 s
+``search_miter.sby fill_start``         pass      PASS                                  305 s
+``search_miter.sby energy_start``       fail      FAIL, ``index_agrees``                35 s
+``endpoint.sby status``                 pass      PASS                                  2 s
+``endpoint.sby status_mutant``          fail      FAIL, ``status_after_in_reset``       6 s
+``endpoint.sby quiet``                  pass      PASS                                  2 s
+``endpoint.sby loud``                   fail      FAIL, ``no_access_in_reset``          4 s
+``engine.sby engine``                   pass      PASS                                  21 s
+``engine.sby lock_early``               fail      FAIL, ``flag_with_update``            77 s
+``crossing.sby proof``                  pass      PASS                                  109 s
+``crossing.sby short_reset``            fail      FAIL, ``reset_length``                4 s
+``bus.sby protocol``                    pass      PASS                                  142 s
+``bus.sby protocol_station5``           fail      FAIL, ``answer_with_access``          9 s
+``bus.sby protocol_station13``          fail      FAIL, ``station_reset_follows``       6 s
+``bus.sby shadow_station5``             pass      PASS                                  608 s
+``bus.sby shadow_station13``            pass      PASS                                  213 s
+``bus.sby shadow_station5_early``       fail      FAIL, ``bridge_answer_agrees``        13 s
+``bus.sby shadow_station13_short``      fail      FAIL, ``answer_agrees``               59 s
+======================================  ========  ====================================  =====
+
 What is not covered here
 ------------------------
 
@@ -164,31 +255,34 @@ The testbenches do not exercise scan shift, which has its own simulation. ``snp_
 Mutants
 ^^^^^^^
 
-Against the mutants that signoff draws from the RTL, the top runs catch 30 of 30 over all modules and 16 of 20 in control logic. The four control mutants that survive change no output under any input sequence that the specification allows, so no run is planned for them:
+Against the mutants that signoff draws from the RTL, the top runs catch 30 of 30 over all modules and 15 of 20 in control logic (``signoff run signoff/rxeq.toml --only lock,design,bench,mutants``, commit 92be69e, 1,067 s for the mutants). The five control mutants that survive change no output under any input sequence that the specification allows, so no run is planned for them. The formal checks (Formal checks above) prove why, and each mutant fails one of them:
 
-==============================  ===================================================================
-Mutant                          Why no run catches it
-==============================  ===================================================================
-Endpoint status after the last  The in-reset status of a write's last access is never merged in. A
-access of a write               bridge access is answered in reset only if its lane's reset bit is
-                                set between the header and the grant. The bits change only through
-                                a packet to target 17, one packet is handled at a time, the header
-                                checks them, and a cleared bit reaches the root before any later
-                                access can
-Engine lock flag                The flag rises in the first THRESH cycle instead of the last. The
-                                root uses it only to release the engine's lane lock, which is
-                                already free in THRESH because it is taken at the first read's grant
-Station 5 answer                The answer is held high while the station is in reset, so a false
-                                answer reaches the root a few cycles after the DSP domain leaves
-                                reset. Only a bridge request raised no more than three cycles after
-                                that point could take it, and DSP_RESET (checked at the header) and
-                                the order in which ``rst_n`` releases the domains keep requests
-                                later
-Station 13 reset                Stuck at 0, so stations 14 and 15 never see the DSP reset. They
-                                differ only for an access to lane 14 or 15 that passes station 13
-                                outwards before the reset reaches it and inwards after it has
-                                passed, which needs a DSP reset of at most six cycles. DSP_RESET and
-                                ``rst_n`` at their minimum give about 16 cycles
-==============================  ===================================================================
+========================  ================================================================  ==============================================
+Survivor                  Why no run catches it                                             Checks
+========================  ================================================================  ==============================================
+90, station 5 answer      ``rtl/rxeq_reg_station.sv:69``, the answer held high while the    ``bus.sby shadow_station5``, with
+                          station is in reset. A false answer reaches the root a few        ``crossing.sby`` and ``engine.sby``;
+                          cycles after the DSP domain leaves reset, when no requester       ``protocol_station5`` and
+                          waits: the bridge and the engine are quiet for 8 cycles after a   ``shadow_station5_early`` fail
+                          reset
+96, ``count_less_two``    ``rtl/rxeq_search.sv:390``, the register starts at 31 instead of  ``search_miter.sby fill_start``;
+                          30 when a lane is selected. It is loaded with 30 again when the   ``search.sby fill_start`` fails
+                          passes start, the energy stage reads it only in ENERGY, and its
+                          delays only while their valid bits are set
+99, station 13 reset      ``rtl/rxeq_reg_station.sv:62``, stuck at 0, so stations 14 and    ``bus.sby shadow_station13``, with
+                          15 never see the DSP reset. They differ only for an access to     ``crossing.sby``; ``protocol_station13`` and
+                          lane 14 or 15 that passes station 13 outwards before the reset    ``shadow_station13_short`` fail
+                          reaches it and inwards after it has passed, which needs a DSP
+                          reset of at most six cycles. Every DSP reset lasts 12 cycles at
+                          least
+101, endpoint status      ``rtl/rxeq_cfg_endpoint.sv:148``, the in-reset status of a        ``endpoint.sby quiet``, with
+                          write's last access never merged in. No access is answered "in    ``bus.sby protocol`` and ``crossing.sby``;
+                          reset": the bus never answers the bridge so, since an access's    ``endpoint.sby status_mutant`` fails
+                          lane is out of reset while it is open
+103, engine lock flag     ``rtl/rxeq_search.sv:444``, the flag rises in the first THRESH    ``engine.sby engine``;
+                          cycle instead of the last. The root uses it only to release the   ``engine.sby lock_early`` fails
+                          engine's lane lock, which is free in THRESH, since it is taken
+                          at the first read's grant
+========================  ================================================================  ==============================================
 
-The last two would show with ``rst_n`` shorter than its minimum. The specification gives no behaviour for that, so no run tests it.
+Survivors 90 and 99 would show with a bridge access within four cycles of a DSP reset, or with a DSP reset of three cycles, which ``rst_n`` shorter than its minimum could give. The specification gives no behaviour for that, so no run tests it. The bad cases ``shadow_station5_early`` and ``shadow_station13_short`` show the difference that the checks would then see.

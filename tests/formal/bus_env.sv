@@ -1,0 +1,48 @@
+// Environment of the bus root and stations, from a cycle of DSP reset on:
+// what the crossing check proves of the resets and the bridge (dsp_env.sv)
+// and what the engine check proves of the engine (engine_env.sv), assumed
+module rxeq_bus_env (
+  input logic clk_dsp,
+  input logic dsp_reset
+);
+
+  logic [3:0] age = 4'd0;
+
+  always_ff @(posedge clk_dsp) begin
+    age <= age == 4'd15 ? age : age + 4'd1;
+  end
+
+  // The crossing check's environment holds from a cycle of DSP reset, one
+  // edge after the reset took hold, with every register in any state, and
+  // that first reset lasts 12 cycles at least from there, as every reset does
+  // there. Checks that assume shorter resets (RESET_CYCLES) keep the first
+  // one whole, so that only later resets are short.
+  always_comb begin
+    first_reset: assume (age >= 4'd12 || dsp_reset);
+  end
+
+endmodule
+
+bind rxeq rxeq_bus_env u_bus_env (
+  .clk_dsp  (clk_dsp),
+  .dsp_reset(dsp_reset)
+);
+
+bind rxeq rxeq_dsp_env u_dsp_env (
+  .clk_dsp       (clk_dsp),
+  .active        (1'b1),
+  .dsp_reset     (dsp_reset),
+  .lane_reset    (lane_reset),
+  .bridge_idle   (u_bridge.state == 2'd0),
+  .bridge_waiting(u_bridge.state == 2'd1),
+  .bridge_valid  (bridge_valid),
+  .bridge_target (bridge_target)
+);
+
+bind rxeq rxeq_engine_env u_engine_env (
+  .clk_dsp     (clk_dsp),
+  .active      (1'b1),
+  .dsp_reset   (dsp_reset),
+  .search_valid(search_valid),
+  .search_lock (search_lock)
+);

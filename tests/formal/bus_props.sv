@@ -1,0 +1,77 @@
+// Bus root and stations: what their answers and resets do, from a cycle of
+// DSP reset on (bus_env.sv)
+module rxeq_bus_props (
+  input logic              clk_dsp,
+  input logic              dsp_reset,
+  input logic [15:0]       lane_reset,
+  input logic              bridge_in_reset,
+  input logic              root_busy,
+  input logic              root_local,
+  input logic              lane_answer,
+  input logic [15:0]       station_reset,
+  input logic [15:0]       tile_rst_n
+);
+
+  // Hops from the root: h = 8 - L up to lane 7, L - 7 from lane 8
+  function automatic int hops(input int lane);
+    return lane < 8 ? 8 - lane : lane - 7;
+  endfunction
+
+  logic first = 1'b1;
+  logic reset_before = 1'b1;
+  logic [3:0] age = 4'd0;
+  logic [9:1] dsp_reset_past;
+
+  always_ff @(posedge clk_dsp) begin
+    first <= 1'b0;
+    reset_before <= dsp_reset;
+    age <= age == 4'd15 ? age : age + 4'd1;
+    dsp_reset_past <= {dsp_reset_past[8:1], dsp_reset};
+  end
+
+  always_comb begin
+    if (!first) begin
+      // The bridge's DSP side never holds an answer "in reset": the check of
+      // the endpoint assumes this
+      bridge_never_in_reset: assert (!bridge_in_reset);
+    end
+    if (!reset_before && age >= 4'd10) begin
+      // Interface specification, Register bus and stations: a station answers
+      // only the access that the root granted, so whenever the root runs, an
+      // answer reaches it only while it has a lane access open
+      answer_with_access: assert (!lane_answer || (root_busy && !root_local));
+    end
+  end
+
+  // Interface specification, Reset distribution: station L and the rst_n of
+  // tile L follow the root by h cycles, the root's outputs being one register
+  // after the DSP reset and lane reset registers
+  for (genvar l = 0; l < 16; l++) begin : g_lane
+    localparam int H = hops(l);
+    logic [H+1:1] lane_reset_past;
+
+    always_ff @(posedge clk_dsp) begin
+      lane_reset_past <= {lane_reset_past[H:1], lane_reset[l]};
+    end
+
+    always_comb begin
+      if (age > 4'(H + 1)) begin
+        station_reset_follows: assert (station_reset[l] == dsp_reset_past[H+1]);
+        tile_reset_follows: assert (tile_rst_n[l] == !lane_reset_past[H+1]);
+      end
+    end
+  end
+
+endmodule
+
+bind rxeq rxeq_bus_props u_bus_props (
+  .clk_dsp        (clk_dsp),
+  .dsp_reset      (dsp_reset),
+  .lane_reset     (lane_reset),
+  .bridge_in_reset(u_bridge.answer_in_reset),
+  .root_busy      (u_bus.busy),
+  .root_local     (u_bus.local_access),
+  .lane_answer    (station_answer[7] || station_answer[8]),
+  .station_reset  (station_reset),
+  .tile_rst_n     (tile_rst_n)
+);

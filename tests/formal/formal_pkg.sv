@@ -1,0 +1,20 @@
+// Figures shared by the crossing and engine checks, which prove them, and the
+// bus checks, which assume them. The bus protocol assumes less (lower
+// figures), and the bad cases of the shadow checks set them lower to show that
+// the checks depend on them.
+`ifndef QUIET
+`define QUIET 8
+`endif
+`ifndef RESET_LENGTH
+`define RESET_LENGTH 12
+`endif
+
+package rxeq_formal_pkg;
+
+  // clk_dsp cycles after a DSP reset in which neither requester raises an access
+  localparam int QUIET_CYCLES = `QUIET;
+
+  // Shortest DSP reset, in clk_dsp cycles
+  localparam int RESET_CYCLES = `RESET_LENGTH;
+
+endpackage

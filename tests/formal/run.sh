@@ -1,0 +1,114 @@
+#!/usr/bin/env bash
+# Formal checks of the control top (see the verification plan, Mutants).
+# Each check runs in build/formal/NAME. A proof passes only with PASS; a bad
+# case passes only when the check fails with a counterexample. A missing tool,
+# an error, a time-out or an undecided proof fails the run.
+# FORMAL_CPUS (default 12-14) and FORMAL_JOBS (default 3) set the cores and
+# the checks run at once; each check is one single-threaded engine.
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+here=$root/tests/formal
+work=$root/build/formal
+cpus=${FORMAL_CPUS:-12-14}
+jobs=${FORMAL_JOBS:-3}
+limit=960
+
+for tool in sby yosys yosys-abc yices-smt2 taskset timeout; do
+  if ! command -v $tool >/dev/null; then
+    echo "formal: FAIL ($tool not found)"
+    exit 1
+  fi
+done
+if ! taskset -c "$cpus" yosys -q -p 'help read_slang' >/dev/null 2>&1; then
+  echo "formal: FAIL (yosys has no read_slang)"
+  exit 1
+fi
+mkdir -p "$work"
+
+# FILE TASK EXPECTED [ASSERTION]: pass for a proof; fail for a bad case, which
+# must fail on an assertion that matches ASSERTION (an extended regex)
+checks="
+tile_access access pass
+tile_access request_in_reset fail ack_as_model
+search shadow pass
+search bad_reset fail index_
+search fill_start fail index_
+search_miter fill_start pass
+search_miter energy_start fail index_agrees
+endpoint status pass
+endpoint status_mutant fail status_after_in_reset
+endpoint quiet pass
+endpoint loud fail no_access_in_reset
+engine engine pass
+engine lock_early fail flag_with_update
+crossing proof pass
+crossing short_reset fail reset_length
+bus protocol pass
+bus protocol_station5 fail answer_with_access|bridge_never_in_reset
+bus protocol_station13 fail g_lane.13..station_reset_follows
+bus shadow_station5 pass
+bus shadow_station13 pass
+bus shadow_station5_early fail u_shadow
+bus shadow_station13_short fail u_shadow
+"
+
+# run FILE TASK: one check in build/formal/FILE_TASK, its result in result.txt
+run() {
+  local file=$1 task=$2 assertion=${3:-} name=$1_$2
+  local dir=$work/$name start end status
+  start=$(date +%s)
+  (cd "$here" && taskset -c "$cpus" timeout $limit sby -f -d "$dir" "$file.sby" "$task") \
+      > "$work/$name.log" 2>&1
+  end=$(date +%s)
+  status=$(cut -d' ' -f1 "$dir/status" 2>/dev/null)
+  if [ -z "$status" ]; then
+    status=ERROR
+  fi
+  if [ "$status" = FAIL ] && ! ls "$dir"/engine_*/trace*.vcd >/dev/null 2>&1; then
+    status=ERROR
+  fi
+  if [ "$status" = FAIL ] && [ -n "$assertion" ] \
+      && ! grep -Eq "failed assertion .*($assertion)" "$work/$name.log"; then
+    status=FAIL-OTHER
+  fi
+  echo "$status $((end - start))" > "$work/$name.result"
+}
+
+rm -f "$work"/*.result
+running=0
+while read -r file task expected assertion; do
+  [ -n "$file" ] || continue
+  run "$file" "$task" "${assertion:-}" &
+  running=$((running + 1))
+  if [ $running -ge "$jobs" ]; then
+    wait -n
+    running=$((running - 1))
+  fi
+done <<< "$checks"
+wait
+
+failed=0
+summary=$work/summary.txt
+: > "$summary"
+while read -r file task expected assertion; do
+  [ -n "$file" ] || continue
+  name=${file}_$task
+  read -r status seconds < "$work/$name.result" 2>/dev/null || { status=ERROR; seconds=0; }
+  if [ "$expected" = pass ] && [ "$status" = PASS ]; then
+    verdict=ok
+  elif [ "$expected" = fail ] && [ "$status" = FAIL ]; then
+    verdict=ok
+  else
+    verdict=WRONG
+    failed=$((failed + 1))
+  fi
+  printf '%-4s %-30s %-8s expected %-4s %5d s\n' "$verdict" "$file.sby $task" "$status" "$expected" "$seconds" \
+      | tee -a "$summary"
+done <<< "$checks"
+
+if [ $failed -ne 0 ]; then
+  echo "formal: FAIL ($failed of $(grep -c . "$summary") checks not as expected, logs in build/formal)"
+  exit 1
+fi
+echo "formal: PASS ($(grep -c . "$summary") checks as expected, logs in build/formal)"

@@ -31,7 +31,7 @@ RXEQ is the DSP receive equalizer of a 16-lane 25.78 Gb/s NRZ backplane transcei
 | Power | tile 16.8 mW at TT on the workload; top 278.6 mW with its sixteen tiles | sign-off runs of both levels |
 | DRC and LVS | tile clean (0 markers beyond stock, LVS clean); top with the tiles merged clean | sign-off runs of both levels |
 | Coverage 90% lines and branches | tile 100% / 100%, top passes | `signoff --only coverage`, commit f1efff8 |
-| Mutants | tile 30/30 and 20/20 caught; top 30/30 and 16/20 | `signoff --only mutants`, commit ca6b7ab |
+| Mutants | tile 30/30 and 20/20 caught; top 30/30 and 15/20, the five survivors proved unobservable and each failing a formal check | `signoff --only mutants`, commit 92be69e; `make formal` (verification plan, Mutants) |
 
 ## Running
 
@@ -44,6 +44,7 @@ The project needs the tools installed on the `chip` machine: `signoff` (the sign
 | `make model-test` | the model's own tests |
 | `make tile`, `make views`, `make top` | the flows: tile to GDS, the tile's hand-off views, the top |
 | `make signoff` | rebuilds every level from a clean checkout and runs `signoff` and our own checks |
+| `make formal` | the formal checks of the control top and their bad cases (`tests/formal/run.sh`) |
 
 `build/` holds every result and is never committed.
 
@@ -53,7 +54,7 @@ The project needs the tools installed on the `chip` machine: `signoff` (the sign
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | the Python reference model and the case generator |
-| `tb/`, `tests/` | the testbenches, generated cases, model tests and the four-state reset check |
+| `tb/`, `tests/` | the testbenches, generated cases, model tests, the four-state reset check and the formal checks |
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS configurations, hook scripts and the pin-order file |
 | `signoff/` | sign-off configuration of each level, locked limits and the pending list |
@@ -68,5 +69,4 @@ The project needs the tools installed on the `chip` machine: `signoff` (the sign
 - Global route against sign-off: the estimate gave setup +27.4 ps at SS where sign-off's extraction of the routed top gives -21.9 ps on the same endpoint. A capacitance scale of 1.12 on M2 to M7 brings the estimate within a few ps (`runs/rxeq_closure.rst`), and has not been put into the flow.
 - Clock insertion: the top's clock repair targets the tile registers at 476.4 ps at SS (tile pins 309.1 ps plus 167.3 ps inside the tile), over the 450 ps budget. The budget has not yet been derived again.
 - The top's leakage-recovery ECO, the block's leakage report and the hand-off views have not been run. The scripts are in the repository (`make lkg-tile`, `make lkg-top`, `make handoff`).
-- The top's mutant run now leaves five control-logic survivors (the four in the verification plan and a reset constant of the search engine's `count_less_two`). The formal checks meant to settle them are not yet in the repository.
 - The four-state reset check does not catch a register-bank clock gate without its reset term, because Icarus clocks the reset in through an unknown enable. The tile bench's reset runs catch that fault.
