@@ -30,8 +30,9 @@ bench:
 reset-x:
 	bash tests/reset_x/run.sh
 
-# Formal checks of the control top and their bad cases, on cores 12 to 14
-# unless FORMAL_CPUS says otherwise (see the verification plan, Mutants)
+# Formal checks of the control top and their bad cases (verification plan,
+# Formal checks and Mutants). They run on cores 12 to 14 unless FORMAL_CPUS
+# names others.
 formal:
 	bash tests/formal/run.sh
 

@@ -159,66 +159,80 @@ The cases ``reset_x_tile_noreset`` and ``reset_x_top_noreset`` skip the reset. T
 Formal checks
 -------------
 
-``make formal`` runs ``tests/formal/run.sh``, which proves properties of the control top with SymbiYosys (yosys with ``read_slang``, ABC's ``pdr`` after ``scorr``, or k-induction in yices where stated). Each check runs in ``build/formal/FILE_TASK`` on cores 12 to 14 (``FORMAL_CPUS``), three at a time, with a limit of 900 s. A proof counts only as PASS. Every check file also has a bad case, a mutant copy of one RTL file made by ``tests/formal/mutate.sh`` or an environment below the specification's, which must fail with a counterexample on a named assertion. The run fails if a tool is missing, a proof fails, is undecided or times out, or a bad case passes. ``build/formal/summary.txt`` lists each result and its time.
+``make formal`` runs ``tests/formal/run.sh``, which proves properties of the control top with SymbiYosys. The checks read the RTL with yosys and ``read_slang``. They prove with ABC's ``pdr``, after ``scorr`` in the bus and crossing checks, or with k-induction in yices where the table says so. Each check runs in ``build/formal/FILE_TASK`` with a limit of 900 s. The checks run three at a time on cores 12 to 14, and ``FORMAL_CPUS`` can name other cores. A proof counts only when its result is PASS.
 
-The checks build on each other. Only the crossing check sees both clocks and the top's ports, with the real endpoint, bridge and reset distribution, and its assumptions are the specification's:
+Every check file also has a bad case, which must fail with a counterexample on a named assertion. A bad case is either a mutant copy of one RTL file, made by ``tests/formal/mutate.sh``, or an environment weaker than the specification's. The run fails if a tool is missing, if a proof fails, is undecided or times out, or if a bad case passes. ``build/formal/summary.txt`` lists each result and its time.
 
-* ``clk_dsp`` at 1.2412 ns and ``clk_mgmt`` at 5.0 ns, asynchronous, never sharing an edge: four or five ``clk_dsp`` edges in each ``clk_mgmt`` cycle, in any order (RXEQ specification, Clocks; interface specification, Crossings);
-* ``rst_n`` asynchronous and low for at least 20 ns, that is 32 half periods of ``clk_dsp`` and four ``clk_mgmt`` edges; its high time is free, and it may start high, with nothing claimed before the first reset (interface specification, Reset distribution);
-* the request and response stream inputs free at every ``clk_mgmt`` edge (interface specification, Top ports);
-* ``scan_en`` at 0 (RXEQ specification, Modes).
+The checks build on each other. Only the crossing check sees both clocks and the top's ports, with the real endpoint, bridge and reset distribution. Its assumptions are the specification's.
 
-DSP_RESET and LANE_RESET are not assumed: the endpoint's RTL writes them. From these the crossing check proves the environment of the register bus (``tests/formal/dsp_env.sv``), which the bus checks assume from any state in a cycle of DSP reset. The engine check proves the engine's quiet time after a reset (``tests/formal/engine_env.sv``), which the bus checks assume of a free engine. The bus checks take each tile as its register access timing (``tests/formal/tile_model.sv``), which the tile access check proves against the tile's register bank.
+==========================  ==========================================================  ================================
+Input                       Assumed                                                     Source
+==========================  ==========================================================  ================================
+``clk_dsp``, ``clk_mgmt``   1.2412 ns and 5.0 ns, asynchronous and never sharing an     RXEQ specification, Clocks.
+                            edge. Four or five ``clk_dsp`` edges fall in each           Interface specification,
+                            ``clk_mgmt`` cycle, in any order.                           Crossings.
+``rst_n``                   Asynchronous and low for at least 20 ns, which is 32 half   Interface specification, Reset
+                            periods of ``clk_dsp`` and four ``clk_mgmt`` edges. Its     distribution.
+                            high time is free. It may start high, and nothing is
+                            claimed before the first reset.
+Stream inputs               The request and response stream inputs are free at every    Interface specification, Top
+                            ``clk_mgmt`` edge.                                          ports.
+``scan_en``                 Held at 0.                                                  RXEQ specification, Modes.
+==========================  ==========================================================  ================================
 
-================================  ==============================================================  ========================================
-Check                             What it proves                                                  Bad case, which must fail
-================================  ==============================================================  ========================================
-``crossing.sby proof``            From the first reset on: every DSP reset lasts 12 cycles at     ``short_reset``: ``rst_n`` of 2
-                                  least; every lane is in reset with the DSP domain; the bridge   ``clk_mgmt`` edges and 12 half periods
-                                  raises no access in the 8 cycles after a DSP reset; a bridge    (``reset_length``)
-                                  access targets a lane or target 16, and finds its lane out of
-                                  reset unless the whole domain is; the management side leaves
-                                  its first reset after the DSP domain. The bus answers the
-                                  bridge freely
-``engine.sby engine``             The engine raises no access and no lock flag in the 8 cycles    ``lock_early``: survivor 103
-                                  after a DSP reset; its lock flag is high exactly from the       (``flag_with_update``)
-                                  first read's request to the end of the update; the root's
+DSP_RESET and LANE_RESET are not assumed, because the endpoint's RTL writes them. From these assumptions the crossing check proves the environment of the register bus (``tests/formal/dsp_env.sv``). The bus checks assume that environment from any state in a cycle of DSP reset. The engine check proves the engine's quiet time after a reset (``tests/formal/engine_env.sv``), and the bus checks assume it of a free engine. The bus checks take each tile as its register access timing alone (``tests/formal/tile_model.sv``). The tile access check proves that timing against the tile's register bank.
+
+================================  ==============================================================  ============================================
+Check                             What it proves                                                  Bad cases, which must fail
+================================  ==============================================================  ============================================
+``crossing.sby proof``            Every DSP reset lasts 12 cycles at least. Every lane is in      ``short_reset``, with ``rst_n`` low for 2
+                                  reset with the DSP domain. The bridge raises no access in the   ``clk_mgmt`` edges and 12 half periods,
+                                  8 cycles after a DSP reset. A bridge access targets a lane or   fails on ``reset_length``.
+                                  target 16, and finds its lane out of reset unless the whole
+                                  domain is in reset. The management side leaves its first reset
+                                  after the DSP domain. All of this holds from the first reset
+                                  on, and the bus answers the bridge freely.
+``engine.sby engine``             The engine raises no access and no lock flag in the 8 cycles    ``lock_early``, survivor 103, fails on
+                                  after a DSP reset. Its lock flag is high exactly from the       ``flag_with_update``.
+                                  first read's request to the end of the update. The root's
                                   engine lock is free in THRESH. Resets, the bridge, the
-                                  stations' answers and the end of an update are free
-``tile_access.sby access``        The tile's register bank raises ``reg_ack`` exactly when the    ``request_in_reset``: a request taken in
-                                  access timing of the bus checks does, for any requests, resets  reset (``ack_as_model``)
-                                  and datapath values
-``bus.sby protocol``              A station answers only the access that the root granted: while  ``protocol_station5``,
-                                  the root runs, a lane answer reaches it only with a lane        ``protocol_station13``: survivors 90 and
-                                  access open; the bridge is never answered "in reset"; station   99 (``answer_with_access`` or
-                                  L and the ``rst_n`` of tile L follow the root's resets by h     ``bridge_never_in_reset``;
-                                  cycles. It needs less of the environment: DSP resets after the  ``station_reset_follows`` of lane 13)
-                                  first of 3 cycles, and no quiet time
-``bus.sby shadow_station5``       The root and stations 7 to 0, against a copy on survivor 90,    ``shadow_station5_early``: the bridge
-                                  give the bridge and the engine every grant, answer, read value  quiet for 4 cycles only
-                                  and DSP top register alike, drive the east half alike, and      (``bridge_answer_agrees``)
-                                  give every west tile the same requests and resets
-``bus.sby shadow_station13``      Stations 8 to 15, against a copy on survivor 99 fed by the      ``shadow_station13_short``: DSP resets
-                                  same root, give the root the same answers and every east tile   of 3 cycles, across which an access to
-                                  the same requests and resets                                    lane 15 is answered
-``endpoint.sby status``           A packet whose access returns "in reset" makes no further       ``status_mutant``: survivor 101
-                                  access and is answered target in reset, or bad length, for any  (``status_after_in_reset``)
-                                  answers of the bridge
-``endpoint.sby quiet``            With the bridge never holding an answer "in reset" once the     ``loud``: without the bus protocol's
-                                  management domain runs, which the bus protocol proves and the   result (``no_access_in_reset``)
-                                  crossing check orders after the first DSP reset, no access of
-                                  a packet is found in reset
-``search.sby shadow``             ``count_in_energy_window`` and ``count_less_two`` equal         ``bad_reset``: a reset value one off;
-                                  ``count >= 2 && count <= 33`` and ``count - 2`` modulo 32 from  ``fill_start``: survivor 96
-                                  the first reset edge on, in every state, and the energy         (``index_as_before``)
-                                  stage's window and index are those it read from ``count``
-                                  before. All inputs free
-``search_miter.sby fill_start``   The engine and a copy on survivor 96, from the same state, any  ``energy_start``: ``count_less_two`` one
-                                  state, on the same inputs, give the same outputs in every       off when the energies start
-                                  cycle (k-induction, depth 3)                                    (``index_agrees``)
-================================  ==============================================================  ========================================
+                                  stations' answers and the end of an update are free.
+``tile_access.sby access``        The tile's register bank raises ``reg_ack`` exactly when the    ``request_in_reset``, a bank that keeps a
+                                  access timing of the bus checks does, for any requests, resets  request taken in reset, fails on
+                                  and datapath values.                                            ``ack_as_model``.
+``bus.sby protocol``              A station answers only the access that the root granted. While  ``protocol_station5``, survivor 90, fails on
+                                  the root runs, a lane answer reaches it only with a lane        ``answer_with_access`` or
+                                  access open. The bridge is never answered "in reset". Station   ``bridge_never_in_reset``.
+                                  L and the ``rst_n`` of tile L follow the root's resets by h     ``protocol_station13``, survivor 99, fails
+                                  cycles, the number of hops from the root. This check needs      on ``station_reset_follows`` of lane 13.
+                                  less of the environment, with DSP resets after the first of 3
+                                  cycles and no quiet time.
+``bus.sby shadow_station5``       The root and stations 7 to 0 are compared with a copy on        ``shadow_station5_early``, with the bridge
+                                  survivor 90. Both give the bridge and the engine every grant,   quiet for 4 cycles only, fails on
+                                  answer, read value and DSP top register alike. Both drive the   ``bridge_answer_agrees``.
+                                  east half alike and give every west tile the same requests and
+                                  resets.
+``bus.sby shadow_station13``      Stations 8 to 15 are compared with a copy on survivor 99 fed    ``shadow_station13_short`` has DSP resets of
+                                  by the same root. Both give the root the same answers and       3 cycles. It fails when an access to lane 15
+                                  every east tile the same requests and resets.                   is answered across such a reset.
+``endpoint.sby status``           A packet whose access returns "in reset" makes no further       ``status_mutant``, survivor 101, fails on
+                                  access. It is answered target in reset, or bad length, for any  ``status_after_in_reset``.
+                                  answers of the bridge.
+``endpoint.sby quiet``            The check assumes that the bridge never holds an answer "in     ``loud``, without the bus protocol's result,
+                                  reset" once the management domain runs. The bus protocol check  fails on ``no_access_in_reset``.
+                                  proves this, and the crossing check orders it after the first
+                                  DSP reset. With that, no access of a packet is found in reset.
+``search.sby shadow``             From the first reset edge on, in every state,                   ``bad_reset``, with a reset value one off,
+                                  ``count_in_energy_window`` equals                               and ``fill_start``, survivor 96, fail on
+                                  ``count >= 2 && count <= 33`` and ``count_less_two`` equals     ``index_as_before``.
+                                  ``count - 2`` modulo 32. The energy stage's window and index
+                                  are those it read from ``count`` before. All inputs are free.
+``search_miter.sby fill_start``   The engine and a copy on survivor 96 start from the same        ``energy_start``, with ``count_less_two``
+                                  state, any state, and get the same inputs. They give the same   one off when the energies start, fails on
+                                  outputs in every cycle. The proof is k-induction with depth 3.  ``index_agrees``.
+================================  ==============================================================  ============================================
 
-The last run, on the RTL of commit a120af9 (unchanged since 92be69e), gave every result as expected in about 13 minutes on three cores. Times vary with the load: over the runs of these checks the crossing proof took 109 to 349 s and ``shadow_station5``, the longest, 515 to 608 s.
+The results below come from ``make formal`` on the RTL of commit a120af9, which is unchanged since 92be69e. Every result was as expected, in about 13 minutes on three cores. Times vary with the load. Over the runs of these checks the crossing proof took 109 to 349 s, and ``shadow_station5``, the longest, took 515 to 608 s.
 
 ======================================  ========  ====================================  =====
 Check                                   Expected  Result                                Time
@@ -255,34 +269,34 @@ The testbenches do not exercise scan shift, which has its own simulation. ``snp_
 Mutants
 ^^^^^^^
 
-Against the mutants that signoff draws from the RTL, the top runs catch 30 of 30 over all modules and 15 of 20 in control logic (``signoff run signoff/rxeq.toml --only lock,design,bench,mutants``, commit 92be69e, 1,067 s for the mutants). The five control mutants that survive change no output under any input sequence that the specification allows, so no run is planned for them. The formal checks (Formal checks above) prove why, and each mutant fails one of them:
+Against the mutants that signoff draws from the RTL, the top runs catch 30 of 30 over all modules and 15 of 20 in control logic (``signoff run signoff/rxeq.toml --only lock,design,bench,mutants``, commit 92be69e, 1,067 s for the mutants). The five control mutants that survive change no output under any input sequence that the specification allows, so no run is planned for them. The formal checks (Formal checks above) prove why, and each mutant fails one of them. The table gives, for each survivor, the checks that prove it unobservable and the bad cases that fail on it.
 
-========================  ================================================================  ==============================================
-Survivor                  Why no run catches it                                             Checks
-========================  ================================================================  ==============================================
-90, station 5 answer      ``rtl/rxeq_reg_station.sv:69``, the answer held high while the    ``bus.sby shadow_station5``, with
-                          station is in reset. A false answer reaches the root a few        ``crossing.sby`` and ``engine.sby``;
-                          cycles after the DSP domain leaves reset, when no requester       ``protocol_station5`` and
-                          waits: the bridge and the engine are quiet for 8 cycles after a   ``shadow_station5_early`` fail
-                          reset
-96, ``count_less_two``    ``rtl/rxeq_search.sv:390``, the register starts at 31 instead of  ``search_miter.sby fill_start``;
-                          30 when a lane is selected. It is loaded with 30 again when the   ``search.sby fill_start`` fails
-                          passes start, the energy stage reads it only in ENERGY, and its
-                          delays only while their valid bits are set
-99, station 13 reset      ``rtl/rxeq_reg_station.sv:62``, stuck at 0, so stations 14 and    ``bus.sby shadow_station13``, with
-                          15 never see the DSP reset. They differ only for an access to     ``crossing.sby``; ``protocol_station13`` and
-                          lane 14 or 15 that passes station 13 outwards before the reset    ``shadow_station13_short`` fail
-                          reaches it and inwards after it has passed, which needs a DSP
-                          reset of at most six cycles. Every DSP reset lasts 12 cycles at
-                          least
-101, endpoint status      ``rtl/rxeq_cfg_endpoint.sv:148``, the in-reset status of a        ``endpoint.sby quiet``, with
-                          write's last access never merged in. No access is answered "in    ``bus.sby protocol`` and ``crossing.sby``;
-                          reset": the bus never answers the bridge so, since an access's    ``endpoint.sby status_mutant`` fails
-                          lane is out of reset while it is open
-103, engine lock flag     ``rtl/rxeq_search.sv:444``, the flag rises in the first THRESH    ``engine.sby engine``;
-                          cycle instead of the last. The root uses it only to release the   ``engine.sby lock_early`` fails
-                          engine's lane lock, which is free in THRESH, since it is taken
-                          at the first read's grant
-========================  ================================================================  ==============================================
+========================  ==============================================================  ================================  ================================
+Survivor                  Why no run catches it                                           Proved unobservable by            Bad cases that fail
+========================  ==============================================================  ================================  ================================
+90, station 5 answer      ``rtl/rxeq_reg_station.sv:69`` holds the answer high while the  ``bus.sby shadow_station5``,      ``protocol_station5``,
+                          station is in reset. A false answer reaches the root a few      with ``crossing.sby`` and         ``shadow_station5_early``
+                          cycles after the DSP domain leaves reset, when no requester     ``engine.sby``
+                          waits. The bridge and the engine are quiet for 8 cycles after
+                          a reset.
+96, ``count_less_two``    ``rtl/rxeq_search.sv:390`` starts the register at 31 instead    ``search_miter.sby fill_start``   ``search.sby fill_start``
+                          of 30 when a lane is selected. It is loaded with 30 again when
+                          the passes start. The energy stage reads it only in ENERGY,
+                          and its delays only while their valid bits are set.
+99, station 13 reset      ``rtl/rxeq_reg_station.sv:62`` is stuck at 0, so stations 14    ``bus.sby shadow_station13``,     ``protocol_station13``,
+                          and 15 never see the DSP reset. They differ only for an access  with ``crossing.sby``             ``shadow_station13_short``
+                          to lane 14 or 15 that passes station 13 outwards before the
+                          reset reaches it and inwards after it has passed. That needs a
+                          DSP reset of at most six cycles, and every DSP reset lasts 12
+                          cycles at least.
+101, endpoint status      ``rtl/rxeq_cfg_endpoint.sv:148`` never merges in the in-reset   ``endpoint.sby quiet``, with      ``endpoint.sby status_mutant``
+                          status of a write's last access. No access is answered "in      ``bus.sby protocol`` and
+                          reset". The bus never answers the bridge so, since an access's  ``crossing.sby``
+                          lane is out of reset while it is open.
+103, engine lock flag     ``rtl/rxeq_search.sv:444`` raises the flag in the first THRESH  ``engine.sby engine``             ``engine.sby lock_early``
+                          cycle instead of the last. The root uses it only to release
+                          the engine's lane lock. That lock is free in THRESH, since it
+                          is taken at the first read's grant.
+========================  ==============================================================  ================================  ================================
 
 Survivors 90 and 99 would show with a bridge access within four cycles of a DSP reset, or with a DSP reset of three cycles, which ``rst_n`` shorter than its minimum could give. The specification gives no behaviour for that, so no run tests it. The bad cases ``shadow_station5_early`` and ``shadow_station13_short`` show the difference that the checks would then see.

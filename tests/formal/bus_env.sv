@@ -1,6 +1,7 @@
-// Environment of the bus root and stations, from a cycle of DSP reset on:
-// what the crossing check proves of the resets and the bridge (dsp_env.sv)
-// and what the engine check proves of the engine (engine_env.sv), assumed
+// Environment of the bus root and stations, from a cycle of DSP reset on. The
+// bus checks assume what the crossing check proves of the resets and the
+// bridge (dsp_env.sv) and what the engine check proves of the engine
+// (engine_env.sv).
 module rxeq_bus_env (
   input logic clk_dsp,
   input logic dsp_reset
@@ -13,10 +14,10 @@ module rxeq_bus_env (
   end
 
   // The crossing check's environment holds from a cycle of DSP reset, one
-  // edge after the reset took hold, with every register in any state, and
-  // that first reset lasts 12 cycles at least from there, as every reset does
-  // there. Checks that assume shorter resets (RESET_CYCLES) keep the first
-  // one whole, so that only later resets are short.
+  // edge after the reset took hold, with every register in any state. That
+  // first reset lasts 12 cycles at least from there, as every reset does in
+  // the crossing check. Checks that assume shorter resets (RESET_CYCLES) keep
+  // the first one whole, so that only later resets are short.
   always_comb begin
     first_reset: assume (age >= 4'd12 || dsp_reset);
   end

@@ -1,8 +1,8 @@
 // Copy of one half of the station chain with its tiles' access timing, wired
-// as in the top, on the mutant copy of the station module (mutate.sh), which
-// changes one lane's station only: stations 7 to 0 (EAST = 0) or 8 to 15
-// (EAST = 1), fed by the root's outputs. The tiles' read data comes from the
-// top's own tiles.
+// as in the top. It uses the mutant copy of the station module (mutate.sh),
+// which changes one lane's station only. The half holds stations 7 to 0 with
+// EAST at 0, or stations 8 to 15 with EAST at 1, and the root's outputs feed
+// it. The tiles' read data comes from the top's own tiles.
 module rxeq_bus_half #(
   parameter bit EAST = 1'b0
 ) (
@@ -25,7 +25,8 @@ module rxeq_bus_half #(
   output logic [7:0][31:0] tile_wdata
 );
 
-  // Position i is i stations out from the root: lane 7 - i or 8 + i
+  // Position i is i stations out from the root. It holds lane 7 - i in the
+  // west half and lane 8 + i in the east half.
   logic [7:0] valid;
   logic [7:0][3:0] lane;
   logic [7:0] reset;

@@ -1,5 +1,5 @@
-// Bus root and stations: what their answers and resets do, from a cycle of
-// DSP reset on (bus_env.sv)
+// Properties of the answers and resets of the bus root and stations. They
+// hold from a cycle of DSP reset on (bus_env.sv).
 module rxeq_bus_props (
   input logic              clk_dsp,
   input logic              dsp_reset,
@@ -12,7 +12,8 @@ module rxeq_bus_props (
   input logic [15:0]       tile_rst_n
 );
 
-  // Hops from the root: h = 8 - L up to lane 7, L - 7 from lane 8
+  // Hops h from the root to lane L. h is 8 - L up to lane 7 and L - 7 from
+  // lane 8 on.
   function automatic int hops(input int lane);
     return lane < 8 ? 8 - lane : lane - 7;
   endfunction
@@ -31,21 +32,21 @@ module rxeq_bus_props (
 
   always_comb begin
     if (!first) begin
-      // The bridge's DSP side never holds an answer "in reset": the check of
-      // the endpoint assumes this
+      // The bridge's DSP side never holds an answer "in reset". The quiet
+      // task of the endpoint check assumes this.
       bridge_never_in_reset: assert (!bridge_in_reset);
     end
     if (!reset_before && age >= 4'd10) begin
-      // Interface specification, Register bus and stations: a station answers
-      // only the access that the root granted, so whenever the root runs, an
-      // answer reaches it only while it has a lane access open
+      // A station answers only the access that the root granted (interface
+      // specification, Register bus and stations). So whenever the root runs,
+      // an answer reaches it only while it has a lane access open.
       answer_with_access: assert (!lane_answer || (root_busy && !root_local));
     end
   end
 
-  // Interface specification, Reset distribution: station L and the rst_n of
-  // tile L follow the root by h cycles, the root's outputs being one register
-  // after the DSP reset and lane reset registers
+  // Station L and the rst_n of tile L follow the root by h cycles (interface
+  // specification, Reset distribution). The root's outputs are one register
+  // after the DSP reset and lane reset registers.
   for (genvar l = 0; l < 16; l++) begin : g_lane
     localparam int H = hops(l);
     logic [H+1:1] lane_reset_past;

@@ -1,4 +1,5 @@
-// Resets and the bridge across the clocks, as the register bus relies on them
+// Properties of the resets and the bridge across the clocks, which the
+// register bus relies on.
 module rxeq_crossing_props (
   input logic        clk_dsp,
   input logic        clk_mgmt,
@@ -13,12 +14,12 @@ module rxeq_crossing_props (
 );
 
   // A domain counts as reset once its synchronizer has taken rst_n low from
-  // the port at every edge through to the register that acts on it, since
-  // its stages hold any value after power-up: three clk_dsp edges (two stages
-  // and the DSP reset register), two clk_mgmt edges. The DSP-side environment
-  // holds from the cycle after that third edge on, once the next edge has
-  // reset every register of the domain; the checks that assume it start from
-  // any state in a cycle of DSP reset.
+  // the port at every edge through to the register that acts on it, because
+  // its stages hold any value after power-up. That takes three clk_dsp edges,
+  // for two stages and the DSP reset register, and two clk_mgmt edges. The
+  // DSP-side environment holds from the cycle after that third edge on, once
+  // the next edge has reset every register of the domain. The checks that
+  // assume it start from any state in a cycle of DSP reset.
   logic [1:0] dsp_low = 2'd0;
   logic arming;
   logic armed = 1'b0;
@@ -46,8 +47,9 @@ module rxeq_crossing_props (
   end
 
   // The management side leaves its first reset only after the DSP domain has
-  // been reset, so the DSP side's lemmas cover every access: the bus check's
-  // lemmas hold from one edge after its first cycle, which is armed
+  // been reset, so the DSP side's lemmas cover every access. The bus check's
+  // lemmas hold from one edge after its first cycle, and that first cycle is
+  // the first one with armed high here.
   always_comb begin
     dsp_reset_first: assert (!mgmt_reset_seen || !mgmt_rst_n || armed_late);
   end

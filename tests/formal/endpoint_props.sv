@@ -1,16 +1,5 @@
-// Configuration endpoint, with the bridge's acknowledge, read data and
-// in-reset flag left to the solver.
-//
-// Always (interface specification, Configuration packets): once an access of
-// a packet returns "in reset", the packet makes no further access and its
-// response says target in reset, or bad length, which comes first in the
-// table of statuses.
-//
-// With ENDPOINT_QUIET: the bridge never holds an answer "in reset" once the
-// management domain has been reset and runs, which the bus check proves of
-// the DSP side (bus_props.sv) and the crossing check orders after the first
-// DSP reset (crossing_props.sv). Then no access of a packet is found in reset.
-// ENDPOINT_LOUD drops that assumption, for the bad case.
+// Properties of the configuration endpoint. The bridge's acknowledge, read
+// data and in-reset flag are left to the solver.
 module rxeq_endpoint_props (
   input logic       clk_mgmt,
   input logic       rst_n,
@@ -27,9 +16,9 @@ module rxeq_endpoint_props (
   localparam logic [2:0] BAD_LENGTH = 3'd3;
   localparam logic [2:0] IN_RESET = 3'd4;
 
-  // The domain counts as reset once rst_n has been low at two edges, its
-  // synchronizer's stages holding any value after power-up; the endpoint's
-  // registers take their reset values at the edge after that
+  // The domain counts as reset once rst_n has been low at two edges, because
+  // its synchronizer's stages hold any value after power-up. The endpoint's
+  // registers take their reset values at the edge after that.
   logic low_before = 1'b0;
   logic seen = 1'b0;
   logic reset_taken = 1'b0;
@@ -51,12 +40,21 @@ module rxeq_endpoint_props (
   end
 
   always_comb begin
+    // Once an access of a packet returns "in reset", the packet makes no
+    // further access. Its response says target in reset, or bad length, which
+    // comes first in the table of statuses (interface specification,
+    // Configuration packets).
     if (reset_taken) begin
-      // A header that starts the next packet, or a start in a reset cycle, which
-      // the bridge drops, is no access of this packet
+      // A header that starts the next packet is no access of this packet.
+      // Neither is a start in a reset cycle, which the bridge drops.
       no_access_after_in_reset: assert (!found_in_reset || !bridge_start || take_header || !mgmt_rst_n);
       status_after_in_reset: assert (!(load && found_in_reset) || status == BAD_LENGTH || status == IN_RESET);
     end
+    // With ENDPOINT_QUIET the bridge never holds an answer "in reset" once the
+    // management domain has been reset and runs. The bus check proves this of
+    // the DSP side (bus_props.sv), and the crossing check orders it after the
+    // first DSP reset (crossing_props.sv). Then no access of a packet is found
+    // in reset. ENDPOINT_LOUD drops the assumption for the bad case.
 `ifdef ENDPOINT_QUIET
 `ifndef ENDPOINT_LOUD
     if (seen && mgmt_rst_n) begin

@@ -1,6 +1,7 @@
-// The search engine as the register bus sees it after a DSP reset: no access
-// and no lock flag in the QUIET_CYCLES after the reset. The engine check
-// asserts it on the engine's RTL; the bus checks assume it of a free engine.
+// The search engine as the register bus sees it after a DSP reset. The engine
+// raises no access and no lock flag in the QUIET_CYCLES after the reset. The
+// engine check asserts this on the engine's RTL, and the bus checks assume it
+// of a free engine.
 `ifdef ENGINE_ENV_ASSUME
 `define ENGINE_ENV_CHECK assume
 `else

@@ -1,11 +1,5 @@
-// Search engine against the bus root, from a cycle of DSP reset on:
-// - quiet after a DSP reset (engine_env.sv), which the bus checks assume;
-// - the lock flag high exactly while the engine is in its update, from the
-//   first read's request to the end (interface specification, Lane lock and
-//   order of requests: the engine holds the lock from its first read to its
-//   last write);
-// - the root's engine lock free in THRESH. The flag only ever releases that
-//   lock, so a flag that rises earlier in THRESH would change nothing.
+// Properties of the search engine against the bus root, from a cycle of DSP
+// reset on.
 module rxeq_engine_props (
   input logic clk_dsp,
   input logic dsp_reset,
@@ -27,6 +21,7 @@ module rxeq_engine_props (
     end
   end
 
+  // The engine is quiet after a DSP reset, which the bus checks assume.
   rxeq_engine_env u_env (
     .clk_dsp     (clk_dsp),
     .active      (active),
@@ -37,7 +32,13 @@ module rxeq_engine_props (
 
   always_comb begin
     if (seen) begin
+      // The lock flag is high exactly while the engine is in its update, from
+      // the first read's request to the end. The engine holds the lock from
+      // its first read to its last write (interface specification, Lane lock
+      // and order of requests).
       flag_with_update: assert (search_lock == in_update);
+      // The root's engine lock is free in THRESH. The flag only ever releases
+      // that lock, so a flag that rises earlier in THRESH would change nothing.
       lock_free_in_thresh: assert (!in_thresh || !engine_lock);
     end
   end

@@ -1,7 +1,7 @@
 // Figures shared by the crossing and engine checks, which prove them, and the
-// bus checks, which assume them. The bus protocol assumes less (lower
-// figures), and the bad cases of the shadow checks set them lower to show that
-// the checks depend on them.
+// bus checks, which assume them. The bus protocol check assumes less, with
+// lower figures. The bad cases of the shadow checks set them lower to show
+// that the checks depend on them.
 `ifndef QUIET
 `define QUIET 8
 `endif
@@ -11,10 +11,11 @@
 
 package rxeq_formal_pkg;
 
-  // clk_dsp cycles after a DSP reset in which neither requester raises an access
+  // Neither requester raises an access in this many clk_dsp cycles after a
+  // DSP reset.
   localparam int QUIET_CYCLES = `QUIET;
 
-  // Shortest DSP reset, in clk_dsp cycles
+  // A DSP reset lasts at least this many clk_dsp cycles.
   localparam int RESET_CYCLES = `RESET_LENGTH;
 
 endpackage

@@ -1,4 +1,5 @@
-// Function of the kit's ICGx1 cell for the formal checks: a latch open while CLK is low
+// Function of the kit's ICGx1 cell for the formal checks. Its enable latch is
+// open while CLK is low.
 module ICGx1_ASAP7_75t_R (
   input  logic CLK,
   input  logic ENA,

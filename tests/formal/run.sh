@@ -1,19 +1,18 @@
 #!/usr/bin/env bash
-# Formal checks of the control top (see the verification plan, Mutants).
-# Each check runs in build/formal/NAME. A proof passes only with PASS; a bad
-# case passes only when the check fails with a counterexample. A missing tool,
-# an error, a time-out or an undecided proof fails the run.
-# FORMAL_CPUS (default 12-14) and FORMAL_JOBS (default 3) set the cores and
-# the checks run at once; each check is one single-threaded engine.
+# Runs the formal checks of the control top and their bad cases (verification
+# plan, Formal checks).
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/tests/formal
 work=$root/build/formal
+# FORMAL_CPUS sets the cores and FORMAL_JOBS the number of checks at once.
+# Each check is one single-threaded engine.
 cpus=${FORMAL_CPUS:-12-14}
 jobs=${FORMAL_JOBS:-3}
 limit=960
 
+# A missing tool fails the run.
 for tool in sby yosys yosys-abc yices-smt2 taskset timeout; do
   if ! command -v $tool >/dev/null; then
     echo "formal: FAIL ($tool not found)"
@@ -26,8 +25,9 @@ if ! taskset -c "$cpus" yosys -q -p 'help read_slang' >/dev/null 2>&1; then
 fi
 mkdir -p "$work"
 
-# FILE TASK EXPECTED [ASSERTION]: pass for a proof; fail for a bad case, which
-# must fail on an assertion that matches ASSERTION (an extended regex)
+# Each line gives the check file, the task and the expected result, which is
+# pass for a proof and fail for a bad case. A bad case must fail on an
+# assertion that matches the extended regex in the fourth field.
 checks="
 tile_access access pass
 tile_access request_in_reset fail ack_as_model
@@ -53,7 +53,8 @@ bus shadow_station5_early fail u_shadow
 bus shadow_station13_short fail u_shadow
 "
 
-# run FILE TASK: one check in build/formal/FILE_TASK, its result in result.txt
+# Runs one check in build/formal/FILE_TASK and writes its status and time to
+# build/formal/FILE_TASK.result.
 run() {
   local file=$1 task=$2 assertion=${3:-} name=$1_$2
   local dir=$work/$name start end status
@@ -65,6 +66,8 @@ run() {
   if [ -z "$status" ]; then
     status=ERROR
   fi
+  # A failure counts only with a counterexample, and a bad case's only on the
+  # named assertion.
   if [ "$status" = FAIL ] && ! ls "$dir"/engine_*/trace*.vcd >/dev/null 2>&1; then
     status=ERROR
   fi
@@ -88,6 +91,8 @@ while read -r file task expected assertion; do
 done <<< "$checks"
 wait
 
+# A proof is as expected only with PASS and a bad case only with FAIL. An
+# error, a time-out or an undecided proof is never as expected.
 failed=0
 summary=$work/summary.txt
 : > "$summary"

@@ -1,10 +1,5 @@
-// Search engine against a mutant copy on the same inputs: every output agrees.
-// The copies start in the same state, any state. The mutant of sign-off's
-// top run (mutate.sh search_fill_start) loads count_less_two with 31 instead
-// of 30 when it selects a lane, so the two may differ in count_less_two while
-// the engine scans, fills or drops, and in the delays behind it, which are
-// read only while their valid bits are set. Every other register must stay
-// equal, which makes the comparison inductive.
+// Search engine against a mutant copy on the same inputs. Every output must
+// agree. The copies start in the same state, any state.
 module rxeq_search_miter (
   input logic        clk_dsp,
   input logic        dsp_reset,
@@ -106,7 +101,12 @@ module rxeq_search_miter (
       && `SAME(bus_addr) && `SAME(bus_wdata) && `SAME(tap_position) && `SAME(tap_weight)
       && `SAME(candidate) && `SAME(tap);
 
-  // SCAN, FILL and DROP
+  // The mutant of sign-off's top run (mutate.sh search_fill_start) loads
+  // count_less_two with 31 instead of 30 when it selects a lane. So the two
+  // copies may differ in count_less_two while the engine scans, fills or
+  // drops, in states SCAN, FILL and DROP. They may also differ in the delays
+  // behind it, which are read only while their valid bits are set. Every other
+  // register must stay equal, which makes the comparison inductive.
   assign index_may_differ = u_search.state == 4'd0 || u_search.state == 4'd1
                             || u_search.state == 4'd10;
 

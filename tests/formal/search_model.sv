@@ -1,4 +1,4 @@
-// Search engine as a free requester on the register bus: every output is a
+// Search engine as a free requester on the register bus. Every output is a
 // register that the solver loads freely, and the checks that use it assume
 // only what the engine's own lemmas prove. Undriven outputs would not do,
 // because yosys gives each reader of an undriven net its own free value.

@@ -1,8 +1,5 @@
 // Stations 8 to 15 against a copy of them on the mutant station module
-// (bus_half.sv), fed by the same root. The copy's answers to the root and
-// every value that an east tile takes must agree, so the root, and with it
-// every requester, cannot tell the two apart under any input that the
-// environment allows.
+// (bus_half.sv), fed by the same root.
 module rxeq_shadow_east (
   input logic             clk_dsp,
   input logic             dsp_reset,
@@ -55,8 +52,9 @@ module rxeq_shadow_east (
     .tile_wdata     (copy_tile_wdata)
   );
 
-  // Compared once the first DSP reset is over, because registers without a
-  // reset start different in the two copies and the reset flushes them
+  // The copies are compared once the first DSP reset is over. Registers
+  // without a reset start different in the two copies, and the reset flushes
+  // them.
   logic reset_seen = 1'b0;
   logic reset_left = 1'b0;
   logic armed;
@@ -72,7 +70,10 @@ module rxeq_shadow_east (
 
   assign armed = reset_seen && (reset_left || !dsp_reset);
 
-  // The root takes the read data only with an answer
+  // The copy's answers to the root and every value that an east tile takes
+  // must agree. Then the root, and with it every requester, cannot tell the
+  // two apart under any input that the environment allows. The root takes
+  // the read data only with an answer.
   always_comb begin
     if (armed) begin
       answer_agrees: assert (east_answer == copy_answer && east_in_reset == copy_in_reset);
@@ -81,7 +82,8 @@ module rxeq_shadow_east (
     end
   end
 
-  // A tile takes a request only while out of reset, and then its fields
+  // A tile takes a request, and with it the request's fields, only while out
+  // of reset.
   for (genvar i = 0; i < 8; i++) begin : g_tile
     logic taken;
     logic copy_taken;
@@ -101,7 +103,7 @@ module rxeq_shadow_east (
 
 endmodule
 
-// Tiles 8 to 15, in the order of the half's positions
+// Tiles 8 to 15 connect in the order of the half's positions.
 bind rxeq rxeq_shadow_east u_shadow (
   .clk_dsp        (clk_dsp),
   .dsp_reset      (dsp_reset),

@@ -1,9 +1,7 @@
 // The bus root and stations 7 to 0 against a copy of them on the mutant
-// station module (bus_half.sv). The copy's root has the same requesters, and
+// station module (bus_half.sv). The copy's root has the same requesters. It
 // takes the east half's answers from the top's own station 8, which is right
-// while the two roots drive the stations alike, as asserted here. Every value
-// that the bridge, the engine or a west tile takes must agree, so no input
-// that the environment allows shows the mutant.
+// while the two roots drive the stations alike, as asserted here.
 module rxeq_shadow_west (
   input logic             clk_dsp,
   input logic             dsp_reset,
@@ -139,8 +137,9 @@ module rxeq_shadow_west (
     .tile_wdata     (copy_tile_wdata)
   );
 
-  // Compared once the first DSP reset is over, because registers without a
-  // reset start different in the two copies and the reset flushes them
+  // The copies are compared once the first DSP reset is over. Registers
+  // without a reset start different in the two copies, and the reset flushes
+  // them.
   logic reset_seen = 1'b0;
   logic reset_left = 1'b0;
   logic armed;
@@ -156,8 +155,10 @@ module rxeq_shadow_west (
 
   assign armed = reset_seen && (reset_left || !dsp_reset);
 
-  // The bridge reads grant, answer and answer data only while it waits, the
-  // engine reads its answer data only with an answer
+  // Every value that the bridge, the engine or a west tile takes must agree,
+  // so that no input that the environment allows shows the mutant. The
+  // bridge reads grant, answer and answer data only while it waits. The
+  // engine reads its answer data only with an answer.
   logic bridge_reads;
   logic search_reads;
 
@@ -175,7 +176,7 @@ module rxeq_shadow_west (
                                  && answer_in_reset == copy_answer_in_reset));
       registers_agree: assert (search_enable == copy_search_enable && lane_mask == copy_lane_mask
                                && search_config == copy_search_config);
-      // The east half sees the same root in both
+      // The east half sees the same root in both copies.
       root_agrees: assert (root_valid == copy_root_valid && root_reset == copy_root_reset
                            && root_lane_reset == copy_root_lane_reset);
       root_fields_agree: assert (!root_valid || (root_lane == copy_root_lane && root_we == copy_root_we
@@ -185,7 +186,8 @@ module rxeq_shadow_west (
     end
   end
 
-  // A tile takes a request only while out of reset, and then its fields
+  // A tile takes a request, and with it the request's fields, only while out
+  // of reset.
   for (genvar i = 0; i < 8; i++) begin : g_tile
     logic taken;
     logic copy_taken;
@@ -205,7 +207,7 @@ module rxeq_shadow_west (
 
 endmodule
 
-// Tiles 7 to 0, in the order of the half's positions
+// Tiles 7 to 0 connect in the order of the half's positions.
 bind rxeq rxeq_shadow_west u_shadow (
   .clk_dsp        (clk_dsp),
   .dsp_reset      (dsp_reset),

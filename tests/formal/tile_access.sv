@@ -1,7 +1,8 @@
 // The tiles of the bus checks are their register access timing alone
-// (tile_model.sv). Here the tile's register bank, rxeq_tile_regs with its
-// clock gate, answers every request in the same cycle as that model, from
-// the first reset edge on, for any requests, resets and datapath values.
+// (tile_model.sv). This check proves that the tile's register bank,
+// rxeq_tile_regs with its clock gate, answers every request in the same cycle
+// as that model. It holds from the first reset edge on, for any requests,
+// resets and datapath values.
 module rxeq_tile_access_check
   import rxeq_pkg::*;
 (

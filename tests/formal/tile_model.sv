@@ -1,6 +1,6 @@
-// Register access of a lane tile for the formal checks, as the interface
-// specification gives it. Read data, decisions, phase code and snoop word are
-// registers that the solver loads freely in every cycle.
+// Register access timing of a lane tile for the formal checks (interface
+// specification, Tile register access). Read data, decisions, phase code and
+// snoop word are registers that the solver loads freely in every cycle.
 module rxeq_tile
   import rxeq_pkg::*;
 (

@@ -31,7 +31,7 @@ RXEQ is the DSP receive equalizer of a 16-lane 25.78 Gb/s NRZ backplane transcei
 | Power | tile 16.8 mW at TT on the workload; top 278.6 mW with its sixteen tiles | sign-off runs of both levels |
 | DRC and LVS | tile clean (0 markers beyond stock, LVS clean); top with the tiles merged clean | sign-off runs of both levels |
 | Coverage 90% lines and branches | tile 100% / 100%, top passes | `signoff --only coverage`, commit f1efff8 |
-| Mutants | tile 30/30 and 20/20 caught; top 30/30 and 15/20, the five survivors proved unobservable and each failing a formal check | `signoff --only mutants`, commit 92be69e; `make formal` (verification plan, Mutants) |
+| Mutants | tile 30/30 and 20/20 caught, top 30/30 and 15/20. The five top survivors are proved unobservable, and each fails a formal check | `signoff --only mutants` at commit 92be69e, and `make formal` (verification plan, Mutants) |
 
 ## Running
 
