@@ -67,7 +67,8 @@ top:
 check-top-floorplan-bad:
 	$(MAKE) -f tests/cases/check_top_floorplan.mk bad-top-floorplan
 
-# Every level from a clean checkout to GDS, then sign-off and our own checks
+# Every level from a clean checkout to GDS, then sign-off, our own checks and
+# the leakage recovery of both levels with its sign-off runs
 # Each own check runs even when an earlier one fails, and make fails at the end
 tile_final := $(root)/build/flow/rxeq_tile/results/asap7/rxeq_tile/eco/6_final.odb
 top_final := $(root)/build/flow/rxeq/results/asap7/rxeq/eco/6_final.odb
@@ -82,6 +83,8 @@ signoff: tile views top
 	python3 scripts/check_vt.py || status=1; \
 	bash tests/scan/run.sh || status=1; \
 	bash scripts/flat_timing.sh || status=1; \
+	$(MAKE) --no-print-directory lkg-tile || status=1; \
+	$(MAKE) --no-print-directory lkg-top || status=1; \
 	exit $$status
 
 # Leakage recovery on the closed databases, each level with its own sign-off

@@ -59,8 +59,8 @@ Same, pins a track wide (stopped)              DRT         n/a       n/a        
 Pins one wire wide, routed, sign-off           GDS         -48.1     -3,462.0     -6.4 (FF)       0         0       4,172 um2
 Timing ECO on the routed top, sign-off         GDS         -34.9     -582.9       -3.6 (FF)       0         0       4,203 um2
 ECO with 40 ps setup margin, slack checks      GDS         -13.2     -42.0        -1.1 (FF)       0         0       n/a
-North band, make signoff build, routed        GDS         -21.9     -81.9        -24.6           0         0       n/a
-Same, two ECO rounds (ECO session, SPEF)      GDS         +9.5      0.0          +6.3            0         0       n/a
+North band, make signoff build, routed         GDS         -21.9     -81.9        -24.6           0         0       n/a
+Same, two ECO rounds (ECO session, SPEF)       GDS         +9.5      0.0          +6.3            0         0       n/a
 =============================================  ==========  ========  ===========  ==============  ========  ======  ===================
 
 The runs are described in ``runs/rxeq_place.rst`` (placement) and
