@@ -1,7 +1,4 @@
-// Environment of the bus root and stations, from a cycle of DSP reset on. The
-// bus checks assume what the crossing check proves of the resets and the
-// bridge (dsp_env.sv) and what the engine check proves of the engine
-// (engine_env.sv).
+// Environment of the bus root and stations
 module rxeq_bus_env (
   input logic clk_dsp,
   input logic dsp_reset
@@ -13,11 +10,10 @@ module rxeq_bus_env (
     age <= age == 4'd15 ? age : age + 4'd1;
   end
 
-  // The crossing check's environment holds from a cycle of DSP reset, one
-  // edge after the reset took hold, with every register in any state. That
-  // first reset lasts 12 cycles at least from there, as every reset does in
-  // the crossing check. Checks that assume shorter resets (RESET_CYCLES) keep
-  // the first one whole, so that only later resets are short.
+  // The checks start from any state in a cycle of DSP reset, one edge after
+  // the reset took hold. That first reset lasts 12 cycles at least from there,
+  // as every reset does in the crossing check. Tasks with a shorter
+  // RESET_CYCLES keep it whole so that only later resets are short.
   always_comb begin
     first_reset: assume (age >= 4'd12 || dsp_reset);
   end
@@ -29,6 +25,7 @@ bind rxeq rxeq_bus_env u_bus_env (
   .dsp_reset(dsp_reset)
 );
 
+// Crossing check's environment
 bind rxeq rxeq_dsp_env u_dsp_env (
   .clk_dsp       (clk_dsp),
   .active        (1'b1),
@@ -40,6 +37,7 @@ bind rxeq rxeq_dsp_env u_dsp_env (
   .bridge_target (bridge_target)
 );
 
+// Engine check's environment
 bind rxeq rxeq_engine_env u_engine_env (
   .clk_dsp     (clk_dsp),
   .active      (1'b1),

@@ -1,8 +1,4 @@
-// Copy of one half of the station chain with its tiles' access timing, wired
-// as in the top. It uses the mutant copy of the station module (mutate.sh),
-// which changes one lane's station only. The half holds stations 7 to 0 with
-// EAST at 0, or stations 8 to 15 with EAST at 1, and the root's outputs feed
-// it. The tiles' read data comes from the top's own tiles.
+// One half of the station chain on the mutant station module
 module rxeq_bus_half #(
   parameter bit EAST = 1'b0
 ) (
@@ -25,8 +21,7 @@ module rxeq_bus_half #(
   output logic [7:0][31:0] tile_wdata
 );
 
-  // Position i is i stations out from the root. It holds lane 7 - i in the
-  // west half and lane 8 + i in the east half.
+  // Position i, i stations out
   logic [7:0] valid;
   logic [7:0][3:0] lane;
   logic [7:0] reset;
@@ -54,6 +49,7 @@ module rxeq_bus_half #(
     logic outer_in_reset;
     logic [31:0] outer_rdata;
 
+    // Root side
     if (i == 0) begin : g_root
       assign up_valid = root_valid;
       assign up_lane = root_lane;
@@ -72,6 +68,7 @@ module rxeq_bus_half #(
       assign up_lane_reset = lane_reset[i-1];
     end
 
+    // Outer end
     if (i == 7) begin : g_end
       assign outer_answer = 1'b0;
       assign outer_in_reset = 1'b0;
@@ -82,6 +79,7 @@ module rxeq_bus_half #(
       assign outer_rdata = station_rdata[i+1];
     end
 
+    // Station and tile timing
     rxeq_reg_station_mutant #(
       .LANE(LANE)
     ) u_station (
@@ -119,6 +117,8 @@ module rxeq_bus_half #(
       .tile_snoop     (64'h0)
     );
 
+    // The tile copies give the access timing only. Read data comes from the
+    // top's own tiles through tile_rdata.
     rxeq_tile u_tile (
       .clk_dsp  (clk_dsp),
       .rst_n    (tile_rst_n[i]),

@@ -1,5 +1,4 @@
-// Properties of the answers and resets of the bus root and stations. They
-// hold from a cycle of DSP reset on (bus_env.sv).
+// Answers and resets of the bus root and stations
 module rxeq_bus_props (
   input logic              clk_dsp,
   input logic              dsp_reset,
@@ -12,12 +11,12 @@ module rxeq_bus_props (
   input logic [15:0]       tile_rst_n
 );
 
-  // Hops h from the root to lane L. h is 8 - L up to lane 7 and L - 7 from
-  // lane 8 on.
+  // Hops from the root
   function automatic int hops(input int lane);
     return lane < 8 ? 8 - lane : lane - 7;
   endfunction
 
+  // History
   logic first = 1'b1;
   logic reset_before = 1'b1;
   logic [3:0] age = 4'd0;
@@ -32,21 +31,18 @@ module rxeq_bus_props (
 
   always_comb begin
     if (!first) begin
-      // The bridge's DSP side never holds an answer "in reset". The quiet
-      // task of the endpoint check assumes this.
+      // The quiet task of endpoint.sby assumes this.
       bridge_never_in_reset: assert (!bridge_in_reset);
     end
     if (!reset_before && age >= 4'd10) begin
-      // A station answers only the access that the root granted (interface
-      // specification, Register bus and stations). So whenever the root runs,
-      // an answer reaches it only while it has a lane access open.
+      // Granted accesses only (interface specification, Register bus and stations)
       answer_with_access: assert (!lane_answer || (root_busy && !root_local));
     end
   end
 
-  // Station L and the rst_n of tile L follow the root by h cycles (interface
-  // specification, Reset distribution). The root's outputs are one register
-  // after the DSP reset and lane reset registers.
+  // Resets follow by hops (interface specification, Reset distribution)
+  // The root adds one register after the DSP and lane reset registers, so the
+  // delay is H + 1.
   for (genvar l = 0; l < 16; l++) begin : g_lane
     localparam int H = hops(l);
     logic [H+1:1] lane_reset_past;

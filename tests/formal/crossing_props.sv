@@ -1,5 +1,4 @@
-// Properties of the resets and the bridge across the clocks, which the
-// register bus relies on.
+// Resets and bridge across the clocks
 module rxeq_crossing_props (
   input logic        clk_dsp,
   input logic        clk_mgmt,
@@ -13,13 +12,11 @@ module rxeq_crossing_props (
   input logic [4:0]  bridge_target
 );
 
-  // A domain counts as reset once its synchronizer has taken rst_n low from
-  // the port at every edge through to the register that acts on it, because
-  // its stages hold any value after power-up. That takes three clk_dsp edges,
-  // for two stages and the DSP reset register, and two clk_mgmt edges. The
-  // DSP-side environment holds from the cycle after that third edge on, once
-  // the next edge has reset every register of the domain. The checks that
-  // assume it start from any state in a cycle of DSP reset.
+  // Synchronizer stages hold any value after power-up, so a domain counts as
+  // reset only once rst_n has been low at every stage and at the register that
+  // acts on it. That is three clk_dsp edges (two stages and the DSP reset
+  // register) and two clk_mgmt edges. armed rises at the next clk_dsp edge,
+  // which resets every register of the domain.
   logic [1:0] dsp_low = 2'd0;
   logic arming;
   logic armed = 1'b0;
@@ -46,14 +43,14 @@ module rxeq_crossing_props (
     end
   end
 
-  // The management side leaves its first reset only after the DSP domain has
-  // been reset, so the DSP side's lemmas cover every access. The bus check's
-  // lemmas hold from one edge after its first cycle, and that first cycle is
-  // the first one with armed high here.
+  // The bus checks start in the first cycle with armed high, and their lemmas
+  // hold one edge later. The management side must not leave its first reset
+  // before then, so that those lemmas cover every access.
   always_comb begin
     dsp_reset_first: assert (!mgmt_reset_seen || !mgmt_rst_n || armed_late);
   end
 
+  // Environment of the bus checks
   rxeq_dsp_env u_env (
     .clk_dsp       (clk_dsp),
     .active        (armed),
@@ -67,6 +64,7 @@ module rxeq_crossing_props (
 
 endmodule
 
+// Bridge IDLE is 0, WAIT is 1
 bind rxeq rxeq_crossing_props u_crossing_props (
   .clk_dsp         (clk_dsp),
   .clk_mgmt        (clk_mgmt),

@@ -1,5 +1,4 @@
-// Properties of the configuration endpoint. The bridge's acknowledge, read
-// data and in-reset flag are left to the solver.
+// Configuration endpoint after an in-reset answer
 module rxeq_endpoint_props (
   input logic       clk_mgmt,
   input logic       rst_n,
@@ -13,12 +12,13 @@ module rxeq_endpoint_props (
   input logic [2:0] status
 );
 
+  // Status codes
   localparam logic [2:0] BAD_LENGTH = 3'd3;
   localparam logic [2:0] IN_RESET = 3'd4;
 
-  // The domain counts as reset once rst_n has been low at two edges, because
-  // its synchronizer's stages hold any value after power-up. The endpoint's
-  // registers take their reset values at the edge after that.
+  // Synchronizer stages hold any value after power-up, so the domain counts as
+  // reset only after rst_n has been low at two edges. The endpoint's registers
+  // take their reset values one edge later (reset_taken).
   logic low_before = 1'b0;
   logic seen = 1'b0;
   logic reset_taken = 1'b0;
@@ -40,21 +40,19 @@ module rxeq_endpoint_props (
   end
 
   always_comb begin
-    // Once an access of a packet returns "in reset", the packet makes no
-    // further access. Its response says target in reset, or bad length, which
-    // comes first in the table of statuses (interface specification,
-    // Configuration packets).
+    // In-reset answer ends packet (interface specification, Configuration packets)
+    // A start that takes the next header, or one in a reset cycle that the
+    // bridge drops, is no access of this packet. Bad length is accepted too,
+    // because it comes before target in reset in the table of statuses.
     if (reset_taken) begin
-      // A header that starts the next packet is no access of this packet.
-      // Neither is a start in a reset cycle, which the bridge drops.
       no_access_after_in_reset: assert (!found_in_reset || !bridge_start || take_header || !mgmt_rst_n);
       status_after_in_reset: assert (!(load && found_in_reset) || status == BAD_LENGTH || status == IN_RESET);
     end
-    // With ENDPOINT_QUIET the bridge never holds an answer "in reset" once the
-    // management domain has been reset and runs. The bus check proves this of
-    // the DSP side (bus_props.sv), and the crossing check orders it after the
-    // first DSP reset (crossing_props.sv). Then no access of a packet is found
-    // in reset. ENDPOINT_LOUD drops the assumption for the bad case.
+
+    // Quiet bridge
+    // bus_props.sv proves this assumption on the DSP side, and crossing_props.sv
+    // orders it after the first DSP reset. ENDPOINT_LOUD drops it for the bad
+    // case.
 `ifdef ENDPOINT_QUIET
 `ifndef ENDPOINT_LOUD
     if (seen && mgmt_rst_n) begin
@@ -69,6 +67,7 @@ module rxeq_endpoint_props (
 
 endmodule
 
+// LOAD is state 5
 bind rxeq rxeq_endpoint_props u_endpoint_props (
   .clk_mgmt       (clk_mgmt),
   .rst_n          (rst_n),

@@ -1,7 +1,6 @@
-// The search engine as the register bus sees it after a DSP reset. The engine
-// raises no access and no lock flag in the QUIET_CYCLES after the reset. The
-// engine check asserts this on the engine's RTL, and the bus checks assume it
-// of a free engine.
+// Engine quiet time after a DSP reset
+
+// Asserted on the engine's RTL, assumed of a free engine
 `ifdef ENGINE_ENV_ASSUME
 `define ENGINE_ENV_CHECK assume
 `else

@@ -1,5 +1,4 @@
-// Properties of the search engine against the bus root, from a cycle of DSP
-// reset on.
+// Search engine against the bus root
 module rxeq_engine_props (
   input logic clk_dsp,
   input logic dsp_reset,
@@ -21,7 +20,7 @@ module rxeq_engine_props (
     end
   end
 
-  // The engine is quiet after a DSP reset, which the bus checks assume.
+  // Quiet time for the bus checks
   rxeq_engine_env u_env (
     .clk_dsp     (clk_dsp),
     .active      (active),
@@ -32,19 +31,19 @@ module rxeq_engine_props (
 
   always_comb begin
     if (seen) begin
-      // The lock flag is high exactly while the engine is in its update, from
-      // the first read's request to the end. The engine holds the lock from
-      // its first read to its last write (interface specification, Lane lock
-      // and order of requests).
+      // Flag during update (interface specification, Lane lock and order of
+      // requests)
       flag_with_update: assert (search_lock == in_update);
-      // The root's engine lock is free in THRESH. The flag only ever releases
-      // that lock, so a flag that rises earlier in THRESH would change nothing.
+
+      // The flag only ever releases the root's engine lock. With that lock
+      // free in THRESH, a flag that rises early in THRESH changes nothing.
       lock_free_in_thresh: assert (!in_thresh || !engine_lock);
     end
   end
 
 endmodule
 
+// THRESH is 4, READ to WRITE are 5 to 9
 bind rxeq rxeq_engine_props u_engine_props (
   .clk_dsp     (clk_dsp),
   .dsp_reset   (dsp_reset),

@@ -1,5 +1,4 @@
-// Function of the kit's ICGx1 cell for the formal checks. Its enable latch is
-// open while CLK is low.
+// Function of the kit's ICGx1 cell
 module ICGx1_ASAP7_75t_R (
   input  logic CLK,
   input  logic ENA,

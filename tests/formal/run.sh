@@ -1,18 +1,19 @@
 #!/usr/bin/env bash
-# Runs the formal checks of the control top and their bad cases (verification
-# plan, Formal checks).
+# Formal checks and bad cases (verification plan, Formal checks)
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/tests/formal
 work=$root/build/formal
-# FORMAL_CPUS sets the cores and FORMAL_JOBS the number of checks at once.
-# Each check is one single-threaded engine.
+
+# Cores and parallel checks
 cpus=${FORMAL_CPUS:-12-14}
 jobs=${FORMAL_JOBS:-3}
+# The wall-clock limit sits 60 s above the 900 s timeout of the .sby files, so
+# sby normally reports its own TIMEOUT and this only catches a hung tool.
 limit=960
 
-# A missing tool fails the run.
+# Tools
 for tool in sby yosys yosys-abc yices-smt2 taskset timeout; do
   if ! command -v $tool >/dev/null; then
     echo "formal: FAIL ($tool not found)"
@@ -25,9 +26,7 @@ if ! taskset -c "$cpus" yosys -q -p 'help read_slang' >/dev/null 2>&1; then
 fi
 mkdir -p "$work"
 
-# Each line gives the check file, the task and the expected result, which is
-# pass for a proof and fail for a bad case. A bad case must fail on an
-# assertion that matches the extended regex in the fourth field.
+# File, task, expected result, failing assertion (ERE)
 checks="
 tile_access access pass
 tile_access request_in_reset fail ack_as_model
@@ -53,21 +52,27 @@ bus shadow_station5_early fail u_shadow
 bus shadow_station13_short fail u_shadow
 "
 
-# Runs one check in build/formal/FILE_TASK and writes its status and time to
-# build/formal/FILE_TASK.result.
+# One check into FILE_TASK.result
 run() {
   local file=$1 task=$2 assertion=${3:-} name=$1_$2
   local dir=$work/$name start end status
+
+  # Clear the old folder first. sby stops before clearing it when a task file
+  # does not parse, and the last run's status would then be read as this one's.
+  rm -rf "$dir"
+
   start=$(date +%s)
   (cd "$here" && taskset -c "$cpus" timeout $limit sby -f -d "$dir" "$file.sby" "$task") \
       > "$work/$name.log" 2>&1
   end=$(date +%s)
+
+  # Status
   status=$(cut -d' ' -f1 "$dir/status" 2>/dev/null)
   if [ -z "$status" ]; then
     status=ERROR
   fi
-  # A failure counts only with a counterexample, and a bad case's only on the
-  # named assertion.
+
+  # Trace and named assertion
   if [ "$status" = FAIL ] && ! ls "$dir"/engine_*/trace*.vcd >/dev/null 2>&1; then
     status=ERROR
   fi
@@ -78,6 +83,7 @@ run() {
   echo "$status $((end - start))" > "$work/$name.result"
 }
 
+# Run all
 rm -f "$work"/*.result
 running=0
 while read -r file task expected assertion; do
@@ -91,8 +97,7 @@ while read -r file task expected assertion; do
 done <<< "$checks"
 wait
 
-# A proof is as expected only with PASS and a bad case only with FAIL. An
-# error, a time-out or an undecided proof is never as expected.
+# Verdicts
 failed=0
 summary=$work/summary.txt
 : > "$summary"
@@ -112,6 +117,7 @@ while read -r file task expected assertion; do
       | tee -a "$summary"
 done <<< "$checks"
 
+# Overall result
 if [ $failed -ne 0 ]; then
   echo "formal: FAIL ($failed of $(grep -c . "$summary") checks not as expected, logs in build/formal)"
   exit 1

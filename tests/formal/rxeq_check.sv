@@ -1,8 +1,6 @@
-// The control top on both clocks. The solver drives the stream inputs and
-// rst_n within the limits given below.
+// Control top on both clocks
 
-// Shortest rst_n pulse, in clk_mgmt edges and in steps. The short_reset task
-// of crossing.sby lowers both.
+// Shortest rst_n, lowered by short_reset
 `ifndef RST_EDGES
 `define RST_EDGES 4
 `endif
@@ -19,13 +17,12 @@ module rxeq_check (
   input logic        mgmt_late
 );
 
-  // clk_dsp runs at 1.2412 ns and clk_mgmt at 5.0 ns. The clocks are
-  // asynchronous and never share an edge (RXEQ specification, Clocks, and
-  // interface specification, Crossings). clk_dsp toggles at every step, so it
-  // rises at every odd step. A clk_mgmt edge falls on an even step, 8 or 10
-  // steps after the one before. That puts four or five clk_dsp edges in a
-  // clk_mgmt cycle, in any order the solver picks. The real clocks give 4.03
-  // on average.
+  // Clocks (RXEQ specification, Clocks, and interface specification, Crossings)
+  // clk_dsp (1.2412 ns) toggles at every step and rises at every odd step. A
+  // clk_mgmt (5.0 ns) edge falls on an even step 8 or 10 steps after the one
+  // before, so each clk_mgmt cycle holds four or five clk_dsp edges in any
+  // order the solver picks. The real clocks give 4.03 on average, and even and
+  // odd steps keep the clocks from ever sharing an edge.
   reg clk_dsp = 1'b0;
   reg [3:0] mgmt_steps = 4'd2;
   wire clk_mgmt = (mgmt_steps == 4'd8 && !mgmt_late) || mgmt_steps == 4'd10;
@@ -35,12 +32,11 @@ module rxeq_check (
     mgmt_steps <= clk_mgmt ? 4'd1 : mgmt_steps + 4'd1;
   end
 
-  // rst_n is asynchronous and may change at any step. It stays low for at
-  // least four clk_mgmt cycles, 20 ns (interface specification, Reset
-  // distribution). That is 32.2 steps of 0.6206 ns on the exact clk_dsp, so a
-  // low pulse lasts 32 steps at least and spans four clk_mgmt edges. rst_n may
-  // start high, since nothing is claimed before the first reset. The high
-  // time between pulses is free.
+  // Reset (interface specification, Reset distribution)
+  // rst_n is asynchronous and stays low for 20 ns at least, four clk_mgmt
+  // cycles. That is 32.2 steps of 0.6206 ns, so a pulse lasts 32 steps and
+  // spans four clk_mgmt edges. Its high time is free, and it may start high
+  // because nothing is claimed before the first reset.
   reg rst_before = 1'b1;
   reg [2:0] low_edges = 3'd0;
   reg [5:0] low_steps = 6'd0;
@@ -56,13 +52,12 @@ module rxeq_check (
     if (rst_n && !rst_before) assume (low_edges_now >= 3'(`RST_EDGES) && low_steps >= 6'(`RST_STEPS));
   end
 
-  // The request and response stream inputs belong to the clk_mgmt domain
-  // (interface specification, Top ports). Only clk_mgmt registers take them,
-  // each from the value before its edge. Leaving them free at every step
-  // therefore allows exactly what stable inputs with any value at each edge
-  // allow.
+  // Stream inputs free (interface specification, Top ports)
+  // Only clk_mgmt registers take the stream inputs, each from its value before
+  // the edge. Leaving them free at every step therefore allows what inputs
+  // held stable between clk_mgmt edges allow, and no more.
 
-  // scan_en is held at 0 for functional mode (RXEQ specification, Modes).
+  // Functional mode, scan_en low (RXEQ specification, Modes)
   rxeq dut (
     .clk_dsp      (clk_dsp),
     .clk_mgmt     (clk_mgmt),

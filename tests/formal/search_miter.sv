@@ -1,5 +1,4 @@
-// Search engine against a mutant copy on the same inputs. Every output must
-// agree. The copies start in the same state, any state.
+// Search engine against a mutant copy
 module rxeq_search_miter (
   input logic        clk_dsp,
   input logic        dsp_reset,
@@ -19,6 +18,7 @@ module rxeq_search_miter (
   logic [71:0] outputs;
   logic [71:0] mutant_outputs;
 
+  // Engine and mutant
   rxeq_search u_search (
     .clk_dsp      (clk_dsp),
     .dsp_reset    (dsp_reset),
@@ -69,6 +69,7 @@ module rxeq_search_miter (
 
   `define SAME(name) (u_search.name == u_mutant.name)
 
+  // Register comparison
   logic first = 1'b1;
   logic others_same;
   logic accumulators_same;
@@ -101,31 +102,34 @@ module rxeq_search_miter (
       && `SAME(bus_addr) && `SAME(bus_wdata) && `SAME(tap_position) && `SAME(tap_weight)
       && `SAME(candidate) && `SAME(tap);
 
-  // The mutant of sign-off's top run (mutate.sh search_fill_start) loads
-  // count_less_two with 31 instead of 30 when it selects a lane. So the two
-  // copies may differ in count_less_two while the engine scans, fills or
-  // drops, in states SCAN, FILL and DROP. They may also differ in the delays
-  // behind it, which are read only while their valid bits are set. Every other
-  // register must stay equal, which makes the comparison inductive.
+  // The fill_start mutant loads count_less_two with 31 instead of 30 when it
+  // selects a lane, so the copies may differ in it in SCAN, FILL and DROP (0,
+  // 1 and 10). The delays behind it may differ while their valid bits are
+  // clear. Holding every other register equal makes the comparison inductive.
   assign index_may_differ = u_search.state == 4'd0 || u_search.state == 4'd1
                             || u_search.state == 4'd10;
 
   always_comb begin
+    // Same start, any state
     if (first) begin
       same_start: assume (others_same && `SAME(count_less_two) && `SAME(delay_a)
                           && `SAME(delay_b) && `SAME(delay_c)
                           && u_search.candidate < 3'(rxeq_pkg::FLOAT_TAPS));
     end else begin
+      // Outputs and registers
       outputs_agree: assert (outputs == mutant_outputs);
       registers_agree: assert (others_same);
+
+      // Index and delays
       index_agrees: assert (index_may_differ || `SAME(count_less_two));
       delay_a_agrees: assert (!u_search.energy_valid_a || `SAME(delay_a));
       delay_b_agrees: assert (!u_search.energy_valid_b || `SAME(delay_b));
       delay_c_agrees: assert (!u_search.energy_valid_c || `SAME(delay_c));
 
       // A candidate past the kept list reads an undefined value, which the
-      // solver may choose differently in the two copies. The engine never
-      // tests such a candidate, and the start state has none.
+      // solver may pick differently in the two copies. The engine never tests
+      // such a candidate (MULT and TEST are 7 and 8), and the start state has
+      // none.
       candidate_in_range: assert (!(u_search.state == 4'd7 || u_search.state == 4'd8)
                                   || u_search.candidate < 3'(rxeq_pkg::FLOAT_TAPS));
     end

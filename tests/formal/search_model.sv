@@ -1,7 +1,4 @@
-// Search engine as a free requester on the register bus. Every output is a
-// register that the solver loads freely, and the checks that use it assume
-// only what the engine's own lemmas prove. Undriven outputs would not do,
-// because yosys gives each reader of an undriven net its own free value.
+// Search engine as a free requester on the register bus
 module rxeq_search
   import rxeq_pkg::*;
 (
@@ -32,6 +29,8 @@ module rxeq_search
   output logic [23:0] status
 );
 
+  // Outputs are free registers rather than undriven nets, because yosys gives
+  // each reader of an undriven net its own free value.
   logic [71:0] outputs_next;
 
   always_ff @(posedge clk_dsp) begin

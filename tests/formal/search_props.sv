@@ -1,5 +1,4 @@
-// Properties of the search engine's shadow registers of count. They hold from
-// the first edge of a DSP reset on, in every state of the engine.
+// Shadow registers of count in the search engine
 module rxeq_search_props (
   input logic        clk_dsp,
   input logic        dsp_reset,
@@ -21,13 +20,11 @@ module rxeq_search_props (
 
   always_comb begin
     if (reset_seen) begin
-      // count_in_energy_window stands for count >= 2 && count <= 33, and
-      // count_less_two for count - 2 modulo 32. The energy stage read both
-      // from count before these registers were added.
+      // Registers against count
       window_register: assert (count_in_energy_window == (count >= 17'd2 && count <= 17'd33));
       index_register: assert (count_less_two == 5'(count - 17'd2));
-      // The selects that the registers feed equal what they were when read
-      // from count.
+
+      // Selects as read from count
       reading_as_before: assert (reading == (in_energy && count >= 17'd2 && count <= 17'd33));
       index_as_before: assert (energy_index == 5'(count - 17'd2));
     end

@@ -1,5 +1,4 @@
-// Stations 8 to 15 against a copy of them on the mutant station module
-// (bus_half.sv), fed by the same root.
+// East half of the bus against survivor 99
 module rxeq_shadow_east (
   input logic             clk_dsp,
   input logic             dsp_reset,
@@ -30,6 +29,7 @@ module rxeq_shadow_east (
   logic [7:0][7:0]  copy_tile_addr;
   logic [7:0][31:0] copy_tile_wdata;
 
+  // Mutant east half on the same root
   rxeq_bus_half #(
     .EAST(1'b1)
   ) u_east (
@@ -52,9 +52,8 @@ module rxeq_shadow_east (
     .tile_wdata     (copy_tile_wdata)
   );
 
-  // The copies are compared once the first DSP reset is over. Registers
-  // without a reset start different in the two copies, and the reset flushes
-  // them.
+  // Registers without a reset can start different in the two copies, so the
+  // comparison starts once the first DSP reset has flushed them.
   logic reset_seen = 1'b0;
   logic reset_left = 1'b0;
   logic armed;
@@ -70,10 +69,7 @@ module rxeq_shadow_east (
 
   assign armed = reset_seen && (reset_left || !dsp_reset);
 
-  // The copy's answers to the root and every value that an east tile takes
-  // must agree. Then the root, and with it every requester, cannot tell the
-  // two apart under any input that the environment allows. The root takes
-  // the read data only with an answer.
+  // Answers to the root and tile resets
   always_comb begin
     if (armed) begin
       answer_agrees: assert (east_answer == copy_answer && east_in_reset == copy_in_reset);
@@ -82,8 +78,7 @@ module rxeq_shadow_east (
     end
   end
 
-  // A tile takes a request, and with it the request's fields, only while out
-  // of reset.
+  // Requests the tiles take
   for (genvar i = 0; i < 8; i++) begin : g_tile
     logic taken;
     logic copy_taken;
@@ -103,7 +98,7 @@ module rxeq_shadow_east (
 
 endmodule
 
-// Tiles 8 to 15 connect in the order of the half's positions.
+// Tiles 8 to 15 in position order
 bind rxeq rxeq_shadow_east u_shadow (
   .clk_dsp        (clk_dsp),
   .dsp_reset      (dsp_reset),

@@ -1,7 +1,4 @@
-// The bus root and stations 7 to 0 against a copy of them on the mutant
-// station module (bus_half.sv). The copy's root has the same requesters. It
-// takes the east half's answers from the top's own station 8, which is right
-// while the two roots drive the stations alike, as asserted here.
+// West half of the bus against survivor 90
 module rxeq_shadow_west (
   input logic             clk_dsp,
   input logic             dsp_reset,
@@ -73,6 +70,9 @@ module rxeq_shadow_west (
   logic [7:0][7:0]  copy_tile_addr;
   logic [7:0][31:0] copy_tile_wdata;
 
+  // The copy's root takes the east answers from the top's own station 8. That
+  // is sound only while both roots drive the stations alike, which root_agrees
+  // and root_fields_agree assert below.
   rxeq_reg_bus u_root (
     .clk_dsp           (clk_dsp),
     .dsp_reset         (dsp_reset),
@@ -115,6 +115,7 @@ module rxeq_shadow_west (
     .east_rdata        (east_rdata)
   );
 
+  // Mutant west half
   rxeq_bus_half #(
     .EAST(1'b0)
   ) u_west (
@@ -137,9 +138,8 @@ module rxeq_shadow_west (
     .tile_wdata     (copy_tile_wdata)
   );
 
-  // The copies are compared once the first DSP reset is over. Registers
-  // without a reset start different in the two copies, and the reset flushes
-  // them.
+  // Registers without a reset can start different in the two copies, so the
+  // comparison starts once the first DSP reset has flushed them.
   logic reset_seen = 1'b0;
   logic reset_left = 1'b0;
   logic armed;
@@ -155,10 +155,9 @@ module rxeq_shadow_west (
 
   assign armed = reset_seen && (reset_left || !dsp_reset);
 
-  // Every value that the bridge, the engine or a west tile takes must agree,
-  // so that no input that the environment allows shows the mutant. The
-  // bridge reads grant, answer and answer data only while it waits. The
-  // engine reads its answer data only with an answer.
+  // Values the requesters take
+  // The bridge reads grant, answer and data only while it waits, and the
+  // engine reads data only with an answer.
   logic bridge_reads;
   logic search_reads;
 
@@ -176,18 +175,20 @@ module rxeq_shadow_west (
                                  && answer_in_reset == copy_answer_in_reset));
       registers_agree: assert (search_enable == copy_search_enable && lane_mask == copy_lane_mask
                                && search_config == copy_search_config);
-      // The east half sees the same root in both copies.
+
+      // Root outputs to the east half
       root_agrees: assert (root_valid == copy_root_valid && root_reset == copy_root_reset
                            && root_lane_reset == copy_root_lane_reset);
       root_fields_agree: assert (!root_valid || (root_lane == copy_root_lane && root_we == copy_root_we
                                                  && root_addr == copy_root_addr
                                                  && root_wdata == copy_root_wdata));
+
+      // West tile resets
       tile_reset_agrees: assert (tile_rst_n == copy_tile_rst_n);
     end
   end
 
-  // A tile takes a request, and with it the request's fields, only while out
-  // of reset.
+  // Requests the tiles take
   for (genvar i = 0; i < 8; i++) begin : g_tile
     logic taken;
     logic copy_taken;
@@ -207,7 +208,7 @@ module rxeq_shadow_west (
 
 endmodule
 
-// Tiles 7 to 0 connect in the order of the half's positions.
+// Tiles 7 to 0 in position order
 bind rxeq rxeq_shadow_west u_shadow (
   .clk_dsp        (clk_dsp),
   .dsp_reset      (dsp_reset),

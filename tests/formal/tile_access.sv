@@ -1,8 +1,4 @@
-// The tiles of the bus checks are their register access timing alone
-// (tile_model.sv). This check proves that the tile's register bank,
-// rxeq_tile_regs with its clock gate, answers every request in the same cycle
-// as that model. It holds from the first reset edge on, for any requests,
-// resets and datapath values.
+// Tile register bank against the access timing of tile_model.sv
 module rxeq_tile_access_check
   import rxeq_pkg::*;
 (
@@ -25,6 +21,7 @@ module rxeq_tile_access_check
   logic model_ack;
   logic reset_seen = 1'b0;
 
+  // Register bank
   rxeq_tile_regs u_regs (
     .clk              (clk),
     .rst_n            (rst_n),
@@ -60,6 +57,7 @@ module rxeq_tile_access_check
     .write_data       ()
   );
 
+  // Access model
   rxeq_tile u_model (
     .clk_dsp  (clk),
     .rst_n    (rst_n),
@@ -78,6 +76,7 @@ module rxeq_tile_access_check
     .scan_out ()
   );
 
+  // Compare after first reset
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;

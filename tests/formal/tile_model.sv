@@ -1,6 +1,4 @@
-// Register access timing of a lane tile for the formal checks (interface
-// specification, Tile register access). Read data, decisions, phase code and
-// snoop word are registers that the solver loads freely in every cycle.
+// Tile register access timing (interface specification, Tile register access)
 module rxeq_tile
   import rxeq_pkg::*;
 (
@@ -28,10 +26,12 @@ module rxeq_tile
 
   assign scan_out = '0;
 
+  // Free datapath outputs
   always_ff @(posedge clk_dsp) begin
     {reg_rdata, dec_data, pi_code, snp_data} <= free_next;
   end
 
+  // Access timing, proved against the bank by tile_access.sby
   always_ff @(posedge clk_dsp) begin
     if (!rst_n) begin
       request_valid <= 1'b0;
