@@ -159,9 +159,13 @@ The cases ``reset_x_tile_noreset`` and ``reset_x_top_noreset`` skip the reset. T
 Formal checks
 -------------
 
-``make formal`` runs ``tests/formal/run.sh``, which proves properties of the control top with SymbiYosys. The checks read the RTL with yosys and ``read_slang``. They prove with ABC's ``pdr``, after ``scorr`` in the bus and crossing checks, or with k-induction in yices where the table says so. Each check runs in ``build/formal/FILE_TASK`` with a limit of 900 s. The checks run three at a time on cores 12 to 14, and ``FORMAL_CPUS`` can name other cores. A proof counts only when its result is PASS.
+Five control mutants survive the top runs (see Mutants below). We use formal checks to show that none of them can change an output under the inputs that the specification allows, and to prove the search engine's shadow registers of ``count``. The checks run in SymbiYosys on the RTL as yosys reads it through ``read_slang``. Most of them prove with ABC's ``pdr``, after ``scorr`` in the bus and crossing checks. The search miter uses k-induction in yices instead.
 
-Every check file also has a bad case, which must fail with a counterexample on a named assertion. A bad case is either a mutant copy of one RTL file, made by ``tests/formal/mutate.sh``, or an environment weaker than the specification's. The run fails if a tool is missing, if a proof fails, is undecided or times out, or if a bad case passes. ``build/formal/summary.txt`` lists each result and its time.
+``make formal`` runs ``tests/formal/run.sh``. It runs three checks at a time on cores 12 to 14, and ``FORMAL_CPUS`` can name other cores. Each check runs in its own folder ``build/formal/FILE_TASK`` with a limit of 900 s, and ``build/formal/summary.txt`` lists every result with its time. A proof counts only when its result is PASS.
+
+Every check file also has bad cases, which must fail with a counterexample on a named assertion. A bad case is either a mutant copy of one RTL file, written by ``tests/formal/mutate.sh``, or an environment weaker than the specification's. The run fails if a tool is missing, if a proof fails, is undecided or times out, or if a bad case passes.
+
+The script removes a check's folder before sby starts, because sby stops without clearing it when it cannot parse a task file, and the previous run's status would then be read as the new one. A copy of ``tile_access.sby`` with a misspelled task prefix now ends as ERROR, where the script before commit 6231feb reported the earlier PASS.
 
 The checks build on each other. Only the crossing check sees both clocks and the top's ports, with the real endpoint, bridge and reset distribution. Its assumptions are the specification's.
 
@@ -180,7 +184,7 @@ Stream inputs               The request and response stream inputs are free at e
 ``scan_en``                 Held at 0.                                                  RXEQ specification, Modes.
 ==========================  ==========================================================  ================================
 
-DSP_RESET and LANE_RESET are not assumed, because the endpoint's RTL writes them. From these assumptions the crossing check proves the environment of the register bus (``tests/formal/dsp_env.sv``). The bus checks assume that environment from any state in a cycle of DSP reset. The engine check proves the engine's quiet time after a reset (``tests/formal/engine_env.sv``), and the bus checks assume it of a free engine. The bus checks take each tile as its register access timing alone (``tests/formal/tile_model.sv``). The tile access check proves that timing against the tile's register bank.
+DSP_RESET and LANE_RESET are not assumed, because the endpoint's RTL writes them. From these assumptions the crossing check proves the environment of the register bus (``tests/formal/dsp_env.sv``), and the bus checks assume that environment from any state in a cycle of DSP reset. In the same way the engine check proves the engine's quiet time after a reset (``tests/formal/engine_env.sv``), and the bus checks assume it of a free engine. The bus checks model each tile as its register access timing alone (``tests/formal/tile_model.sv``), and the tile access check proves that timing against the tile's register bank.
 
 ================================  ==============================================================  ============================================
 Check                             What it proves                                                  Bad cases, which must fail
@@ -232,34 +236,70 @@ Check                             What it proves                                
                                   outputs in every cycle. The proof is k-induction with depth 3.  ``index_agrees``.
 ================================  ==============================================================  ============================================
 
-The results below come from ``make formal`` on the RTL of commit a120af9, which is unchanged since 92be69e. Every result was as expected, in about 13 minutes on three cores. Times vary with the load. Over the runs of these checks the crossing proof took 109 to 349 s, and ``shadow_station5``, the longest, took 515 to 608 s.
+The table gives two runs of ``make formal``, one on commit a120af9 and one with ``FORMAL_CPUS=0-2`` on commit 6231feb. The RTL is the same in both and unchanged since 92be69e. Every result was as expected in both runs, each bad case failed on the assertion shown, and the runs took about 13 and 14 minutes on three cores. Times are in seconds and vary with the load on the machine.
 
-======================================  ========  ====================================  =====
-Check                                   Expected  Result                                Time
-======================================  ========  ====================================  =====
-``tile_access.sby access``              pass      PASS                                  1 s
-``tile_access.sby request_in_reset``    fail      FAIL, ``ack_as_model``                1 s
-``search.sby shadow``                   pass      PASS                                  9 s
-``search.sby bad_reset``                fail      FAIL, ``index_as_before``             8 s
-``search.sby fill_start``               fail      FAIL, ``index_as_before``             8 s
-``search_miter.sby fill_start``         pass      PASS                                  305 s
-``search_miter.sby energy_start``       fail      FAIL, ``index_agrees``                35 s
-``endpoint.sby status``                 pass      PASS                                  2 s
-``endpoint.sby status_mutant``          fail      FAIL, ``status_after_in_reset``       6 s
-``endpoint.sby quiet``                  pass      PASS                                  2 s
-``endpoint.sby loud``                   fail      FAIL, ``no_access_in_reset``          4 s
-``engine.sby engine``                   pass      PASS                                  21 s
-``engine.sby lock_early``               fail      FAIL, ``flag_with_update``            77 s
-``crossing.sby proof``                  pass      PASS                                  109 s
-``crossing.sby short_reset``            fail      FAIL, ``reset_length``                4 s
-``bus.sby protocol``                    pass      PASS                                  142 s
-``bus.sby protocol_station5``           fail      FAIL, ``answer_with_access``          9 s
-``bus.sby protocol_station13``          fail      FAIL, ``station_reset_follows``       6 s
-``bus.sby shadow_station5``             pass      PASS                                  608 s
-``bus.sby shadow_station13``            pass      PASS                                  213 s
-``bus.sby shadow_station5_early``       fail      FAIL, ``bridge_answer_agrees``        13 s
-``bus.sby shadow_station13_short``      fail      FAIL, ``answer_agrees``               59 s
-======================================  ========  ====================================  =====
+======================================  ========  ====================================  =======  =======
+Check                                   Expected  Result                                a120af9  6231feb
+======================================  ========  ====================================  =======  =======
+``tile_access.sby access``              pass      PASS                                      1 s      0 s
+``tile_access.sby request_in_reset``    fail      FAIL, ``ack_as_model``                    1 s      0 s
+``search.sby shadow``                   pass      PASS                                      9 s      7 s
+``search.sby bad_reset``                fail      FAIL, ``index_as_before``                 8 s      6 s
+``search.sby fill_start``               fail      FAIL, ``index_as_before``                 8 s      7 s
+``search_miter.sby fill_start``         pass      PASS                                    305 s    332 s
+``search_miter.sby energy_start``       fail      FAIL, ``index_agrees``                   35 s     38 s
+``endpoint.sby status``                 pass      PASS                                      2 s      2 s
+``endpoint.sby status_mutant``          fail      FAIL, ``status_after_in_reset``           6 s      5 s
+``endpoint.sby quiet``                  pass      PASS                                      2 s      3 s
+``endpoint.sby loud``                   fail      FAIL, ``no_access_in_reset``              4 s      4 s
+``engine.sby engine``                   pass      PASS                                     21 s     34 s
+``engine.sby lock_early``               fail      FAIL, ``flag_with_update``               77 s    117 s
+``crossing.sby proof``                  pass      PASS                                    109 s    227 s
+``crossing.sby short_reset``            fail      FAIL, ``reset_length``                    4 s      5 s
+``bus.sby protocol``                    pass      PASS                                    142 s    156 s
+``bus.sby protocol_station5``           fail      FAIL, ``answer_with_access``              9 s      8 s
+``bus.sby protocol_station13``          fail      FAIL, ``station_reset_follows``           6 s      7 s
+``bus.sby shadow_station5``             pass      PASS                                    608 s    542 s
+``bus.sby shadow_station13``            pass      PASS                                    213 s    224 s
+``bus.sby shadow_station5_early``       fail      FAIL, ``bridge_answer_agrees``           13 s      9 s
+``bus.sby shadow_station13_short``      fail      FAIL, ``answer_agrees``                  59 s    115 s
+======================================  ========  ====================================  =======  =======
+
+Known weaknesses
+^^^^^^^^^^^^^^^^
+
+Reading the checks shows the gaps below. All files named are in ``tests/formal``.
+
+====================  ==================================================================  ======================
+Weakness              Detail                                                              Files
+====================  ==================================================================  ======================
+Loose patterns        Some bad cases match their failed assertion by a pattern.           ``run.sh``
+                      ``search.sby`` ``bad_reset`` and ``fill_start`` accept any
+                      assertion whose name contains ``index_``, and the two shadow bad
+                      cases of ``bus.sby`` accept any assertion in ``u_shadow``. Both
+                      patterns are wider than the one assertion that the check table
+                      names.
+State literals        State encodings are written as numbers, for example                 ``bus_env.sv``,
+                      ``u_bridge.state == 2'd0``, ``3'd5``, ``4'd4`` and ``4'd5`` to      ``crossing_props.sv``,
+                      ``4'd9``. If the RTL changed the order of its states, they would    ``shadow_west.sv``,
+                      silently name other states.                                         ``endpoint_props.sv``,
+                                                                                          ``engine_props.sv``,
+                                                                                          ``search_miter.sv``
+Untested assertions   ``no_access_after_in_reset``, ``lock_free_in_thresh``,              ``endpoint_props.sv``,
+                      ``tile_reset_follows``, ``registers_agree``, ``root_agrees``,       ``engine_props.sv``,
+                      ``root_fields_agree`` and ``candidate_in_range`` have no bad case,  ``bus_props.sv``,
+                      so none of them has been seen to fail.                              ``shadow_west.sv``,
+                                                                                          ``search_miter.sv``
+No covers             There are no cover statements. Nothing shows that the assumptions   every ``.sby`` file
+                      of a check can all be met at once, and a contradiction among them
+                      would let the shadow proofs pass vacuously.
+Argued links          The quiet assumption of the endpoint check rests on the bus and     ``endpoint_props.sv``,
+                      crossing proofs, and the bus checks take the crossing check's       ``bus_env.sv``,
+                      environment. Both links are argued in comments and are not checked  ``crossing_props.sv``
+                      by a tool.
+Rebuilt mutants       The five survivors are rebuilt from text patterns. Nothing          ``mutate.sh``
+                      confirms that they are the same mutants that sign-off drew.
+====================  ==================================================================  ======================
 
 What is not covered here
 ------------------------
@@ -269,7 +309,7 @@ The testbenches do not exercise scan shift, which has its own simulation. ``snp_
 Mutants
 ^^^^^^^
 
-Against the mutants that signoff draws from the RTL, the top runs catch 30 of 30 over all modules and 15 of 20 in control logic (``signoff run signoff/rxeq.toml --only lock,design,bench,mutants``, commit 92be69e, 1,067 s for the mutants). The five control mutants that survive change no output under any input sequence that the specification allows, so no run is planned for them. The formal checks (Formal checks above) prove why, and each mutant fails one of them. The table gives, for each survivor, the checks that prove it unobservable and the bad cases that fail on it.
+Against the mutants that signoff draws from the RTL, the top runs catch 30 of 30 over all modules and 15 of 20 in control logic (``signoff run signoff/rxeq.toml --only lock,design,bench,mutants``, commit 92be69e, 1,067 s for the mutants). The five control mutants that survive change no output under any input sequence that the specification allows, so we plan no run for them. The formal checks (Formal checks above) prove why, and each mutant fails at least one of them. The table gives, for each survivor, the checks that prove it unobservable and the bad cases that fail on it.
 
 ========================  ==============================================================  ================================  ================================
 Survivor                  Why no run catches it                                           Proved unobservable by            Bad cases that fail
@@ -299,4 +339,4 @@ Survivor                  Why no run catches it                                 
                           is taken at the first read's grant.
 ========================  ==============================================================  ================================  ================================
 
-Survivors 90 and 99 would show with a bridge access within four cycles of a DSP reset, or with a DSP reset of three cycles, which ``rst_n`` shorter than its minimum could give. The specification gives no behaviour for that, so no run tests it. The bad cases ``shadow_station5_early`` and ``shadow_station13_short`` show the difference that the checks would then see.
+Survivors 90 and 99 would show with a bridge access within four cycles of a DSP reset, or with a DSP reset of three cycles, which an ``rst_n`` pulse shorter than its minimum could give. The specification gives no behaviour for that, so we do not test it. The bad cases ``shadow_station5_early`` and ``shadow_station13_short`` show the difference that the checks would then see.
