@@ -299,6 +299,15 @@ Argued links          The quiet assumption of the endpoint check rests on the bu
                       by a tool.
 Rebuilt mutants       The five survivors are rebuilt from text patterns. Nothing          ``mutate.sh``
                       confirms that they are the same mutants that sign-off drew.
+                      The script uses GNU sed's ``0,/re/`` form under ``/bin/sh``.
+More untested         ``window_register``, ``index_register``,                            ``search_props.sv``,
+assertions            ``reading_as_before``, ``outputs_agree``, the ``delay_*_agrees``    ``search_miter.sv``,
+                      group, most shadow ``*_agrees`` assertions, ``dsp_reset_first``,    ``shadow_*.sv``,
+                      ``lane_reset_with_domain``, ``bridge_quiet``,                       ``crossing_props.sv``,
+                      ``target_in_range``, ``lane_clear_in_access`` and                   ``engine_props.sv``
+                      ``engine_quiet`` have no bad case either.
+Other failures        A bad case passes when any failed assertion matches its pattern.    ``run.sh``
+                      Nothing checks that no other assertion failed as well.
 ====================  ==================================================================  ======================
 
 What is not covered here
