@@ -40,7 +40,7 @@ The plan was read against the requirements in separate passes on ordinary operat
    * - DR-6
      - Measured from the clock pin, ``pi_code`` passes at the tile and misses at the top by about 30 ps once the top trunk is added, and a gated phase register costs about 88 ps more.
      - medium
-     - Port budgets count from the mean clock arrival. The top's flops are balanced to the tile registers, insertion is held under 480 ps at SS (first 450 ps, raised once the routed trunk's 309 ps was known, as derived in the specification's Clocks section), tile budgets are the top's plus the north band's delay, and the port registers sit on ungated leaves.
+     - Port budgets count from the mean clock arrival. The top's flops are balanced to the tile registers, insertion is held under 450 ps at SS (446 ps measured by flat timing of the routed top), tile budgets are the top's plus the north band's delay, and the port registers sit on ungated leaves.
      - flat timing of the hierarchy at SS and FF in both modes, the top's signoff port-register check
    * - DR-7
      - The first tile outline (6,210 um2) was too small for 2,900 scan flops and the logic, at 66% before the scan swap.

@@ -207,3 +207,96 @@ connected as intended (the top floorplan check passes, 3,712 lane ports with
 a buffer under their pin), but sign-off judges the netlist. The script now
 renames the tile-side net and gives the port's net the port's name. The top
 has not been rebuilt with it, and flat timing was not run on this build.
+
+Rebuild with the band fix and the scaled estimate
+-------------------------------------------------
+
+The top was rebuilt from global placement with two changes. The band script
+gives each lane's tile-side net its own name (``north_lane_N``), and the
+global-route stage estimates and repairs with the layer capacitance of M2 to
+M7 at 1.12 times the platform's figures (section above). Placement and the
+clock tree came out as in the build before (clock tree +100.1 ps setup,
++1.6 ps hold). At global route the scaled estimate found the same six search
+engine endpoints that sign-off had found routed, and repair fixed them::
+
+    Found 6 endpoints with setup violations.
+    0* ... -20.861 ... u_search/shifted\[5\]$_DFFE_PP_/D
+    final ... 15.735 ... u_search/shifted\[5\]$_DFFE_PP_/D
+    Inserted 4 buffers.  Resized 1 instances: ... 1 VT
+
+Detailed routing ended with 0 violations. A sign-off run of structure,
+equivalence and RTL equivalence on this routed database, before its ECO,
+passed all three (run ``rxeq_base_struct``), so the band netlist fault is
+gone.
+
+==============================================  ===============  ===============
+Routed top before its ECO, sign-off's SPEF      Setup (SS)       Hold (SS, FF)
+==============================================  ===============  ===============
+Platform figures at global route (earlier)      -21.9            -24.6
+Capacitance x 1.12 at global route              +4.4             -22.2
+==============================================  ===============  ===============
+
+The scale closed the setup gap. Hold did not move, as the correlation had
+shown, and the ECO still adds the hold buffers.
+
+Two ECO rounds on sign-off's SPEF then took the top to setup +24.7 ps and hold
++5.0 ps (round 1 added or resized 1,086 cells and rerouted 4,390 nets, round 2
+found nothing to repair), and the sign-off run of that database passed every
+check but one::
+
+    FAIL  ir           1 of 2 items passed, 523 s
+            fail drop/VDD: 4.595 % (at most 2), 32.2 mV at hold9445 (581.391, 185.49)
+
+The worst cells all sit in the band's top row over lanes 8 to 11. Along that
+row the VDD rail reads 0.698 V at x = 565 um and 627 um, between the tiles,
+and sags to 0.668 V over lane 9. The grid's M7 straps over the tiles stop at
+the rail below (y = 184.977 um), and those in the channels reach the top
+(y = 185.517 um), because the lane pins on M5 leave no room for a via stack
+on the top rail over a tile. The rail is thus fed every 63.5 um. The flow's
+own hold repair had left about ten buffers a lane in that row (0.89% drop
+before the ECO), and the ECO packed 100 to 140 more over each of lanes 8 to
+11, above the search engine. Why the ECO's buffers gather over those four
+lanes was not looked into.
+
+We tried a third ECO round that treated the top row as blocked. It moved
+the 589 cells found there into the band's lower rows under a placement
+blockage (largest move 22.9 um, 3% more wire length), and repair raised hold
+to the flow's 10 ps margin on the way (92 more hold buffers). Global route of
+the 2,092 nets to reroute then stayed in its maze routing for over 40
+minutes without a message, and the round was stopped. The change was taken
+out of the ECO script again, so the script is the one that made the routed
+top. The drop stays open (``signoff/pending``, row ``rxeq:ir``).
+
+The cause is in the grid, and the fix belongs there. A VDD rail that carries
+cells must reach a strap over every tile. Either the band's top row gets no
+cells (a blockage from the floorplan on, so that the flow's own repair does
+not use it either), or the top rail is tied down to the rail below it on M3
+between the straps, as the tile's edge rails are. Both need the top rebuilt
+from the floorplan, which did not fit in this session.
+
+Clock balance
+-------------
+
+Flat timing of the routed top with its tiles (``scripts/flat_timing.sh`` on
+the sign-off outputs of both levels of the make signoff build) gives the
+``clk_dsp`` arrival at the clock pins of three groups. Sign-off's derates
+make the late arrival 1.05 and the early 0.95 times the nominal one, so the
+mean of the two is the nominal arrival:
+
+==================  ======  ==========================  ==========================
+Group               Flops   SS, ps (early, late, mean)  FF, ps (early, late, mean)
+==================  ======  ==========================  ==========================
+Top flops           4,518   396.2, 460.2, 428.2         246.6, 284.1, 265.4
+Tile input regs     3,072   412.9, 478.2, 445.6         272.0, 313.3, 292.7
+Tile output regs    640     410.9, 475.6, 443.3         269.4, 309.9, 289.7
+==================  ======  ==========================  ==========================
+
+The insertion to the tile registers is 446 ps at SS, under the 450 ps of the
+specification. The top's flops arrive 17 ps before the tile input registers
+at SS and 27 ps before them at FF. The tree step aimed them at 476 ps, its own
+estimate of the tile registers' arrival, so routing and extraction made the
+trunk faster than estimated by about 30 ps. The top's flops scale with the
+tiles, as planned, to within 10 ps from SS to FF. The difference costs hold
+margin on paths from the top into the tiles and is covered by the ECO's hold
+buffers. Flat timing passes in func at SS (setup +24.7 ps, hold +4.8 ps) and
+FF (hold +5.0 ps), and in shift at SS (hold +4.8 ps).

@@ -39,30 +39,10 @@ report_tns -digits 1
 
 set block [ord::get_db_block]
 
-# The band's top row is kept free of ECO cells. Its VDD rail lies under the
-# lane pins on M5, so pdngen puts no via stack on it over a tile, and it is
-# fed only between the tiles, 63.5 um apart. Some 400 hold buffers in that
-# row over lanes 8 to 11 read a 4.6% drop at sign-off. Cells already there
-# are moved out, and a blockage keeps the row empty during placement.
-set top_row_y 0
-foreach row [$block getRows] {
-  set top_row_y [expr {max($top_row_y, [[$row getBBox] yMin])}]
-}
-set top_row {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ni {PLACED LOCKED}} continue
-  if {[[$inst getMaster] getType] ne "CORE" || [[$inst getMaster] isFiller]} continue
-  if {[[$inst getBBox] yMin] >= $top_row_y} {
-    $inst setPlacementStatus PLACED
-    lappend top_row $inst
-  }
-}
-puts "top ECO: [llength $top_row] cells in the band's top row"
-
 # With sign-off's parasitics this session's slack is sign-off's, so a layout
 # that meets both is left as it is. The margins below only cover the reroute
 # of what a round changes.
-if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && [llength $top_row] == 0} {
+if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
   puts "top ECO: 0 cells added or resized, setup and hold met"
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
   orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
@@ -89,32 +69,22 @@ puts "top ECO: after repair, before routing"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# New and resized cells move, and so do the cells of the top row. Every
-# other cell stays locked.
-set changed $top_row
+# New and resized cells move, every other cell stays locked
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
     lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $top_row $inst] < 0} {
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }
-set changed [lsort -unique $changed]
-puts "top ECO: [llength $changed] cells added, resized or moved"
+puts "top ECO: [llength $changed] cells added or resized"
 set signal_nets {}
-set die [$block getDieArea]
-set top_blockage [odb::dbBlockage_create $block [$die xMin] $top_row_y [$die xMax] [$die yMax]]
 detailed_placement
-odb::dbBlockage_destroy $top_blockage
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && ![$inst isFixed]} {
     $inst setPlacementStatus PLACED
-  }
-}
-foreach inst $changed {
-  if {[[$inst getBBox] yMin] >= $top_row_y} {
-    error "top ECO: [$inst getName] is still in the band's top row"
   }
 }
 
