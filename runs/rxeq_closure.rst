@@ -298,5 +298,15 @@ estimate of the tile registers' arrival, so routing and extraction made the
 trunk faster than estimated by about 30 ps. The top's flops scale with the
 tiles, as planned, to within 10 ps from SS to FF. The difference costs hold
 margin on paths from the top into the tiles and is covered by the ECO's hold
-buffers. Flat timing passes in func at SS (setup +24.7 ps, hold +4.8 ps) and
-FF (hold +5.0 ps), and in shift at SS (hold +4.8 ps).
+buffers. Flat timing passes in all four sessions, with no object left
+unfound::
+
+    flat func SS: PASS, setup 24.7 ps (TNS 0.0), hold 4.8 ps (TNS 0.0), boundary 256.8 / 73.0 ps, 3712 north ports 357.9 / 73.0 ps
+    flat func FF: PASS, setup 348.4 ps (TNS 0.0), hold 5.0 ps (TNS 0.0), boundary 348.4 / 10.2 ps, 3712 north ports 529.9 / 14.4 ps
+    flat shift SS: PASS, setup 1160.2 ps (TNS 0.0), hold 4.8 ps (TNS 0.0), boundary 4636.2 / 73.0 ps, 3712 north ports 9116.7 / 73.0 ps
+    flat shift FF: PASS, setup 1198.2 ps (TNS 0.0), hold 5.0 ps (TNS 0.0), boundary 4727.8 / 10.2 ps, 3712 north ports 9288.8 / 14.3 ps
+
+``adc_data`` holds by 14.4 ps at FF, where the earlier top missed by 13.4 ps.
+The scan shift simulation (``tests/scan/run.sh``) passes on the same
+netlists, all eight chains, and ``scripts/check_vt.py`` gives the top RVT
+62.9%, LVT 36.9% and SLVT 0.2% before the leakage recovery.
