@@ -61,6 +61,9 @@ Timing ECO on the routed top, sign-off         GDS         -34.9     -582.9     
 ECO with 40 ps setup margin, slack checks      GDS         -13.2     -42.0        -1.1 (FF)       0         0       n/a
 North band, make signoff build, routed         GDS         -21.9     -81.9        -24.6           0         0       n/a
 Same, two ECO rounds (ECO session, SPEF)       GDS         +9.5      0.0          +6.3            0         0       n/a
+Band nets renamed, capacitance x1.12 at GRT    GRT         +15.7     0.0          +10.0           0         n/a     n/a
+Same, routed, sign-off's SPEF before the ECO   GDS         +4.4      0.0          -22.2           0         0       n/a
+Same, two ECO rounds, sign-off (rxeq)          GDS         +24.7     0.0          +5.0 (FF)       0         0       4,751 um2
 =============================================  ==========  ========  ===========  ==============  ========  ======  ===================
 
 The runs are described in ``runs/rxeq_place.rst`` (placement) and

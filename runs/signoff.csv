@@ -4,20 +4,20 @@ rxeq,bench_decisions_per_cycle,512
 rxeq,bench_latency_cycles,7
 rxeq,bench_steady_from_ns,32
 rxeq,bench_steady_to_ns,4056
-rxeq,cell_area_um2,4203.14
-rxeq,core_area_um2,183638
+rxeq,cell_area_um2,4751.21
+rxeq,core_area_um2,185540
 rxeq,die_area_um2,188341
-rxeq,excepted_endpoints,1296
+rxeq,excepted_endpoints,1264
 rxeq,exceptions,8
-rxeq,hold_slack_ns,-0.003642
+rxeq,hold_slack_ns,0.004961
 rxeq,max_delays_ns,1.2412
 rxeq,period_ns,1.2412
-rxeq,power_mw,278.602
-rxeq,setup_slack_ns,-0.0349
-rxeq,synth_cells,26791
+rxeq,power_mw,280.908
+rxeq,setup_slack_ns,0.024716
+rxeq,synth_cells,26629
 rxeq,throughput_gbps,412.504
 rxeq,timed_endpoints,29668
-rxeq,wire_length_um,409961
+rxeq,wire_length_um,399487
 rxeq_tile,bench_cycles,2432
 rxeq_tile,bench_decisions_per_cycle,32
 rxeq_tile,bench_latency_cycles,7
