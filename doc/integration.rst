@@ -1,0 +1,217 @@
+RXEQ integration guide
+======================
+
+RXEQ is the DSP receive equalizer of a 16-lane NRZ backplane transceiver, delivered as one hard block in ASAP7. Sixteen lane tiles sit in a row along the north edge, and the control top fills a strip below them. Each lane's ADC words come in and its decisions and phase code go out on the north edge, straight above the lane's tile, while clocks, reset, configuration and scan use the south edge. The ports and registers are described in the RXEQ interface specification, and the sizes are derived in the RXEQ specification.
+
+The block is not signed off yet (Not signed off, below). The figures come from the runs that each names, on the databases of the make signoff build.
+
+Views
+-----
+
+``make handoff`` writes the views from the leakage-recovered databases of both levels into ``build/handoff``, and ``scripts/check_views.py`` reads each of them back.
+
+=====================================  ==========================================================================
+File                                   Contents
+=====================================  ==========================================================================
+``rxeq.gds``                           the block, with the sixteen tiles merged
+``rxeq_tile.gds``                      the lane tile alone
+``rxeq.lef``, ``rxeq_tile.lef``        abstracts, each occupied layer covered over the whole outline
+``rxeq_SS.lib`` (and TT, FF)           timing model of the block, one corner each
+``rxeq_tile_SS.lib`` (and TT, FF)      timing model of the tile, one corner each
+``rxeq.v``, ``rxeq_tile.v``            netlists, the top's with the tiles as instances
+``rxeq_SS.spef`` (and FF)              parasitics of the top's own nets
+``rxeq_tile_SS.spef`` (and FF)         parasitics of the tile
+``rxeq_func.sdc``, ``rxeq_shift.sdc``  constraints of each mode, plain SDC (tile files alike)
+``pin_order.csv``                      the north pin order
+=====================================  ==========================================================================
+
+The timing models were written from constraints that hold the clocks alone, so no driving cell or port delay is counted into their arcs. The netlists and parasitics are sign-off's own, so their names agree. The SDC files give the port delays with a ``-reference_pin`` on one of the block's registers, and they therefore need the netlist. With the timing models, use the port budgets below.
+
+Outline and pins
+----------------
+
+==================  ===================================================================
+Item                Value
+==================  ===================================================================
+Block outline       1014.768 um x 185.6 um (188,341 um2)
+Tiles               sixteen of 53.568 um x 155.52 um, lane 0 at the west, 2 um below
+                    the north edge, 9.936 um apart
+Side margins        4.320 um at the west and east
+Placement grid      0.054 um sites, 0.27 um rows; all horizontal sizes are multiples of
+                    0.432 um
+==================  ===================================================================
+
+All signal pins are on M5, one wire (24 nm) wide and 0.3 um deep.
+
+=======  ===========================================================  ======  ==========================================
+Edge     Ports                                                        Pins    Placement
+=======  ===========================================================  ======  ==========================================
+North    ``adc_data`` (3,072 in), ``dec_data`` (512 out),             3,712   in pin-order file order, west to east,
+         ``pi_code`` (128 out)                                                0.192 um apart (four M5 tracks)
+South    ``clk_dsp``, ``clk_mgmt``, ``rst_n``, ``cfg_*`` (70),        90      0.288 um apart (six tracks)
+         ``scan_en``, ``scan_in`` (8), ``scan_out`` (8)
+East,    none
+west
+=======  ===========================================================  ======  ==========================================
+
+On the south edge ``clk_dsp`` sits at the middle of the block (x = 507.372 um), ``rst_n`` and the ``cfg_in_*`` ports to its west, and ``clk_mgmt`` and the ``cfg_out_*`` ports to its east. ``scan_in`` and ``scan_en`` are at the west end from x = 4.620 um, and ``scan_out`` at the east end up to x = 1010.172 um.
+
+Inside the block, signals use M2 to M7. M7 carries supply straps over the whole block as well, and M8 and M9 carry only the supply mesh. The abstract therefore blocks M1 to M9 over the whole outline, and the chip cannot route over the block below the pad layer.
+
+Pin-order file
+--------------
+
+``pin_order.csv`` lists the 3,712 north pins, one row each, with the columns ``lane``, ``index``, ``tile_pin`` and ``top_pin``. Rows run lane by lane from the west, and within a lane in the order of its pins from west to east:
+
+==========  =================================================================
+Index       Pins of lane L
+==========  =================================================================
+0 to 191    ADC bits by bit plane: bit 0 of samples 0 to 31, then bit 1, up to
+            bit 5
+192 to 223  decisions 0 to 31
+224 to 231  phase code bits 0 to 7
+==========  =================================================================
+
+For example, the first rows of lane 0 are ``adc_data[0]``, ``adc_data[6]`` and ``adc_data[12]`` (bit 0 of samples 0, 1 and 2), and index 32 is ``adc_data[1]``. The top pin of lane L is the tile pin shifted by the lane's offset in the bus (192L for ``adc_data``, 32L for ``dec_data``, 8L for ``pi_code``). A lane's 232 pins take 44.544 um and are centred over its tile, so the pin of index k in lane L has its centre at x = 8.940 + 63.504 L + 0.192 k um. For example, ``adc_data[192]`` (lane 1, index 0) is at x = 72.444 um and ``pi_code[127]`` (lane 15, index 231) at x = 1005.852 um, as in the routed top of the first sign-off. Each north pin lies straight above its tile pin, and a buffer of the north band drives it (output) or takes it (input), so the neighbour sees one known cell at every lane pin.
+
+Clocks
+------
+
+=============  ==========  ============================  =========================
+Clock          Period      Uncertainty (setup, hold)     Pin
+=============  ==========  ============================  =========================
+``clk_dsp``    1.2412 ns   35 ps, 8 ps                   south, middle of the block
+``clk_mgmt``   5.0 ns      150 ps, 8 ps                  south, east of ``clk_dsp``
+=============  ==========  ============================  =========================
+
+The two clocks are asynchronous, and the block handles every crossing between them inside. Timing holds at SS (setup and hold) and at FF (hold), with extracted parasitics and 5% on-chip variation. In shift mode both clocks run at 10 ns, in phase, and are timed together.
+
+The insertion delay is the mean clock arrival at the block's registers. The block's own tree balances the top's flops to the tile registers, so one figure serves each clock. The top's sign-off run (run ``rxeq``, figures ``clock_arrival_*``) measured:
+
+=============  =========  =========  =========
+Clock          SS         TT         FF
+=============  =========  =========  =========
+``clk_dsp``    430 ps     325 ps     266 ps
+``clk_mgmt``   449 ps     328 ps     258 ps
+=============  =========  =========  =========
+
+Flat timing of the block with its tiles puts the tile input registers at 446 ps at SS and 293 ps at FF, and the top's flops at 428 ps and 265 ps. The limit from the ``clk_dsp`` pin to the tile registers is 450 ps at SS.
+
+Port budgets
+^^^^^^^^^^^^
+
+Port delays count from the mean clock arrival at the block's registers, not from the clock pin. An input budget is the latest arrival outside the block, and an output budget is the time the outside takes after the block's output. The minimum is 0 on every port.
+
+=====================================================  ===========  ==============  ======================
+Ports                                                  Clock        Input           Output
+=====================================================  ===========  ==============  ======================
+``adc_data``                                           clk_dsp      435 ps
+``dec_data``                                           clk_dsp                      435 ps
+``pi_code``                                            clk_dsp                      560 ps
+``cfg_in_data``, ``cfg_in_valid``, ``cfg_in_last``,    clk_mgmt     2.5 ns          2.5 ns
+``cfg_out_ready`` in; ``cfg_in_ready``,
+``cfg_out_data``, ``cfg_out_valid``, ``cfg_out_last``
+out
+``scan_in``, ``scan_out``                              clk_dsp      40% of period   40% of period
+``rst_n``                                              none         asynchronous
+=====================================================  ===========  ==============  ======================
+
+For example, with the SS arrival above, a word on ``adc_data`` must reach the pin no later than 430 + 435 = 865 ps after the ``clk_dsp`` edge at the block's pin. Every port is timed with a BUFx2 (RVT) driving it and 4 fF on it. ``rst_n`` must reach every synchronizer within one DSP period of the others, which the block holds inside.
+
+Reset
+-----
+
+``rst_n`` is asynchronous and active low. It passes a two-flop synchronizer in each clock domain and acts there as a synchronous reset, so both clocks must run while it is low.
+
+==============================================  ============================================
+Step                                            Rule
+==============================================  ============================================
+``rst_n`` low                                   at least four ``clk_mgmt`` cycles (20 ns)
+DSP domain leaves reset                         at the fourth ``clk_dsp`` edge after the rise
+Management domain leaves reset                  at the third ``clk_mgmt`` edge after the rise
+``cfg_in_ready``                                low until the management domain leaves reset
+==============================================  ============================================
+
+The DSP domain is running about 5 ns before the first configuration packet can be taken. Software can reset the DSP domain (DSP_RESET) and each lane (LANE_RESET) through the management registers, and ``rst_n`` clears both bits. The derivation of the minimum length is in the RXEQ interface specification, Reset distribution.
+
+Supply and power grid
+---------------------
+
+The block has one supply, VDD and VSS, on a single voltage domain. Its supply pins in ``rxeq.lef`` are the M9 straps. The top's database has no supply pins of its own, because its grid is fed at bumps, so the hand-off script adds them to the abstract only, one on each M9 strap, and the GDS has no supply pin labels.
+
+==========  ============================================  ============================================
+Layer       Shapes                                        Role
+==========  ============================================  ============================================
+M1, M2      rails, 0.018 um, on every 0.27 um row         cells of the strip and the north band
+M7          straps 0.544 um wide at 10.8 um pitch         joins the strip rails and the tiles' M6
+M8          straps 1.6 um wide at 10.8 um pitch           mesh
+M9          straps 1.6 um wide at 10.8 um pitch           mesh, fed from the bumps
+==========  ============================================  ============================================
+
+The block is to be fed from bumps above it, each rail on a 50 um grid, VDD from (25, 25) um and VSS from (50, 50) um, offset from one another by 25 um in x and y. Each bump is taken as a 16 um pad over the M9 straps of its rail, and the block's sign-off drop analysis feeds the grid there (80 VDD and 60 VSS bumps). The static drop allowed is 3% of the supply on each rail, of which the tile takes 1% and the top's grid 2%. Measured: 0.36% in the tile (VSS, tile sign-off run). The top's grid misses its share on VDD, 4.6% in the north band's top row over lanes 8 to 11 (run ``rxeq``). That row's rail lies under the lane pins and is fed only in the channels between the tiles, and the hold buffers placed in it draw too much. Elsewhere the top's drop was 0.89% before its ECO.
+
+Scan
+----
+
+========================  ====================================================================
+Item                      Value
+========================  ====================================================================
+Chains                    8, from ``scan_in[i]`` at the south-west through tiles 0 to 15 to
+                          ``scan_out[i]`` at the south-east
+Length                    7,977 flops (chains 0 to 2), 7,960 flops (chains 3 to 7)
+Polarity                  chains 0 to 2 invert the data, chains 3 to 7 pass it as shifted in
+Lockup latches            22 in each chain: one at the end of each tile segment, and the
+                          others between ``clk_mgmt`` and ``clk_dsp`` flops in the top
+Enable                    ``scan_en`` high for the whole shift; it opens every clock gate
+Shift                     100 MHz, both clocks in phase
+========================  ====================================================================
+
+The lengths and polarities were traced and shifted in simulation through all eight chains of the sign-off netlists of both levels (``tests/scan/run.sh``).
+
+Power
+-----
+
+Power is sign-off's figure at TT on the testbench workload, with extracted parasitics.
+
+=====================================================  ==========  ===============  ==============================================
+Level                                                  Total       Leakage          Run
+=====================================================  ==========  ===============  ==============================================
+Tile                                                   16.8 mW     17.4 uW          tile sign-off, closed tile before the recovery
+Block, sixteen tiles and the top                       280.9 mW    307 uW           top sign-off run ``rxeq``
+=====================================================  ==========  ===============  ==============================================
+
+The block's leakage is the top's own cells (28.9 uW) and sixteen times the tile's. Leakage at SS is about seven times that at TT.
+
+After each level is closed, a leakage-recovery ECO swaps cells to a higher Vt of the same footprint wherever the slack at SS (setup) and FF (hold) leaves room, with the margins that the level was closed with. Placement and routing do not change. On the tile, sign-off's power check on the same workload gave:
+
+=====================================  ==============  ==============  ==========
+Tile                                   Leakage (TT)    Total (TT)      Setup (SS)
+=====================================  ==============  ==============  ==========
+Closed, before the recovery            17.4 uW         16.76 mW        +31.7 ps
+After the recovery (7,126 swaps)       5.41 uW         16.42 mW        +0.1 ps
+=====================================  ==============  ==============  ==========
+
+The recovery uses the setup slack down to the tile's own margin, which is zero. The top's recovery had not finished when this was written.
+
+Vt mix
+------
+
+The RVT share must be at least 30% and the SLVT share at most 35% at each level after the recovery. Counted on the routed netlists (``scripts/check_vt.py``), without taps and fill:
+
+===========================================  =======  =======  =======
+Level                                        RVT      LVT      SLVT
+===========================================  =======  =======  =======
+Tile, closed, before the recovery            76.0%    24.0%    0.0%
+Tile, after the recovery                     97.6%    2.4%     0.0%
+Top, closed, before the recovery             62.9%    36.9%    0.2%
+===========================================  =======  =======  =======
+
+Clock-tree buffers, clock gates and the tree's dummy loads keep their flavour where they drive the tree, so that the insertion delay that the top is balanced to does not move. Registers are swapped, since their clock pins change the leaf loads by about 3%: on the earlier tile the mean register arrival moved by 0.2 ps at SS.
+
+Not signed off
+--------------
+
+The following are open for the block. The README's open items are kept up to date.
+
+* The static IR drop of the top misses its 2% on VDD in the north band's top row (4.6%). Everything else in the top's sign-off run passes.
+* The top's leakage recovery and the hand-off views from the recovered databases have not been finished. No view in this guide's table has been written from a recovered database.
