@@ -129,18 +129,18 @@ Aspect ratio                   5.47 : 1
 Block size
 ^^^^^^^^^^
 
-The plan estimated about 493,000 placed cells, 30,000 in each tile and 13,000 in the top. The closed block has 564,452, counted on the routed databases of the clean build by ``scripts/count_cells.py`` (taps, fill and decap left out):
+The plan estimated about 493,000 placed cells, 30,000 in each tile and 13,000 in the top. The closed block has 564,445, counted on the routed databases of the make signoff build (top rebuilt from global placement) by ``scripts/count_cells.py`` (taps, fill and decap left out):
 
 ============================================  ===========  ===========
 Part                                          Placed       Estimate
 ============================================  ===========  ===========
 Lane tile, each                               32,953       30,000
 Sixteen tiles                                 527,248      480,000
-Top                                           37,204       13,000
-Block                                         564,452      493,000
+Top                                           37,197       13,000
+Block                                         564,445      493,000
 ============================================  ===========  ===========
 
-The tile is 10% over, which ``FLOAT_TAPS`` = 2 accounts for (Tile size). The top is nearly three times its estimate. Its cells go to the search engine (11,833), the sixteen register stations (8,905), hold buffers (6,285), the lane-port buffers of the north band (3,712), the configuration endpoint (3,509), the register bus (847), the bridge (630), the clock tree and its delay chains (343), the reset logic (179), and 841 other logic and repair cells. The planned size is corrected to about 565,000 placed cells. Of the hold buffers, 4,128 sit in the north band, on the short lane wires between the band buffers and the tile pins, and 2,157 in the strip.
+The tile is 10% over, which ``FLOAT_TAPS`` = 2 accounts for (Tile size). The top is nearly three times its estimate. Its cells go to the search engine (11,837), the sixteen register stations (8,905), hold buffers (6,268), the lane-port buffers of the north band (3,712), the configuration endpoint (3,508), the register bus (849), the bridge (630), the clock tree and its delay chains (343), the reset logic (179), port buffers (72), scan lockup latches (48) and 846 other logic and repair cells. The planned size is corrected to about 565,000 placed cells. Of the hold buffers, 4,111 sit in the north band, on the short lane wires between the band buffers and the tile pins, and 2,157 in the strip.
 
 Pin order and pitch
 ^^^^^^^^^^^^^^^^^^^
