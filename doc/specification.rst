@@ -173,7 +173,7 @@ The targets hold at SS (0.63 V, 100 C) for setup and hold and at FF for hold, wi
 
 ``clk_dsp`` enters at the middle of the south edge and drives a placed, buffered tree along the strip with equal wire lengths to the sixteen tile clock pins. The top's own DSP flops hang on local trees from the nearest tap, balanced to the tile registers' insertion delay. The tile's hand-off view gives its registers' mean arrival from the clock pin at each corner (167 ps at SS in the views of the tile's make signoff build). After the tree is built, the top adds delay buffers ahead of each local tree until its flops' mean SS arrival equals the tile pins' arrival plus that figure. The delay is cells, as the tile's own tree is, so the two scale alike and the match holds at FF as well. ``clk_mgmt`` has a local tree in the middle of the strip, behind a chain of delay buffers that brings its registers to the mean arrival of the DSP flops. The two clocks are timed together in shift mode, and the bridge's held fields reach ``clk_dsp`` flops whose D pins keep a hold check there. The insertion delay from ``clk_dsp`` to the tile registers is held under 450 ps at SS, so the derates on the unshared clock paths stay near 20 ps.
 
-Sign-off removes the pessimism of the clock path that launch and capture share, so a path is charged 5% of each clock path below the point where the two part. The earliest parting point is the trunk's root buffer, 51 ps from the pin at SS, where the search engine's gate branches off, so the worst charge on one side is 5% of the insertion less 51 ps, 20 ps at 450 ps. The tree step aims the top's flops at the tile registers' arrival as it estimates it (309 ps to the tile pins and 167 ps inside the tile, 476 ps). Extracted, flat timing of the routed top reads the tile input registers at a mean of 446 ps at SS and 293 ps at FF, and the top's flops at 428 ps and 265 ps. Each figure is the mean of the early and late arrival, since the derates are symmetric. The run records give the table (Clock balance).
+Sign-off removes the pessimism of the clock path that launch and capture share, so a path is charged 5% of each clock path below the point where the two part. The earliest parting point is the trunk's root buffer, 51 ps from the pin at SS, where the search engine's gate branches off, so the worst charge on one side is 5% of the insertion less 51 ps, 20 ps at 450 ps. The tree step aims the top's flops at the tile registers' arrival as it estimates it (309 ps to the tile pins and 167 ps inside the tile, 476 ps). Extracted, flat timing of the routed top reads the tile input registers at a mean of 446 ps at SS and 293 ps at FF, and the top's flops at 428 ps and 265 ps. Each figure is the mean of the early and late arrival, since the derates are symmetric. The run records give the table (top closure, Clock balance of the rebuilt top).
 
 Modes
 -----

@@ -274,8 +274,20 @@ not use it either), or the top rail is tied down to the rail below it on M3
 between the straps, as the tile's edge rails are. Both need the top rebuilt
 from the floorplan, which did not fit in this session.
 
-Clock balance
--------------
+Wall time of the stages, on 6 to 8 cores of this machine:
+
+==========================================  ============  ===============================
+Stage                                       Time          Cores
+==========================================  ============  ===============================
+Tile to GDS, its ECO and views              about 50 min  8
+Top, global placement to GDS                76 min        6
+Top ECO, two rounds with sign-off's SPEF    65 min        6
+Top sign-off, every check                   57 min        8 (DRC takes most of it)
+Flat timing, four sessions in a row         25 min        1
+==========================================  ============  ===============================
+
+Clock balance of the rebuilt top
+--------------------------------
 
 Flat timing of the routed top with its tiles (``scripts/flat_timing.sh`` on
 the sign-off outputs of both levels of the make signoff build) gives the

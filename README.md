@@ -17,7 +17,7 @@ RXEQ is the DSP receive equalizer of a 16-lane 25.78 Gb/s NRZ backplane transcei
 | Tap-1 select in one cycle, floating-tap loop within 3 cycles | RES resolves on the previous word's d[31] in one cycle; FLT, SPEC, RES span three stages | RTL structure; `rxeq_tile:extremes` (q = 0, 31, 32, 255) |
 | Bit-exact against the model | every decision, phase code, snoop word and register read agrees, cycle by cycle | `signoff --only bench` on both levels, commit f1efff8 |
 | DSP clock 805.664 MHz, setup at SS, hold at SS and FF, both modes | tile: setup +31.7 ps, hold +10.0 ps; top: setup +24.7 ps at SS, hold +5.0 ps at FF, extracted, 5% OCV | sign-off runs `rxeq_tile` and `rxeq` (`runs/signoff.csv`) |
-| | flat timing of the top with its tiles passes func and shift at SS and FF (setup +24.7 ps, hold +4.8 ps, `adc_data` hold +14.4 ps at FF) | `scripts/flat_timing.sh` on both sign-off runs (`runs/rxeq_closure.rst`, Clock balance) |
+| | flat timing of the top with its tiles passes func and shift at SS and FF (setup +24.7 ps, hold +4.8 ps, `adc_data` hold +14.4 ps at FF) | `scripts/flat_timing.sh` on both sign-off runs (`runs/rxeq_closure.rst`, Clock balance of the rebuilt top) |
 | Insertion under 450 ps from `clk_dsp` to tile registers | 446 ps at SS and 293 ps at FF to the tile input registers, 428 ps and 265 ps to the top's flops | flat timing, same run |
 | About 493,000 placed cells (30,000 a tile, 13,000 in the top) | 564,445: tile 32,953 each, top 37,197 (search engine 11,837, stations 8,905, hold buffers 6,268, band 3,712) | `scripts/count_cells.py` on the routed databases of the `make signoff` build |
 | Tile utilization 58% | 55.2% routed | tile sign-off run, commit d203fce |
