@@ -145,7 +145,9 @@ lkg-top:
 
 # Hand-off views from the recovered databases and their sign-off runs, one
 # corner or mode a session, then read back. Netlists and parasitics are
-# sign-off's own, so that their names agree.
+# sign-off's own, so that their names agree. Sign-off's SPEF of the top
+# divides with '|' and keeps the '/' of the flat names, which OpenSTA takes
+# for hierarchy, so the top's SPEF is written with '/' and escaped slashes.
 handoff_dir ?= build/handoff
 
 handoff:
@@ -181,7 +183,8 @@ handoff:
 	cp $(signed)/rxeq_lkg/layout/final.v $(handoff_dir)/rxeq.v
 	for corner in SS FF; do \
 	  cp $(signed)/rxeq_tile_lkg/parasitics/$$corner.spef $(handoff_dir)/rxeq_tile_$$corner.spef; \
-	  cp $(signed)/rxeq_lkg/parasitics/$$corner.spef $(handoff_dir)/rxeq_$$corner.spef; \
+	  sed -e 's#^\*DIVIDER |#*DIVIDER /#' -e '/^\*DIVIDER/,$$ { /^\*DIVIDER/! { s#\\/#\x01#g; s#/#\\/#g; s#\x01#\\/#g } }' \
+	    $(signed)/rxeq_lkg/parasitics/$$corner.spef > $(handoff_dir)/rxeq_$$corner.spef; \
 	done
 	cp flow/pin_order.csv $(handoff_dir)/pin_order.csv
 	taskset -c $(LKG_CPUS) python3 scripts/check_views.py --dir $(handoff_dir)

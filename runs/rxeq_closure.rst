@@ -322,3 +322,23 @@ unfound::
 The scan shift simulation (``tests/scan/run.sh``) passes on the same
 netlists, all eight chains, and ``scripts/check_vt.py`` gives the top RVT
 62.9%, LVT 36.9% and SLVT 0.2% before the leakage recovery.
+
+Leakage recovery of the top
+---------------------------
+
+``make lkg-top`` swapped cells of the closed top to RVT where sign-off's
+extraction of that database left the slack, with the tiles timed by the
+recovered tile's views. The swaps go in bulk by slack class first and then
+one at a time, and a swap that breaks the 5 ps setup or 10 ps hold margin is
+taken back. Clock-tree cells keep their flavour::
+
+    lkg before: cells 37213  R 23399 (62.9%)  L 13726 (36.9%)  SL 72 (0.2%)
+    lkg round 6 (one at a time): 7413 tried, 6710 swapped, 0 without room
+    lkg: 12523 cells swapped
+    lkg after: cells 37213  R 35919 (96.5%)  L 1264 (3.4%)  SL 14 (0.0%)
+    lkg after: mean clock arrival at 5251 register pins, late 463.26 ps, early 245.94 ps
+    lkg: wiring unchanged, 42426 routed signal nets, 4200705 wire entries
+
+The one-at-a-time round took 45 of the run's 60 minutes on 6 threads. The
+recipe's sign-off run was stopped and started again by hand with the same
+arguments on 14 cores (``-j 14``), because the session's time was short.
