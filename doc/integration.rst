@@ -191,7 +191,7 @@ Closed, before the recovery            17.4 uW         16.76 mW        +31.7 ps
 After the recovery (7,126 swaps)       5.41 uW         16.42 mW        +0.1 ps
 =====================================  ==============  ==============  ==========
 
-The recovery uses the setup slack down to the tile's own margin, which is zero. The top's recovery had not finished when this was written.
+The recovery uses the setup slack down to the tile's own margin, which is zero. On the top it swapped 12,523 cells, and the leakage of the top's own cells fell from 28.9 uW to 7.98 uW at TT (runs ``rxeq`` and ``rxeq-lkg``), with setup +5.0 ps at SS and hold +8.7 ps. The block's leakage falls from 307 uW to 94.5 uW, and its total power at TT from 280.9 mW to 275.3 mW.
 
 Vt mix
 ------
@@ -204,6 +204,7 @@ Level                                        RVT      LVT      SLVT
 Tile, closed, before the recovery            76.0%    24.0%    0.0%
 Tile, after the recovery                     97.6%    2.4%     0.0%
 Top, closed, before the recovery             62.9%    36.9%    0.2%
+Top, after the recovery                      96.6%    3.4%     0.0%
 ===========================================  =======  =======  =======
 
 Clock-tree buffers, clock gates and the tree's dummy loads keep their flavour where they drive the tree, so that the insertion delay that the top is balanced to does not move. Registers are swapped, since their clock pins change the leaf loads by about 3%: on the earlier tile the mean register arrival moved by 0.2 ps at SS.
@@ -214,4 +215,5 @@ Not signed off
 The following are open for the block. The README's open items are kept up to date.
 
 * The static IR drop of the top misses its 2% on VDD in the north band's top row (4.6%). Everything else in the top's sign-off run passes.
-* The top's leakage recovery and the hand-off views from the recovered databases have not been finished. No view in this guide's table has been written from a recovered database.
+* The recovered top is open on the same drop, since the recovery keeps the placement. Its other 29 checks pass (run ``rxeq-lkg``).
+* The views in this guide's table were written from the recovered databases by the steps of ``make handoff`` while the top's recovered sign-off run was still in its DRC, and read back by ``scripts/check_views.py``. The database's checksum was compared with the run's inputs afterwards.

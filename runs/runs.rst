@@ -64,6 +64,7 @@ Same, two ECO rounds (ECO session, SPEF)       GDS         +9.5      0.0        
 Band nets renamed, capacitance x1.12 at GRT    GRT         +15.7     0.0          +10.0           0         n/a     n/a
 Same, routed, sign-off's SPEF before the ECO   GDS         +4.4      0.0          -22.2           0         0       n/a
 Same, two ECO rounds, sign-off (rxeq)          GDS         +24.7     0.0          +5.0 (FF)       0         0       4,751 um2
+Leakage recovery, sign-off (rxeq-lkg)          GDS         +5.0      0.0          +8.7            0         0       4,751 um2
 =============================================  ==========  ========  ===========  ==============  ========  ======  ===================
 
 The runs are described in ``runs/rxeq_place.rst`` (placement) and

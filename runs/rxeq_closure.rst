@@ -342,3 +342,39 @@ taken back. Clock-tree cells keep their flavour::
 The one-at-a-time round took 45 of the run's 60 minutes on 6 threads. The
 recipe's sign-off run was stopped and started again by hand with the same
 arguments on 14 cores (``-j 14``), because the session's time was short.
+Its verdict::
+
+    OPEN  ir           1 of 2 items passed, 522 s
+            fail drop/VDD: 4.5924 % (at most 2), 32.1 mV at hold9445 (581.391, 185.49) [open: ...]
+    PASS  drc          3 of 3 items passed, 2342 s
+    PASS  goals        9 of 9 items passed, 0 s
+    SIGNOFF OPEN rxeq-lkg (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
+
+=========================================  ===========  ===========
+Top, sign-off at TT and SS                 Closed       Recovered
+=========================================  ===========  ===========
+Leakage of the top's own cells (TT)        28.9 uW      7.98 uW
+Block power (TT, tiles at their runs)      280.9 mW     275.3 mW
+Setup at SS, ps                            +24.7        +5.0
+Hold, ps                                   +5.0         +8.7
+RVT, LVT, SLVT (``check_vt.py``)           62.9, 36.9,  96.6, 3.4,
+                                           0.2%         0.0%
+=========================================  ===========  ===========
+
+Hand-off views
+--------------
+
+The steps of ``make handoff`` were run from the recovered databases of both
+levels while the top's recovered sign-off run was still in its DRC, so the
+recipe's first two lines (the check that each sign-off run read the database)
+were left out, and the database's checksum was compared with the run's
+inputs once the run had ended. The first read-back failed on the top's SPEF::
+
+    FAIL  top SS with rxeq_SS.spef and the func SDC: read without error or warning (Warning 1648: ... instance u_bus/_1277_:A not found.
+    FAIL  top SS with rxeq_SS.spef and the func SDC: 46722 loaded nets without parasitics
+
+Sign-off writes the top's SPEF with '|' as its divider and keeps the '/' of
+the flat names, which OpenSTA reads as hierarchy. The target now writes it
+with '/' and escaped slashes, as flat timing does, and ``check_views.py``
+then passes on every view (tile and top LEF against the pin-order file, both
+SDC modes, Liberty at TT, netlists with SPEF at SS and FF).

@@ -18,6 +18,25 @@ rxeq,synth_cells,26629
 rxeq,throughput_gbps,412.504
 rxeq,timed_endpoints,29668
 rxeq,wire_length_um,399487
+rxeq-lkg,bench_cycles,3267
+rxeq-lkg,bench_decisions_per_cycle,512
+rxeq-lkg,bench_latency_cycles,7
+rxeq-lkg,bench_steady_from_ns,32
+rxeq-lkg,bench_steady_to_ns,4056
+rxeq-lkg,cell_area_um2,4751.21
+rxeq-lkg,core_area_um2,185540
+rxeq-lkg,die_area_um2,188341
+rxeq-lkg,excepted_endpoints,1264
+rxeq-lkg,exceptions,8
+rxeq-lkg,hold_slack_ns,0.00867
+rxeq-lkg,max_delays_ns,1.2412
+rxeq-lkg,period_ns,1.2412
+rxeq-lkg,power_mw,275.326
+rxeq-lkg,setup_slack_ns,0.005006
+rxeq-lkg,synth_cells,26629
+rxeq-lkg,throughput_gbps,412.504
+rxeq-lkg,timed_endpoints,29668
+rxeq-lkg,wire_length_um,399487
 rxeq_tile,bench_cycles,2432
 rxeq_tile,bench_decisions_per_cycle,32
 rxeq_tile,bench_latency_cycles,7

@@ -6,7 +6,15 @@ RXEQ is the DSP receive equalizer of a 16-lane 25.78 Gb/s NRZ backplane transcei
 
 **RTL freeze:** the RTL is frozen at commit d7066d3 (`FLOAT_TAPS` = 2). The outline, 1014.768 um x 185.6 um (5.47:1), is derived in the specification (Die and channels). It replaces the first outline (956.448 um x 172.640 um), whose 13.5 um strip did not route (design review R4-1). Later RTL changes need a reason from a report, a review or a failing test.
 
-**Status: not signed off.** `make signoff` was run on a clean checkout at commit 92be69e, and the top was rebuilt from global placement with the fixes made since (commit 6f34c53 and later, run records Rebuild with the band fix). The tile gives SIGNOFF PASS (setup +31.7 ps at SS, hold +10.0 ps at FF, run `rxeq_tile` in `runs/signoff.csv`), and so does its leakage-recovery ECO (run `rxeq_tile-lkg`). The top's sign-off run passes 28 checks, among them slack (setup +24.7 ps at SS, hold +5.0 ps at FF), electrical, structure, equivalence, RTL equivalence, crossings, DRC and LVS (run `rxeq`). It fails the static IR drop on VDD, 4.6% against 2%, in the north band's top row over lanes 8 to 11. That rail lies under the lane pins and the grid feeds it only between the tiles, so the fix needs a grid or floorplan change and a rebuild of the top (Open items). Flat timing of the routed top with its tiles, the scan shift simulation and the Vt check pass on the same netlists.
+**Status: not signed off.** `make signoff` was run on a clean checkout at commit 92be69e, and the top was rebuilt from global placement with the fixes made since (commit 6f34c53 and later, run records Rebuild with the band fix). The tile gives SIGNOFF PASS (setup +31.7 ps at SS, hold +10.0 ps at FF, run `rxeq_tile` in `runs/signoff.csv`), and so does its leakage-recovery ECO (run `rxeq_tile-lkg`). The top's sign-off run passes 28 checks, among them slack (setup +24.7 ps at SS, hold +5.0 ps at FF), electrical, structure, equivalence, RTL equivalence, crossings, DRC and LVS (run `rxeq`). It fails the static IR drop on VDD, 4.6% against 2%, in the north band's top row over lanes 8 to 11. That rail lies under the lane pins and the grid feeds it only between the tiles, so the fix needs a grid or floorplan change and a rebuild of the top (Open items). Flat timing of the routed top with its tiles, the scan shift simulation and the Vt check pass on the same netlists. The top's leakage-recovery ECO (12,523 swaps to RVT) passes 29 checks with setup +5.0 ps and hold +8.7 ps, and is open on the same IR drop (run `rxeq-lkg`). The hand-off views were written from the recovered databases and read back (`make handoff`). Release 1.0 is not stated, because the IR drop is open.
+
+Leakage at TT on the sign-off workload, before and after the recovery:
+
+| Level | Before | After | Runs |
+|---|---|---|---|
+| Tile | 17.4 uW | 5.41 uW | `rxeq_tile`, `rxeq_tile-lkg` |
+| Top's own cells | 28.9 uW | 7.98 uW | `rxeq`, `rxeq-lkg` |
+| Block (sixteen tiles and the top) | 307 uW | 94.5 uW | sum of the rows above |
 
 ## Targets and results
 
@@ -26,7 +34,7 @@ RXEQ is the DSP receive equalizer of a 16-lane 25.78 Gb/s NRZ backplane transcei
 | 3,712 lane pins on the north edge in pin-file order | passes on the routed tile and the placed top | `scripts/check_floorplan.py --final`, `scripts/check_top_floorplan.py` |
 | SLVT at most 35% per level | tile 0.0% (RVT 76.0%), top 0.2% (RVT 62.9%), routed netlists before recovery | `scripts/check_vt.py` on both sign-off netlists |
 | Scan: eight chains through every tile and the top | 8 chains of 7,960 to 7,977 flops through all sixteen tiles, with 22 lockup latches each; the shift simulation passes on the routed netlists of both levels | `tests/scan/run.sh` on both sign-off netlists |
-| RVT at least 30% after recovery | tile 97.6% RVT, 0.0% SLVT, leakage at TT 17.4 uW before and 5.41 uW after; top not finished (before recovery already 62.9% RVT) | sign-off run `rxeq_tile-lkg`, `scripts/check_vt.py --recovered` |
+| RVT at least 30% after recovery | tile 97.6% RVT, 0.0% SLVT; top 96.6% RVT, 0.0% SLVT (62.9% and 0.2% before) | sign-off runs `rxeq_tile-lkg` and `rxeq-lkg`, `scripts/check_vt.py --recovered` on their netlists |
 | Static IR drop: 1% tile, 2% top | tile 0.36% on VSS; top missed, VDD 4.6% in the band's top row (0.89% before the ECO) | sign-off runs `rxeq_tile` and `rxeq`, and a run of ir on the top before its ECO |
 | Power | tile 16.8 mW at TT on the workload; block 280.9 mW with its sixteen tiles, of which the top's own cells take 12.8 mW | sign-off runs `rxeq_tile` and `rxeq` |
 | DRC and LVS | tile clean (0 markers beyond stock, LVS clean); top with the tiles merged clean on the deck's 388 sampled windows, LVS traced | sign-off runs `rxeq_tile` and `rxeq` |
