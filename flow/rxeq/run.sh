@@ -63,9 +63,9 @@ orfs() {
 
 # Timing ECO on the routed database, as the variant eco (or RXEQ_ECO_VARIANT):
 # rounds of sign-off's extraction and repair until a round starts with
-# nothing to repair, or RXEQ_ECO_ROUNDS (3) have run, then the final report
-# and GDS. RXEQ_ECO_FIRST_ROUND above 1 goes on from the database that the
-# round before it left. Sign-off's configuration names the flow's own folder,
+# nothing to repair, or RXEQ_ECO_ROUNDS (3) have run, then the band's rail
+# ties, the final report and GDS. RXEQ_ECO_FIRST_ROUND above 1 goes on from
+# the database that the round before it left. Sign-off's configuration names the flow's own folder,
 # so the ECO runs only there.
 if [ "${targets[0]}" = eco ]; then
   variant=${RXEQ_ECO_VARIANT:-eco}
@@ -76,7 +76,7 @@ if [ "${targets[0]}" = eco ]; then
   patched=$(orfs print-RESULTS_DIR FLOW_VARIANT=$variant | sed -n 's/^RESULTS_DIR: //p')
   logs=$(orfs print-LOG_DIR FLOW_VARIANT=$variant | sed -n 's/^LOG_DIR: //p')
   mkdir -p "$patched"
-  if [ "$first" -eq 1 ]; then
+  if [ "$first" -eq 1 ] && [ "$rounds" -ge 1 ]; then
     for suffix in odb sdc; do
       cp "$routed/6_final.$suffix" "$patched/6_0_eco.$suffix"
     done
@@ -99,6 +99,12 @@ if [ "${targets[0]}" = eco ]; then
     cp "$patched/6_1_fill.odb" "$patched/6_0_eco.odb"
     cp "$patched/6_1_fill.sdc" "$patched/6_0_eco.sdc"
   done
+  # The band's top VDD rail gets M3 ties to the rail below, metal only, on
+  # tracks that the routing left free (top_rail_ties.py). RXEQ_ECO_ROUNDS=0
+  # runs this and the report on the last round's database alone.
+  taskset -c "$cpus" openroad -python -no_init "$root/flow/scripts/top_rail_ties.py" \
+    "$patched/6_1_fill.odb" "$patched/6_1_tied.odb" | tee "$logs/6_0_ties.log"
+  mv "$patched/6_1_tied.odb" "$patched/6_1_fill.odb"
   orfs do-6_report do-gds FLOW_VARIANT=$variant DONT_USE_CELLS="$dont_use"
   exit 0
 fi
