@@ -73,10 +73,13 @@ check-top-floorplan-bad:
 tile_final := $(root)/build/flow/rxeq_tile/results/asap7/rxeq_tile/eco/6_final.odb
 top_final := $(root)/build/flow/rxeq/results/asap7/rxeq/eco/6_final.odb
 
+# SIGNOFF_ARGS goes to every sign-off run, for example "-j 8 --record".
+SIGNOFF_ARGS ?=
+
 signoff: tile views top
 	status=0; \
-	signoff run signoff/rxeq_tile.toml --out build/signoff/rxeq_tile || status=1; \
-	signoff run signoff/rxeq.toml --out build/signoff/rxeq || status=1; \
+	signoff run signoff/rxeq_tile.toml $(SIGNOFF_ARGS) --out build/signoff/rxeq_tile || status=1; \
+	signoff run signoff/rxeq.toml $(SIGNOFF_ARGS) --out build/signoff/rxeq || status=1; \
 	bash tests/reset_x/run.sh || status=1; \
 	openroad -python -no_splash -exit scripts/check_floorplan.py --odb $(tile_final) --final || status=1; \
 	openroad -python -no_splash -exit scripts/check_top_floorplan.py $(top_final) --chains 8 || status=1; \
@@ -122,7 +125,7 @@ lkg-tile:
 	RXEQ_CPUS=$(LKG_CPUS) RXEQ_LKG_PARASITICS=$(abspath $(signed))/rxeq_tile_closed/parasitics \
 	  flow/rxeq_tile/run.sh lkg WORK_HOME=$(abspath $(tile_work)) NUM_CORES=$(LKG_THREADS)
 	status=0; \
-	taskset -c $(LKG_CPUS) signoff run signoff/rxeq_tile_lkg.toml $(tile_signoff_vars) --out $(signed)/rxeq_tile_lkg || status=1; \
+	taskset -c $(LKG_CPUS) signoff run signoff/rxeq_tile_lkg.toml $(tile_signoff_vars) $(SIGNOFF_ARGS) --out $(signed)/rxeq_tile_lkg || status=1; \
 	python3 scripts/check_vt.py --recovered $(signed)/rxeq_tile_lkg/layout/final.v || status=1; \
 	exit $$status
 
@@ -139,7 +142,7 @@ lkg-top:
 	$(top_orfs) do-6_report do-gds FLOW_VARIANT=lkg \
 	  ADDITIONAL_GDS=$(abspath $(tile_work))/results/asap7/rxeq_tile/lkg/6_final.gds
 	status=0; \
-	taskset -c $(LKG_CPUS) signoff run signoff/rxeq_lkg.toml $(top_signoff_vars) --out $(signed)/rxeq_lkg || status=1; \
+	taskset -c $(LKG_CPUS) signoff run signoff/rxeq_lkg.toml $(top_signoff_vars) $(SIGNOFF_ARGS) --out $(signed)/rxeq_lkg || status=1; \
 	python3 scripts/check_vt.py --recovered $(signed)/rxeq_lkg/layout/final.v || status=1; \
 	exit $$status
 
