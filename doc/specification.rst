@@ -150,7 +150,7 @@ The north edge carries 232 pins a lane, 3,712 in all, in the order of the pin-or
 North band
 ^^^^^^^^^^
 
-Every lane port has its own buffer (BUFx2, RVT) in a band of five rows along the north edge, so that the neighbour sees one known cell at each pin and the top has a place for hold delay on ``adc_data``. The band's rows start 0.54 um above the tiles, as the strip ends 0.54 um below them, and run over each tile's width only, so the channels stay empty. A buffer sits under its pin. Neighbouring pins are 0.192 um apart and a buffer is 0.27 um wide, so the pins alternate between the two middle rows, and the outer rows are left for tap cells and for the hold buffers that repair adds. The band's rails are M1 and M2 followpins and climb to the M7 straps like the strip's rails. A buffer on an input port drives the tile pin, and one on an output port drives the port from the tile pin.
+Every lane port has its own buffer (BUFx2, RVT) in a band of five rows along the north edge, so that the neighbour sees one known cell at each pin and the top has a place for hold delay on ``adc_data``. The band's rows start 0.54 um above the tiles, as the strip ends 0.54 um below them, and run over each tile's width only, so the channels stay empty. A buffer sits under its pin. Neighbouring pins are 0.192 um apart and a buffer is 0.27 um wide, so the pins alternate between the two middle rows, and the outer rows are left for tap cells and for the hold buffers that repair adds. The band's rails are M1 and M2 followpins and climb to the M7 straps like the strip's rails, all but the top VDD rail: over a tile the lane pins on M5 leave no room for a via stack on it, so it is fed only where an M7 strap clears the pins, once a tile pitch. After the ECO, M3 ties join it to the VDD rail one row pair below, on M3 tracks that routing left free, at least 0.5 um apart (North band rail ties in the run records). A buffer on an input port drives the tile pin, and one on an output port drives the port from the tile pin.
 
 The bit-plane order spreads each sample across the tile's width. The input registers sit under their pins across the whole width, and the order is undone in the cycle that follows (HOLD).
 
@@ -185,7 +185,7 @@ Port budgets
 
 Port delays count from the mean clock arrival at the registers. The top's own DSP flops are balanced to the tile registers' arrival, so the top's mean is the tile's. The tile's north budgets are the top's plus the north band's buffer and wires at SS.
 
-The band buffer's delay comes from the RVT Liberty at SS with a BUFx2 driving the input, as the specification's neighbour does. It is 28 ps into 1 fF and 37 ps into 4 fF. An input buffer drives about 2 um of M5 and the tile pin (about 1.5 fF, 30 ps), and an output buffer drives the neighbour's 4 fF (37 ps). With the 5% late derate and a few picoseconds for the wires and slopes, we allow 40 ps on inputs and 45 ps on outputs.
+The band buffer's delay comes from the RVT Liberty at SS with a BUFx2 driving the input, as the specification's neighbour does. It is 28 ps into 1 fF and 37 ps into 4 fF. An input buffer drives about 2 um of M5 and the tile pin (about 1.5 fF, 30 ps), and an output buffer drives the neighbour's 4 fF (37 ps). With the 5% late derate and a few picoseconds for the wires and slopes, the budget allows 40 ps on inputs and 45 ps on outputs.
 
 =======================  ==================  ==================  ===========================================
 Ports                    Top                 Tile                Derivation

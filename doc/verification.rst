@@ -159,7 +159,7 @@ The cases ``reset_x_tile_noreset`` and ``reset_x_top_noreset`` skip the reset. T
 Formal checks
 -------------
 
-Five control mutants survive the top runs (see Mutants below). We use formal checks to show that none of them can change an output under the inputs that the specification allows, and to prove the search engine's shadow registers of ``count``. The checks run in SymbiYosys on the RTL as yosys reads it through ``read_slang``. Most of them prove with ABC's ``pdr``, after ``scorr`` in the bus and crossing checks. The search miter uses k-induction in yices instead.
+Five control mutants survive the top runs (see Mutants below). Formal checks show that none of them can change an output under the inputs that the specification allows, and prove the search engine's shadow registers of ``count``. The checks run in SymbiYosys on the RTL as yosys reads it through ``read_slang``. Most of them prove with ABC's ``pdr``, after ``scorr`` in the bus and crossing checks. The search miter uses k-induction in yices instead.
 
 ``make formal`` runs ``tests/formal/run.sh``. It runs three checks at a time on cores 12 to 14, and ``FORMAL_CPUS`` can name other cores. Each check runs in its own folder ``build/formal/FILE_TASK`` with a limit of 900 s, and ``build/formal/summary.txt`` lists every result with its time. A proof counts only when its result is PASS.
 
@@ -318,7 +318,7 @@ The testbenches do not exercise scan shift, which has its own simulation. ``snp_
 Mutants
 ^^^^^^^
 
-Against the mutants that signoff draws from the RTL, the top runs catch 30 of 30 over all modules and 15 of 20 in control logic (``signoff run signoff/rxeq.toml --only lock,design,bench,mutants``, commit 92be69e, 1,067 s for the mutants). The five control mutants that survive change no output under any input sequence that the specification allows, so we plan no run for them. The formal checks (Formal checks above) prove why, and each mutant fails at least one of them. The table gives, for each survivor, the checks that prove it unobservable and the bad cases that fail on it.
+Against the mutants that signoff draws from the RTL, the top runs catch 30 of 30 over all modules and 15 of 20 in control logic (``signoff run signoff/rxeq.toml --only lock,design,bench,mutants``, commit 92be69e, 1,067 s for the mutants). The five control mutants that survive change no output under any input sequence that the specification allows, so the plan has no run for them. The formal checks (Formal checks above) prove why, and each mutant fails at least one of them. The table gives, for each survivor, the checks that prove it unobservable and the bad cases that fail on it.
 
 ========================  ==============================================================  ================================  ================================
 Survivor                  Why no run catches it                                           Proved unobservable by            Bad cases that fail
@@ -348,4 +348,4 @@ Survivor                  Why no run catches it                                 
                           is taken at the first read's grant.
 ========================  ==============================================================  ================================  ================================
 
-Survivors 90 and 99 would show with a bridge access within four cycles of a DSP reset, or with a DSP reset of three cycles, which an ``rst_n`` pulse shorter than its minimum could give. The specification gives no behaviour for that, so we do not test it. The bad cases ``shadow_station5_early`` and ``shadow_station13_short`` show the difference that the checks would then see.
+Survivors 90 and 99 would show with a bridge access within four cycles of a DSP reset, or with a DSP reset of three cycles, which an ``rst_n`` pulse shorter than its minimum could give. The specification gives no behaviour for that, so it is not tested. The bad cases ``shadow_station5_early`` and ``shadow_station13_short`` show the difference that the checks would then see.

@@ -258,7 +258,7 @@ before the ECO), and the ECO packed 100 to 140 more over each of lanes 8 to
 11, above the search engine. Why the ECO's buffers gather over those four
 lanes was not looked into.
 
-We tried a third ECO round that treated the top row as blocked. It moved
+A third ECO round that treated the top row as blocked was tried. It moved
 the 589 cells found there into the band's lower rows under a placement
 blockage (largest move 22.9 um, 3% more wire length), and repair raised hold
 to the flow's 10 ps margin on the way (92 more hold buffers). Global route of
@@ -270,9 +270,10 @@ top. The drop stays open (``signoff/pending``, row ``rxeq:ir``).
 The cause is in the grid, and the fix belongs there. A VDD rail that carries
 cells must reach a strap over every tile. Either the band's top row gets no
 cells (a blockage from the floorplan on, so that the flow's own repair does
-not use it either), or the top rail is tied down to the rail below it on M3
-between the straps, as the tile's edge rails are. Both need the top rebuilt
-from the floorplan, which did not fit in this session.
+not use it either), or the top rail is tied down on M3 to the VDD rail below
+it, which has a stack at every M7 strap. The second needs no new placement
+and no new routing of signal nets if the ties go on tracks that routing left
+free; it is the ECO's last stage now (section North band rail ties).
 
 Wall time of the stages, on 6 to 8 cores of this machine:
 

@@ -21,7 +21,7 @@ top's own DSP flops (2,875 sinks) move to the nearest chain's output. The tree
 builder then gets only the eight local nets, the search engine's gated net and
 ``clk_mgmt`` (``-clk_nets``), so the trunk is left as placed.
 
-We took the fences out before the tree. The flow legalizes the tree's buffers
+The fences were taken out before the tree. The flow legalizes the tree's buffers
 before any hook can add them to a group, and the detailed placer keeps every
 cell that is not a member out of a fence, exclusive or inclusive::
 
@@ -101,7 +101,7 @@ strip, counted in 50 um columns of the built tree's database, showed why:
 the columns from 250 to 700 um were at 59 to 68% with 4,485 of the hold
 buffers, and the rest of the strip at 4 to 18%.
 
-We made three changes, all judged in one run:
+Three changes were made, all judged in one run:
 
 * The search engine's gate is balanced as described above.
 * Every fence is filled to 0.4 of its area in place of 0.5, and
@@ -128,8 +128,8 @@ Gate fix, density 0.42, adjustments    29,432       19,422        16,113        
 The current run has less than half the first run's overflow, but it levels
 off well short of zero. What is left sits at 350 to 450 um and 550 to 650 um,
 the two halves of the search engine, and two thirds of it is nets pushed up
-over the tiles. At the 25th iteration it was 16,561, and we stopped the
-run there.
+over the tiles. At the 25th iteration it was 16,561, and the run was
+stopped there.
 
 =================================  ==================  ==================
 Figure at SS                       First run           Current run

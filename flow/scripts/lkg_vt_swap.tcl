@@ -127,7 +127,8 @@ proc lkg_output_slew {inst} {
     if {[get_property $pin direction] ne "output"} continue
     set worst [expr {max($worst, [get_property $pin slew_max])}]
     set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} continue
+    # An unconnected output gives "NULL", which get_pins would look up by name
+    if {$net in {"" NULL}} continue
     foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
       set worst [expr {max($worst, [get_property $load slew_max])}]
     }
