@@ -143,12 +143,14 @@ The block has one supply, VDD and VSS, on a single voltage domain. Its supply pi
 Layer       Shapes                                        Role
 ==========  ============================================  ============================================
 M1, M2      rails, 0.018 um, on every 0.27 um row         cells of the strip and the north band
+M3          ties, 0.018 um wide, 0.57 um long, at least   join the north band's top VDD rail to the
+            0.5 um apart, 34 to 77 over each tile         VDD rail below it, over the tiles
 M7          straps 0.544 um wide at 10.8 um pitch         joins the strip rails and the tiles' M6
 M8          straps 1.6 um wide at 10.8 um pitch           mesh
 M9          straps 1.6 um wide at 10.8 um pitch           mesh, fed from the bumps
 ==========  ============================================  ============================================
 
-The block is to be fed from bumps above it, each rail on a 50 um grid, VDD from (25, 25) um and VSS from (50, 50) um, offset from one another by 25 um in x and y. Each bump is taken as a 16 um pad over the M9 straps of its rail, and the block's sign-off drop analysis feeds the grid there (80 VDD and 60 VSS bumps). The static drop allowed is 3% of the supply on each rail, of which the tile takes 1% and the top's grid 2%. Measured: 0.36% in the tile (VSS, tile sign-off run). The top's grid misses its share on VDD, 4.6% in the north band's top row over lanes 8 to 11 (run ``rxeq``). That row's rail lies under the lane pins and is fed only in the channels between the tiles, and the hold buffers placed in it draw too much. Elsewhere the top's drop was 0.89% before its ECO.
+The block is to be fed from bumps above it, each rail on a 50 um grid, VDD from (25, 25) um and VSS from (50, 50) um, offset from one another by 25 um in x and y. Each bump is taken as a 16 um pad over the M9 straps of its rail, and the block's sign-off drop analysis feeds the grid there (80 VDD and 60 VSS bumps). The static drop allowed is 3% of the supply on each rail, of which the tile takes 1% and the top's grid 2%. Measured: 0.36% in the tile (VSS, tile sign-off run), and 0.74% on VDD and 0.95% on VSS in the top's grid (run ``rxeq``). The north band's top VDD rail lies under the lane pins, so the grid has no via stack on it over a tile. M3 ties join it to the VDD rail below, which has one at every M7 strap. Without them that rail was fed only in the channels between the tiles, and the drop was 4.6%.
 
 Scan
 ----

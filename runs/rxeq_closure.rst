@@ -379,3 +379,45 @@ the flat names, which OpenSTA reads as hierarchy. The target now writes it
 with '/' and escaped slashes, as flat timing does, and ``check_views.py``
 then passes on every view (tile and top LEF against the pin-order file, both
 SDC modes, Liberty at TT, netlists with SPEF at SS and FF).
+
+North band rail ties
+--------------------
+
+The top's VDD drop (section above) comes from the band's top VDD rail, which
+has no via stack over a tile. ``flow/scripts/top_rail_ties.py`` is now the
+last stage of ``flow/rxeq/run.sh eco``, after the ECO rounds and before the
+final report and GDS. It joins that rail to the VDD rail one row pair below
+(y = 184.95 um), which has a stack at every M7 strap, with a minimum-width M3
+strap and a VIA23 at each end. A strap goes only on an M3 track where no M3
+shape of another net comes within one track over its length plus 60 nm, and
+no V2 cut within 60 nm of either via, and straps stand at least 0.5 um apart.
+No cell moves and no signal net is rerouted, and the netlist is unchanged.
+On the routed top of the ECO::
+
+    rail ties: lane  8,  46 straps from 184.950 to 185.490 um
+    rail ties: lane  9,  34 straps from 184.950 to 185.490 um
+    rail ties: lane 10,  41 straps from 184.950 to 185.490 um
+    rail ties: lane 11,  37 straps from 184.950 to 185.490 um
+    rail ties: 1021 straps, fewest on a lane 34
+
+Lanes 8 to 11, where the ECO's hold buffers crowd the top row, have the
+fewest free tracks; the other lanes have 69 to 77. The stage fails when a
+lane gets fewer than 20 straps, or when the database already has straps. Run
+again on its own output it stopped with an error, as it should::
+
+    SystemExit: rail ties: VDD already has single VIA23 cuts in the band
+
+It ran on the ECO's last round with ``RXEQ_ECO_ROUNDS=0 flow/rxeq/run.sh
+eco``, which runs only the ties, the report and the GDS (9 s for the ties, 4
+minutes in all). Sign-off's ir check on the tied top:
+
+==========================  ==============  ==============
+Static drop (sign-off)      Before ties     With ties
+==========================  ==============  ==============
+VDD                         4.60%           0.74%
+VSS                         0.95%           0.95%
+==========================  ==============  ==============
+
+The first run of the tied top was stopped after its ir check, since the
+pending rows ``rxeq:ir`` and ``rxeq-lkg:ir`` then failed with nothing under
+them. They were removed, and the top was signed off again (next section).
