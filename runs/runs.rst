@@ -65,6 +65,8 @@ Band nets renamed, capacitance x1.12 at GRT    GRT         +15.7     0.0        
 Same, routed, sign-off's SPEF before the ECO   GDS         +4.4      0.0          -22.2           0         0       n/a
 Same, two ECO rounds, sign-off (rxeq)          GDS         +24.7     0.0          +5.0 (FF)       0         0       4,751 um2
 Leakage recovery, sign-off (rxeq-lkg)          GDS         +5.0      0.0          +8.7            0         0       4,751 um2
+North band rail ties, sign-off (rxeq)          GDS         +24.7     0.0          +5.0 (FF)       0         0       4,751 um2
+Same, leakage recovery, sign-off (rxeq-lkg)    GDS         +5.0      0.0          +8.7            0         0       4,751 um2
 =============================================  ==========  ========  ===========  ==============  ========  ======  ===================
 
 The runs are described in ``runs/rxeq_place.rst`` (placement) and

@@ -421,3 +421,39 @@ VSS                         0.95%           0.95%
 The first run of the tied top was stopped after its ir check, since the
 pending rows ``rxeq:ir`` and ``rxeq-lkg:ir`` then failed with nothing under
 them. They were removed, and the top was signed off again (next section).
+
+Sign-off of the tied top and its recovery
+-----------------------------------------
+
+``signoff run signoff/rxeq.toml -j 8 --record`` on the tied top (run
+``rxeq``, 71 minutes on 8 cores, of which DRC took 3,521 s)::
+
+    PASS  slack        30 of 30 items passed, 146 s
+    PASS  ir           2 of 2 items passed, 677 s
+    PASS  lvs          7 of 7 items passed, 918 s
+    PASS  drc          3 of 3 items passed, 3521 s
+            note: the deck ran on 388 of the die's 1938 windows; --seed draws others
+    SIGNOFF PASS rxeq: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures equal the earlier run's in ``runs/signoff.csv`` (setup +24.7 ps,
+hold +5.0 ps, 280.9 mW), so the record did not change. Flat timing on its
+outputs gives the same four lines as in Clock balance of the rebuilt top,
+with no object left unfound, and the scan shift passes all eight chains on
+its netlist. ``scripts/check_vt.py`` and ``scripts/count_cells.py`` give the
+same figures as before, since the ties add no cell.
+
+``make lkg-top LKG_CPUS=8-14 LKG_THREADS=6 SIGNOFF_ARGS="-j 7 --record"``
+then ran the leakage recovery on the tied top. It swapped the same 12,523
+cells (RVT 96.5%, SLVT 0.0%, wiring unchanged) in 61 minutes with its
+extraction, report and GDS, and its sign-off run took 69 minutes (DRC
+4,135 s on 7 cores)::
+
+    PASS  ir           2 of 2 items passed, 620 s
+    PASS  frozen       24 of 24 items passed, 195 s
+    PASS  drc          3 of 3 items passed, 4135 s
+    PASS  goals        9 of 9 items passed, 0 s
+    SIGNOFF PASS rxeq-lkg: 30 passed; not applicable: antenna, rebuilt, faults, record
+    check_vt (recovered): PASS
+
+Setup is +5.0 ps at SS and hold +8.7 ps, total power 275.3 mW at TT and the
+leakage of the top's own cells 7.98 uW, as in the earlier recovery.

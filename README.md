@@ -6,7 +6,7 @@ RXEQ is the DSP receive equalizer of a 16-lane 25.78 Gb/s NRZ backplane transcei
 
 **RTL freeze:** the RTL is frozen at commit d7066d3 (`FLOAT_TAPS` = 2). The outline, 1014.768 um x 185.6 um (5.47:1), is derived in the specification (Die and channels). It replaces the first outline (956.448 um x 172.640 um), whose 13.5 um strip did not route (design review R4-1). Later RTL changes need a reason from a report, a review or a failing test.
 
-**Status: not signed off.** `make signoff` was run on a clean checkout at commit 92be69e, and the top was rebuilt from global placement with the fixes made since (commit 6f34c53 and later, run records Rebuild with the band fix). The tile gives SIGNOFF PASS (setup +31.7 ps at SS, hold +10.0 ps at FF, run `rxeq_tile` in `runs/signoff.csv`), and so does its leakage-recovery ECO (run `rxeq_tile-lkg`). The top's sign-off run passes 28 checks, among them slack (setup +24.7 ps at SS, hold +5.0 ps at FF), electrical, structure, equivalence, RTL equivalence, crossings, DRC and LVS (run `rxeq`). It fails the static IR drop on VDD, 4.6% against 2%, in the north band's top row over lanes 8 to 11. That rail lies under the lane pins and the grid feeds it only between the tiles, so the fix needs a grid or floorplan change and a rebuild of the top (Open items). Flat timing of the routed top with its tiles, the scan shift simulation and the Vt check pass on the same netlists. The top's leakage-recovery ECO (12,523 swaps to RVT) passes 29 checks with setup +5.0 ps and hold +8.7 ps, and is open on the same IR drop (run `rxeq-lkg`). The hand-off views were written from the recovered databases and read back (`make handoff`). Release 1.0 is not stated, because the IR drop is open.
+**Status: signed off at both levels, release runs pending (see Release 1.0 below).** The tile gives SIGNOFF PASS (setup +31.7 ps at SS, hold +10.0 ps at FF, run `rxeq_tile` in `runs/signoff.csv`), and so does its leakage-recovery ECO (run `rxeq_tile-lkg`). The top gives SIGNOFF PASS with 29 checks passed (run `rxeq`): setup +24.7 ps at SS, hold +5.0 ps at FF, electrical, structure, equivalence, RTL equivalence, crossings, static IR drop (VDD 0.74%, VSS 0.95% against 2%), DRC and LVS. The top's IR drop was closed by the north band's rail ties, the last stage of the top's ECO (`flow/scripts/top_rail_ties.py`, run records North band rail ties). The top's leakage-recovery ECO (12,523 swaps to RVT) gives SIGNOFF PASS with 30 checks passed, setup +5.0 ps and hold +8.7 ps (run `rxeq-lkg`). Flat timing of the routed top with its tiles, the scan shift simulation and the Vt check pass on the sign-off netlists. `make handoff` writes the hand-off views from the recovered databases and reads them back. `make signoff` from a clean checkout was last run at commit 92be69e; the top has been rebuilt since by the same scripts, stage by stage (Open items).
 
 Leakage at TT on the sign-off workload, before and after the recovery:
 
@@ -35,7 +35,7 @@ Leakage at TT on the sign-off workload, before and after the recovery:
 | SLVT at most 35% per level | tile 0.0% (RVT 76.0%), top 0.2% (RVT 62.9%), routed netlists before recovery | `scripts/check_vt.py` on both sign-off netlists |
 | Scan: eight chains through every tile and the top | 8 chains of 7,960 to 7,977 flops through all sixteen tiles, with 22 lockup latches each; the shift simulation passes on the routed netlists of both levels | `tests/scan/run.sh` on both sign-off netlists |
 | RVT at least 30% after recovery | tile 97.6% RVT, 0.0% SLVT; top 96.6% RVT, 0.0% SLVT (62.9% and 0.2% before) | sign-off runs `rxeq_tile-lkg` and `rxeq-lkg`, `scripts/check_vt.py --recovered` on their netlists |
-| Static IR drop: 1% tile, 2% top | tile 0.36% on VSS; top missed, VDD 4.6% in the band's top row (0.89% before the ECO) | sign-off runs `rxeq_tile` and `rxeq`, and a run of ir on the top before its ECO |
+| Static IR drop: 1% tile, 2% top | tile 0.36% on VSS; top 0.74% on VDD and 0.95% on VSS with the north band's rail ties (4.6% on VDD without them) | sign-off runs `rxeq_tile` and `rxeq` |
 | Power | tile 16.8 mW at TT on the workload; block 280.9 mW with its sixteen tiles, of which the top's own cells take 12.8 mW | sign-off runs `rxeq_tile` and `rxeq` |
 | DRC and LVS | tile clean (0 markers beyond stock, LVS clean); top with the tiles merged clean on the deck's 388 sampled windows, LVS traced | sign-off runs `rxeq_tile` and `rxeq` |
 | Coverage 90% lines and branches | tile 100% / 100%, top 98.5% / 97.4% | tile: `signoff --only coverage`, commit f1efff8; top: sign-off run `rxeq` |
@@ -74,7 +74,9 @@ The project needs the tools installed on the `chip` machine: `signoff` (the sign
 
 ## Open items
 
-- Static IR drop of the top. The VDD rail of the north band's top row lies under the lane pins on M5, so the grid has no via stack on it over a tile and feeds it only in the channels, 63.5 um apart. The flow's hold repair and the ECO put hold buffers there, up to 140 a lane over lanes 8 to 11, and the drop reaches 4.6% against the top's 2%. Before the ECO it was 0.89%. An ECO round that moved those cells out did not get through global route in 40 minutes and was stopped (runs/rxeq_closure.rst). The fix is a blockage over that row from the floorplan on, or M3 ties from the top rail to the rail below as in the tile, and a rebuild of the top.
+- The top's DRC runs the deck on 388 of the die's 1,938 windows of 10 um, drawn by sign-off. The other windows, and among them possibly some of the north band's rail ties, were not checked.
+- `make signoff` from a clean checkout was last run at commit 92be69e. The top was rebuilt since then from global placement by `flow/rxeq/run.sh`, and its ECO, rail ties and leakage recovery ran through the same scripts and targets that `make signoff` calls, but not in one `make signoff` from an empty `build/`.
+- Why the ECO's hold buffers gather in the north band over lanes 8 to 11 was not looked into. The rail ties leave fewer free tracks there (34 to 46 ties a lane, against 69 to 77 elsewhere).
 - The RTL equivalence check of the top proves all but 78 of 20,223 compare points. Those 78 (`u_search.agreements`) rest on 20,000 random cycles, as sign-off notes.
 - The five top mutants that survive are proved unobservable by the formal checks, which have known weaknesses of their own (verification plan, Known weaknesses).
 - The four-state reset check does not catch a register-bank clock gate without its reset term, because Icarus clocks the reset in through an unknown enable. The tile bench's reset runs catch that fault.
