@@ -1,7 +1,7 @@
 RXEQ specification
 ==================
 
-RXEQ is the DSP receive equalizer of a 16-lane backplane transceiver. Every lane carries NRZ at 25.78125 GBd, and its ADC delivers 32 six-bit samples per cycle of the 805.664 MHz DSP clock. A lane tile equalizes one lane with a three-tap FFE, a DFE whose first tap is loop-unrolled, floating taps that cancel reflections 96 to 351 UI back, sign-sign LMS adaptation and a Mueller-Müller timing loop. The control top holds the configuration endpoint on the 200 MHz management clock, the register bus to the tiles and a reflection search that moves the floating taps. The block is built in ASAP7 with OpenROAD-flow-scripts and our own floorplan, grid, clock, scan and repair scripts. It contains no macros.
+RXEQ is the DSP receive equalizer of a 16-lane backplane transceiver. Every lane carries NRZ at 25.78125 GBd, and its ADC delivers 32 six-bit samples per cycle of the 805.664 MHz DSP clock. A lane tile equalizes one lane with a three-tap FFE, a DFE whose first tap is loop-unrolled, floating taps that cancel reflections 96 to 351 UI back, sign-sign LMS adaptation and a Mueller-Müller timing loop. The control top holds the configuration endpoint on the 200 MHz management clock, the register bus to the tiles and a reflection search that moves the floating taps. The block is built in ASAP7 with OpenROAD-flow-scripts and the project's own floorplan, grid, clock, scan, repair and ECO scripts. It contains no macros.
 
 The ports, registers and exact arithmetic are in the RXEQ interface specification. This document gives the structure, the floorplan, the clocks and the budgets, and derives the main sizes.
 

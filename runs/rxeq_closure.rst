@@ -457,3 +457,24 @@ extraction, report and GDS, and its sign-off run took 69 minutes (DRC
 
 Setup is +5.0 ps at SS and hold +8.7 ps, total power 275.3 mW at TT and the
 leakage of the top's own cells 7.98 uW, as in the earlier recovery.
+
+Release runs
+------------
+
+Each configuration was run once more with the release bars (``signoff run
+CONFIG --release``), which leave nothing open and compare the run's figures
+with ``runs/signoff.csv``. The databases are those of the runs above; the
+two tile runs came first, while the top's ECO and recovery were redone with
+the ties.
+
+==========================  ===================  ============  =========================================
+Configuration               Cores                DRC           Verdict
+==========================  ===================  ============  =========================================
+``rxeq_tile.toml``          4                    856 s         SIGNOFF PASS rxeq_tile: 28 passed
+``rxeq_tile_lkg.toml``      4                    844 s         SIGNOFF PASS rxeq_tile-lkg: 29 passed
+``rxeq.toml``               8                    3,747 s       SIGNOFF PASS rxeq: 30 passed
+``rxeq_lkg.toml``           7                    4,179 s       SIGNOFF PASS rxeq-lkg: 31 passed
+==========================  ===================  ============  =========================================
+
+The record check, which a run with ``--record`` leaves out, is the one more
+check that passes in each release run of the top.

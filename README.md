@@ -1,12 +1,12 @@
 # RXEQ
 
-RXEQ is the DSP receive equalizer of a 16-lane 25.78 Gb/s NRZ backplane transceiver, in ASAP7 at 805.664 MHz. Each of sixteen hardened lane tiles takes 32 six-bit ADC samples per cycle and returns 32 decisions and an 8-bit phase-interpolator code, using a three-tap FFE, a loop-unrolled DFE, floating taps for reflections 96 to 351 UI back, sign-sign LMS adaptation and a Mueller-Müller timing loop. A control top holds the configuration endpoint on a 200 MHz management clock, the register bus to the tiles and a reflection search that places the floating taps. The design is written in SystemVerilog and implemented with OpenROAD-flow-scripts and our own floorplan, grid, clock, scan and repair scripts.
+RXEQ is the DSP receive equalizer of a 16-lane 25.78 Gb/s NRZ backplane transceiver, in ASAP7 at 805.664 MHz. Each of sixteen hardened lane tiles takes 32 six-bit ADC samples per cycle and returns 32 decisions and an 8-bit phase-interpolator code, using a three-tap FFE, a loop-unrolled DFE, floating taps for reflections 96 to 351 UI back, sign-sign LMS adaptation and a Mueller-Müller timing loop. A control top holds the configuration endpoint on a 200 MHz management clock, the register bus to the tiles and a reflection search that places the floating taps. The design is written in SystemVerilog and implemented with OpenROAD-flow-scripts and the project's own floorplan, grid, clock, scan, repair and ECO scripts.
 
 ![Routed top: sixteen tiles along the north edge, the control strip below](runs/rxeq_route.png)
 
 **RTL freeze:** the RTL is frozen at commit d7066d3 (`FLOAT_TAPS` = 2). The outline, 1014.768 um x 185.6 um (5.47:1), is derived in the specification (Die and channels). It replaces the first outline (956.448 um x 172.640 um), whose 13.5 um strip did not route (design review R4-1). Later RTL changes need a reason from a report, a review or a failing test.
 
-**Status: signed off at both levels, release runs pending (see Release 1.0 below).** The tile gives SIGNOFF PASS (setup +31.7 ps at SS, hold +10.0 ps at FF, run `rxeq_tile` in `runs/signoff.csv`), and so does its leakage-recovery ECO (run `rxeq_tile-lkg`). The top gives SIGNOFF PASS with 29 checks passed (run `rxeq`): setup +24.7 ps at SS, hold +5.0 ps at FF, electrical, structure, equivalence, RTL equivalence, crossings, static IR drop (VDD 0.74%, VSS 0.95% against 2%), DRC and LVS. The top's IR drop was closed by the north band's rail ties, the last stage of the top's ECO (`flow/scripts/top_rail_ties.py`, run records North band rail ties). The top's leakage-recovery ECO (12,523 swaps to RVT) gives SIGNOFF PASS with 30 checks passed, setup +5.0 ps and hold +8.7 ps (run `rxeq-lkg`). Flat timing of the routed top with its tiles, the scan shift simulation and the Vt check pass on the sign-off netlists. `make handoff` writes the hand-off views from the recovered databases and reads them back. `make signoff` from a clean checkout was last run at commit 92be69e; the top has been rebuilt since by the same scripts, stage by stage (Open items).
+**Status: release 1.0, signed off at both levels before and after leakage recovery (Release 1.0 below).** The tile gives SIGNOFF PASS (setup +31.7 ps at SS, hold +10.0 ps at FF, run `rxeq_tile` in `runs/signoff.csv`), and so does its leakage-recovery ECO (run `rxeq_tile-lkg`). The top gives SIGNOFF PASS with 29 checks passed (run `rxeq`): setup +24.7 ps at SS, hold +5.0 ps at FF, electrical, structure, equivalence, RTL equivalence, crossings, static IR drop (VDD 0.74%, VSS 0.95% against 2%), DRC and LVS. The top's IR drop was closed by the north band's rail ties, the last stage of the top's ECO (`flow/scripts/top_rail_ties.py`, run records North band rail ties). The top's leakage-recovery ECO (12,523 swaps to RVT) gives SIGNOFF PASS with 30 checks passed, setup +5.0 ps and hold +8.7 ps (run `rxeq-lkg`). Flat timing of the routed top with its tiles, the scan shift simulation and the Vt check pass on the sign-off netlists. `make handoff` writes the hand-off views from the recovered databases and reads them back. `make signoff` from a clean checkout was last run at commit 92be69e; the top has been rebuilt since by the same scripts, stage by stage (Open items).
 
 Leakage at TT on the sign-off workload, before and after the recovery:
 
@@ -15,6 +15,19 @@ Leakage at TT on the sign-off workload, before and after the recovery:
 | Tile | 17.4 uW | 5.41 uW | `rxeq_tile`, `rxeq_tile-lkg` |
 | Top's own cells | 28.9 uW | 7.98 uW | `rxeq`, `rxeq-lkg` |
 | Block (sixteen tiles and the top) | 307 uW | 94.5 uW | sum of the rows above |
+
+## Release 1.0
+
+Release 1.0 is commit c4ad91c: the release runs below judged the databases that the scripts of that commit build, and the commits after it change documents only. Each level and each leakage-recovery configuration gave SIGNOFF PASS under the release bars (`signoff run ... --release`), which also compare the figures with `runs/signoff.csv`:
+
+| Configuration | Release run | Verdict |
+|---|---|---|
+| `signoff/rxeq_tile.toml` | `rxeq_tile` | SIGNOFF PASS, 28 passed |
+| `signoff/rxeq_tile_lkg.toml` | `rxeq_tile-lkg` | SIGNOFF PASS, 29 passed |
+| `signoff/rxeq.toml` | `rxeq` | SIGNOFF PASS, 30 passed |
+| `signoff/rxeq_lkg.toml` | `rxeq-lkg` | SIGNOFF PASS, 31 passed |
+
+The hand-off views come from `make handoff` on the recovered databases (integration guide, Views). What the release does not cover is under Open items.
 
 ## Targets and results
 
@@ -51,7 +64,7 @@ The project needs the tools installed on the `chip` machine: `signoff` (the sign
 | `make cases` | regenerates every vector file in `tests/cases` from the model |
 | `make model-test` | the model's own tests |
 | `make tile`, `make views`, `make top` | the flows: tile to GDS, the tile's hand-off views, the top |
-| `make signoff` | rebuilds every level from a clean checkout and runs `signoff`, our own checks and the leakage recovery |
+| `make signoff` | rebuilds every level from a clean checkout and runs `signoff`, the project's own checks and the leakage recovery |
 | `make formal` | the formal checks of the control top and their bad cases (`tests/formal/run.sh`) |
 | `make lkg-tile`, `make lkg-top` | the leakage-recovery ECO of each level on its closed database, with its sign-off run and the Vt check (`make signoff` runs both) |
 | `make handoff` | the hand-off views of both levels from the recovered databases, read back by `scripts/check_views.py` |
@@ -68,7 +81,7 @@ The project needs the tools installed on the `chip` machine: `signoff` (the sign
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS configurations, hook scripts and the pin-order file |
 | `signoff/` | sign-off configuration of each level, locked limits and the pending list |
-| `scripts/` | our own checks and the CI sequence |
+| `scripts/` | the project's own checks and the CI sequence |
 | `doc/` | specification, interface specification, design review, verification plan, model |
 | `runs/` | run records and layout pictures |
 
