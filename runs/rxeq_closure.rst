@@ -478,3 +478,9 @@ Configuration               Cores                DRC           Verdict
 
 The record check, which a run with ``--record`` leaves out, is the one more
 check that passes in each release run of the top.
+
+The top's recovery ran with the leakage swap script as it was before commit
+bc4af57, which stops it looking up the net 'NULL' of an unconnected output
+by name (276 STA-0101 warnings). That lookup found nothing, so the same swaps
+are expected from the script as committed; a rerun has not been made to show
+it.
