@@ -484,3 +484,12 @@ bc4af57, which stops it looking up the net 'NULL' of an unconnected output
 by name (276 STA-0101 warnings). That lookup found nothing, so the same swaps
 are expected from the script as committed; a rerun has not been made to show
 it.
+
+``make handoff`` then ran end to end on the recovered databases of the tied
+top, its two checks that each sign-off run read the same database included,
+and ``scripts/check_views.py`` passed on every view::
+
+    ok    top LEF: 3712 north pins in pin-order file order, west to east
+    ok    top SS with rxeq_SS.spef and the func SDC: every loaded net annotated (210 drivers without parasitics, all without loads)
+          worst setup 5.0 ps, hold 10.6 ps (for information)
+    check_views: PASS
