@@ -64,7 +64,7 @@ The project needs the tools installed on the `chip` machine: `signoff` (the sign
 | `make cases` | regenerates every vector file in `tests/cases` from the model |
 | `make model-test` | the model's own tests |
 | `make tile`, `make views`, `make top` | the flows: tile to GDS, the tile's hand-off views, the top |
-| `make signoff` | rebuilds every level from a clean checkout and runs `signoff`, the project's own checks and the leakage recovery |
+| `make signoff` | rebuilds every level from a clean checkout and runs `signoff`, the project's own checks and the leakage recovery; `SIGNOFF_ARGS="-j 8"` passes options to each sign-off run |
 | `make formal` | the formal checks of the control top and their bad cases (`tests/formal/run.sh`) |
 | `make lkg-tile`, `make lkg-top` | the leakage-recovery ECO of each level on its closed database, with its sign-off run and the Vt check (`make signoff` runs both) |
 | `make handoff` | the hand-off views of both levels from the recovered databases, read back by `scripts/check_views.py` |
