@@ -216,6 +216,6 @@ Limits of the sign-off
 
 Both levels and both leakage recoveries give SIGNOFF PASS (runs ``rxeq_tile``, ``rxeq_tile-lkg``, ``rxeq`` and ``rxeq-lkg``). What the block's sign-off leaves out is listed here; the README's open items are kept up to date.
 
-* The top's DRC runs the deck on 388 of the die's 1,938 windows of 10 um, drawn by sign-off. The other windows were not checked.
+* The top's DRC runs the deck on 388 of the die's 1,938 windows of 10 um, drawn by sign-off. Three more draws with other seeds passed too; they may overlap, and the remaining windows were not checked.
 * The RTL equivalence of the top rests on 20,000 random cycles for 78 of its 20,223 compare points (``u_search.agreements``).
 * The views in this guide's table are written by ``make handoff`` from the recovered databases, after a check that each level's sign-off run read the same database, and read back by ``scripts/check_views.py``.

@@ -493,3 +493,10 @@ and ``scripts/check_views.py`` passed on every view::
     ok    top SS with rxeq_SS.spef and the func SDC: every loaded net annotated (210 drivers without parasitics, all without loads)
           worst setup 5.0 ps, hold 10.6 ps (for information)
     check_views: PASS
+
+Since the deck runs on a sample of 388 of the die's 1,938 windows, three more
+draws were run on the databases with the ties (``--only drc``, so no
+sign-off): seed 2 on the tied top (2,914 s on 8 cores), seed 3 on its
+recovery (3,157 s on 7 cores) and seed 4 on the tied top. All three passed
+with no marker outside the rules that stock blocks break. The draws may
+overlap, so they do not add up to a full check of the die.
