@@ -500,3 +500,64 @@ sign-off): seed 2 on the tied top (2,914 s on 8 cores), seed 3 on its
 recovery (3,157 s on 7 cores) and seed 4 on the tied top. All three passed
 with no marker outside the rules that stock blocks break. The draws may
 overlap, so they do not add up to a full check of the die.
+
+Later clock at lanes 8 to 11
+----------------------------
+
+The ECO puts 362 to 420 hold cells on ``adc_data`` in the band over lanes 8
+to 11, against about 210 over each other lane. ``scripts/trunk_probe.tcl``
+loads the flat session of ``scripts/flat_timing.sh`` (func, FF, outputs of
+runs ``rxeq`` and ``rxeq_tile``, the tied top) and reads the clock arrival
+at every ``clk_dsp`` trunk buffer and at each tile's clock root buffer
+(``clkbuf_regs_0_clk_dsp/A``), with the hold slack of each lane's 192
+``adc_data`` ports::
+
+    probe lane  0  root   164.4   188.4  hold    33.0    39.0
+    probe lane  7  root   172.8   197.7  hold    22.0    28.1
+    probe lane  8  root   188.6   215.1  hold    14.4    21.6
+    probe lane  9  root   191.6   218.5  hold    14.6    23.5
+    probe lane 12  root   177.7   203.2  hold    17.3    23.2
+
+The tiles are one netlist with one SPEF, and each tile adds the same 99 ps
+from its clock root to its input registers. So the clock that reaches lanes
+8 to 11 16 to 29 ps later than lanes 0 to 7, and 10 to 15 ps later than
+lanes 12 to 15, is late in the top's trunk, and the ECO pays it back with
+hold cells on those lanes' ``adc_data`` paths. Along the trunk (minimum
+arrival at FF, ps, from the driver's output to the load's input):
+
+===========================================  =======================  =======================
+Segment                                      West                     East
+===========================================  =======================  =======================
+Repeater to level-1 node                     62.8 to 74.6 (11.8)      58.1 to 83.2 (25.1)
+Level-1 node to inner level-2 node           90.4 to 110.5 (20.1)     102.2 to 129.3 (27.1)
+Level-1 node to outer level-2 node           90.4 to 107.9 (17.5)     102.2 to 120.9 (18.7)
+===========================================  =======================  =======================
+
+The inner level-2 nodes feed taps 2 and 3 (lanes 4 to 7) in the west and
+taps 4 and 5 (lanes 8 to 11) in the east; the outer ones feed taps 0 and 1
+and taps 6 and 7.
+
+The routed lengths are equal on both sides (``clk_dsp_repeater_0_17_out`` and
+``clk_dsp_repeater_0_33_out`` 127 um on M6 each, the level-1 nodes' outputs
+254 um each), so the difference is in the capacitance. In sign-off's FF
+SPEF of run ``rxeq`` (``scripts/spef_coupling.py``)::
+
+    net                                 total   ground coupling  (fF)
+    clk_dsp_repeater_0_17_out            13.6     12.0      1.5
+    clk_dsp_node_1_2_out                 31.2     24.4      6.8
+    clk_dsp_repeater_0_33_out            25.5      8.8     16.6
+        to clk_dsp_node_1_18_out            15.0
+    clk_dsp_node_1_18_out                40.2     22.6     17.6
+        to clk_dsp_repeater_0_33_out        15.0
+
+On the east side the router laid the repeater's output and the level-1
+node's output on neighbouring M6 tracks over the 127 um where both run (x =
+634 to 761 um), and the two couple by 15 fF; on the west side they lie
+apart (1.0 fF). The node's westward branch, to the level-2 node of taps 4
+and 5, is the part that runs beside the repeater's wire, which is why lanes
+8 to 11 lose most. The trunk's nets are the project's own and carry no
+non-default rule, so the router may place them on neighbouring tracks. A
+double-spacing rule on the trunk nets (as the tree builder gives its own
+root nets) would remove this coupling. It was not applied: the top is
+signed off as it is, and the hold cells cost area and the band's top-row
+supply (section North band rail ties), not timing.
