@@ -498,8 +498,14 @@ Since the deck runs on a sample of 388 of the die's 1,938 windows, three more
 draws were run on the databases with the ties (``--only drc``, so no
 sign-off): seed 2 on the tied top (2,914 s on 8 cores), seed 3 on its
 recovery (3,157 s on 7 cores) and seed 4 on the tied top. All three passed
-with no marker outside the rules that stock blocks break. The draws may
-overlap, so they do not add up to a full check of the die.
+with no marker outside the rules that stock blocks break. A fourth, seed 5
+on the recovery (``--out build/signoff/rxeq_lkg_drc_seed5``, 2,969 s on 7
+cores), passed in the same way::
+
+    PASS  drc          3 of 3 items passed, 2969 s
+            note: 305399 markers lie in 19 rules that stock blocks break too, and are not judged
+
+The draws may overlap, so they do not add up to a full check of the die.
 
 Later clock at lanes 8 to 11
 ----------------------------
