@@ -505,6 +505,12 @@ cores), passed in the same way::
     PASS  drc          3 of 3 items passed, 2969 s
             note: 305399 markers lie in 19 rules that stock blocks break too, and are not judged
 
+A fifth, seed 6 on the tied top (``--out build/signoff/rxeq_drc_seed6``,
+3,004 s on 7 cores), passed too::
+
+    PASS  drc          3 of 3 items passed, 3004 s
+            note: 302968 markers lie in 19 rules that stock blocks break too, and are not judged
+
 The draws may overlap, so they do not add up to a full check of the die.
 
 Later clock at lanes 8 to 11
