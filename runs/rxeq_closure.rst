@@ -573,3 +573,66 @@ double-spacing rule on the trunk nets (as the tree builder gives its own
 root nets) would remove this coupling. It was not applied: the top is
 signed off as it is, and the hold cells cost area and the band's top-row
 supply (section North band rail ties), not timing.
+
+make signoff from a clean checkout
+----------------------------------
+
+``make signoff SIGNOFF_ARGS="-j 8 --record" LKG_CPUS=8-14 LKG_THREADS=6`` ran
+at commit 59eb9ce in a new worktree with an empty ``build/``, under ``env -i``
+with an empty HOME and only PATH set. It started at 02:47 UTC on 2026-12-25.
+The flow stages ran on the cores that the run scripts pin (tile 0 to 7 with 8
+threads, top 8 to 13 with 6), and the sign-off runs on all cores with 8 jobs.
+
+=================================================  ==========  ==============================
+Stage                                              Time        Result
+=================================================  ==========  ==============================
+Tile, RTL to GDS                                   31 min      routed, 0 violations
+Tile ECO, report and GDS                           12 min      as in run ``rxeq_tile``
+Tile views (SS, TT, FF, one session each)          1.5 min
+Top, synthesis to GDS                              80 min      routed, 0 violations
+Top ECO (two rounds), rail ties, report and GDS    60 min      1,086 cells, 4,390 nets; 1,021 ties
+Sign-off ``rxeq_tile``                             6 min       SIGNOFF PASS, 26 passed
+Sign-off ``rxeq``                                  49 min      SIGNOFF PASS, 28 passed
+=================================================  ==========  ==============================
+
+Every database that sign-off read is the same file as the one the earlier
+runs signed off (sha256 of ``6_final.odb``: tile eco d0917afad4a1, top eco
+c4c1a6949d9f), and so were the stages in between that were compared (tile
+5_route; top 2_1_floorplan, 3_3_place_gp, 3_5_place_dp, 4_1_cts, 5_1_grt,
+5_route, 6_final of the base flow, and the ECO's pre-tie 6_1_fill). Only the
+GDS files and the synthesised netlist's source paths differ, by the time
+stamps and the checkout's folder. The tile views read by the top are the
+same files as before.
+
+Sign-off's verdicts::
+
+    SIGNOFF PASS rxeq_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rxeq: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The lock check is not applicable there because the worktree has no lock
+folder beside it (``there is no ../shared/lock, so nothing was compared``);
+in the project's own checkout ``signoff lock`` compares it, and the runs
+``rxeq_tile`` and ``rxeq`` before passed it. With ``--record`` each run
+wrote its figures to ``runs/signoff.csv``, and the file came out unchanged:
+setup +31.7 ps and hold +10.0 ps for the tile, setup +24.7 ps at SS and hold
++5.0 ps at FF for the top, IR drop 0.32% and 0.95%, power 16.8 and 280.9 mW,
+DRC 0 beyond the stock markers on both.
+
+The project's own checks that follow in ``make signoff``::
+
+    reset_x: PASS
+    PASS: 0 failed                        (check_floorplan.py, tile, --final)
+    TOP FLOORPLAN PASS: 0 faults          (check_top_floorplan.py, --chains 8)
+    check_vt (before recovery): PASS
+    scan tile: PASS
+    scan top: PASS
+    flat func SS: PASS, setup 24.7 ps (TNS 0.0), hold 4.8 ps (TNS 0.0), boundary 256.8 / 73.0 ps, 3712 north ports 357.9 / 73.0 ps
+    flat func FF: PASS, setup 348.4 ps (TNS 0.0), hold 5.0 ps (TNS 0.0), boundary 348.4 / 10.2 ps, 3712 north ports 529.9 / 14.4 ps
+    flat shift SS: PASS, setup 1160.2 ps (TNS 0.0), hold 4.8 ps (TNS 0.0), boundary 4636.2 / 73.0 ps, 3712 north ports 9116.7 / 73.0 ps
+    flat shift FF: PASS, setup 1198.2 ps (TNS 0.0), hold 5.0 ps (TNS 0.0), boundary 4727.8 / 10.2 ps, 3712 north ports 9288.8 / 14.3 ps
+
+The two floorplan checks, the Vt check, the four-state reset check and the
+scan shift of all eight chains through sixteen tiles pass, and flat timing
+gives the same four lines as on the earlier top. The sign-off runs and every
+own check of ``make signoff`` had passed 4 hours 13 minutes after the start
+(07:00 UTC).

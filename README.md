@@ -6,7 +6,7 @@ RXEQ is the DSP receive equalizer of a 16-lane 25.78 Gb/s NRZ backplane transcei
 
 **RTL freeze:** the RTL is frozen at commit d7066d3 (`FLOAT_TAPS` = 2). The outline, 1014.768 um x 185.6 um (5.47:1), is derived in the specification (Die and channels). It replaces the first outline (956.448 um x 172.640 um), whose 13.5 um strip did not route (design review R4-1). Later RTL changes need a reason from a report, a review or a failing test.
 
-**Status: release 1.0, signed off at both levels before and after leakage recovery (Release 1.0 below).** The tile gives SIGNOFF PASS (setup +31.7 ps at SS, hold +10.0 ps at FF, run `rxeq_tile` in `runs/signoff.csv`), and so does its leakage-recovery ECO (run `rxeq_tile-lkg`). The top gives SIGNOFF PASS with 29 checks passed (run `rxeq`): setup +24.7 ps at SS, hold +5.0 ps at FF, electrical, structure, equivalence, RTL equivalence, crossings, static IR drop (VDD 0.74%, VSS 0.95% against 2%), DRC and LVS. The top's IR drop was closed by the north band's rail ties, the last stage of the top's ECO (`flow/scripts/top_rail_ties.py`, run records North band rail ties). The top's leakage-recovery ECO (12,523 swaps to RVT) gives SIGNOFF PASS with 30 checks passed, setup +5.0 ps and hold +8.7 ps (run `rxeq-lkg`). Flat timing of the routed top with its tiles, the scan shift simulation and the Vt check pass on the sign-off netlists. `make handoff` writes the hand-off views from the recovered databases and reads them back. `make signoff` from a clean checkout was last run at commit 92be69e; the top has been rebuilt since by the same scripts, stage by stage (Open items).
+**Status: release 1.0, signed off at both levels before and after leakage recovery (Release 1.0 below).** The tile gives SIGNOFF PASS (setup +31.7 ps at SS, hold +10.0 ps at FF, run `rxeq_tile` in `runs/signoff.csv`), and so does its leakage-recovery ECO (run `rxeq_tile-lkg`). The top gives SIGNOFF PASS with 29 checks passed (run `rxeq`): setup +24.7 ps at SS, hold +5.0 ps at FF, electrical, structure, equivalence, RTL equivalence, crossings, static IR drop (VDD 0.74%, VSS 0.95% against 2%), DRC and LVS. The top's IR drop was closed by the north band's rail ties, the last stage of the top's ECO (`flow/scripts/top_rail_ties.py`, run records North band rail ties). The top's leakage-recovery ECO (12,523 swaps to RVT) gives SIGNOFF PASS with 30 checks passed, setup +5.0 ps and hold +8.7 ps (run `rxeq-lkg`). Flat timing of the routed top with its tiles, the scan shift simulation and the Vt check pass on the sign-off netlists. `make handoff` writes the hand-off views from the recovered databases and reads them back. `make signoff` from a clean checkout (commit 59eb9ce, empty `build/` and HOME) rebuilt both levels to the same databases, byte for byte, as the runs above signed off, and gave SIGNOFF PASS at `rxeq_tile` (26 passed) and `rxeq` (28 passed; lock not applicable outside the project's checkout) with every own check passing, 4 h 13 min after its start (run records, make signoff from a clean checkout).
 
 Leakage at TT on the sign-off workload, before and after the recovery:
 
@@ -18,7 +18,7 @@ Leakage at TT on the sign-off workload, before and after the recovery:
 
 ## Release 1.0
 
-Release 1.0 is commit c4ad91c: the release runs below judged the databases that the scripts of that commit build, and the commits after it change documents only. Each level and each leakage-recovery configuration gave SIGNOFF PASS under the release bars (`signoff run ... --release`), which also compare the figures with `runs/signoff.csv`:
+Release 1.0 is commit c4ad91c: the release runs below judged the databases that the scripts of that commit build, and the commits after it change documents and add two probe scripts (`scripts/trunk_probe.tcl`, `scripts/spef_coupling.py`) that the build does not run. Each level and each leakage-recovery configuration gave SIGNOFF PASS under the release bars (`signoff run ... --release`), which also compare the figures with `runs/signoff.csv`:
 
 | Configuration | Release run | Verdict |
 |---|---|---|
