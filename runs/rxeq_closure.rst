@@ -636,3 +636,15 @@ scan shift of all eight chains through sixteen tiles pass, and flat timing
 gives the same four lines as on the earlier top. The sign-off runs and every
 own check of ``make signoff`` had passed 4 hours 13 minutes after the start
 (07:00 UTC).
+
+``make signoff`` then went on to the leakage recovery. ``make lkg-tile``
+(cores 8 to 14, 6 threads) made the same recovered tile, byte for byte
+(sha256 of ``lkg/6_final.odb`` 874a12523f7b, as for run ``rxeq_tile-lkg``
+before), and its sign-off run passed in 41 minutes with the extraction and
+the swap rounds::
+
+    SIGNOFF PASS rxeq_tile-lkg: 27 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults, record
+    check_vt (recovered): PASS
+
+Setup is +0.1 ps at SS and hold +10.3 ps, and ``runs/signoff.csv`` again
+came out unchanged. ``make lkg-top`` started at 07:41 UTC.
