@@ -601,8 +601,9 @@ c4c1a6949d9f), and so were the stages in between that were compared (tile
 5_route; top 2_1_floorplan, 3_3_place_gp, 3_5_place_dp, 4_1_cts, 5_1_grt,
 5_route, 6_final of the base flow, and the ECO's pre-tie 6_1_fill). Only the
 GDS files and the synthesised netlist's source paths differ, by the time
-stamps and the checkout's folder. The tile views read by the top are the
-same files as before.
+stamps and the checkout's folder. The tile's views (LEF, netlist, and the
+SS, TT and FF Liberty that the top reads) are the same files as before, and
+its SPEF differs only in its date line.
 
 Sign-off's verdicts::
 
