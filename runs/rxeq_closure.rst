@@ -482,8 +482,9 @@ check that passes in each release run of the top.
 The top's recovery ran with the leakage swap script as it was before commit
 bc4af57, which stops it looking up the net 'NULL' of an unconnected output
 by name (276 STA-0101 warnings). That lookup found nothing, so the same swaps
-are expected from the script as committed; a rerun has not been made to show
-it.
+are expected from the script as committed. The clean build of ``make
+signoff`` at 59eb9ce (last section) reran it, and its recovered top is byte
+for byte the same.
 
 ``make handoff`` then ran end to end on the recovered databases of the tied
 top, its two checks that each sign-off run read the same database included,
@@ -648,4 +649,17 @@ the swap rounds::
     check_vt (recovered): PASS
 
 Setup is +0.1 ps at SS and hold +10.3 ps, and ``runs/signoff.csv`` again
-came out unchanged. ``make lkg-top`` started at 07:41 UTC.
+came out unchanged. ``make lkg-top`` started at 07:41 UTC and swapped the
+same 12,523 cells (wiring unchanged); its report and GDS were written at
+08:24 UTC. The recovered top is byte for byte the one that run ``rxeq-lkg``
+signed off (sha256 of ``lkg/6_final.odb`` 296e92d29a60, and the same
+netlist and DEF). This run used the leakage swap script as committed, with
+the fix for the net 'NULL' lookup, so the fix is now shown to leave the
+swaps as they were (section Release runs).
+
+The recovered top's own sign-off run in ``make signoff`` had passed its
+first checks (slack 30 of 30 among them) when the session's time for runs
+ran out, and it was stopped there, so the exit status of the whole target
+is not on record. Its wall time to that point was 5 hours 40 minutes; the
+recovered top's sign-off run took 69 minutes before, which puts a full
+``make signoff`` at about 7 hours on this machine.

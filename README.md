@@ -88,7 +88,7 @@ The project needs the tools installed on the `chip` machine: `signoff` (the sign
 ## Open items
 
 - The top's DRC runs the deck on 388 of the die's 1,938 windows of 10 um, drawn by sign-off. Five more draws (`--only drc --seed 2`, `--seed 4` and `--seed 6` on the tied top, `--seed 3` and `--seed 5` on its recovery) passed as well, but the draws may overlap and not every window, nor every one of the north band's rail ties, has been checked.
-- `make signoff` from a clean checkout was last run at commit 92be69e. The top was rebuilt since then from global placement by `flow/rxeq/run.sh`, and its ECO, rail ties and leakage recovery ran through the same scripts and targets that `make signoff` calls, but not in one `make signoff` from an empty `build/`.
+- `make signoff` from a clean checkout at commit 59eb9ce passed both levels' sign-off runs, every own check and the tile's recovery, and its recovered top is byte for byte the database of run `rxeq-lkg`. Its last step, the recovered top's sign-off run, was stopped by the end of the session's time for runs, so the whole target's exit status is not on record. A full run takes about 7 hours, since the levels' sign-off and recovery run one after the other.
 - The ECO's hold cells gather in the north band over lanes 8 to 11 (362 to 420 a lane, about 210 elsewhere), because the clock reaches those tiles 16 to 29 ps later at FF than lanes 0 to 7. The cause is coupling of 15 fF between two neighbouring M6 wires of the east half of the `clk_dsp` trunk, which has no non-default rule (run records, Later clock at lanes 8 to 11). A double-spacing rule on the trunk would remove it; it was not applied to the signed-off top. The rail ties leave fewer free tracks there (34 to 46 ties a lane, against 69 to 77 elsewhere).
 - The RTL equivalence check of the top proves all but 78 of 20,223 compare points. Those 78 (`u_search.agreements`) rest on 20,000 random cycles, as sign-off notes.
 - The five top mutants that survive are proved unobservable by the formal checks, which have known weaknesses of their own (verification plan, Known weaknesses).
