@@ -10,7 +10,8 @@ ODB ?= $(tile_results)/3_3_place_gp.odb
 
 .PHONY: test ci cases model-test bench tile-gp tile top top-synth views signoff \
         check-tile-floorplan check-tile-floorplan-bad check-top-floorplan-bad reset-x \
-        lkg-tile lkg-top handoff check-views-bad formal
+        lkg-tile lkg-top handoff check-views-bad formal \
+        signoff-parts so-tile so-top so-tile-checks so-lkg-tile so-top-signoff so-top-checks so-lkg-top
 
 # Landing checks, as CI runs them
 test ci:
@@ -68,27 +69,87 @@ check-top-floorplan-bad:
 	$(MAKE) -f tests/cases/check_top_floorplan.mk bad-top-floorplan
 
 # Every level from a clean checkout to GDS, then sign-off, our own checks and
-# the leakage recovery of both levels with its sign-off runs
-# Each own check runs even when an earlier one fails, and make fails at the end
+# the leakage recovery of both levels with its sign-off runs. The parts run
+# side by side on their own cores: the tile on 0-7; then the top's build on
+# 8-13 (flow/rxeq/run.sh) beside the tile's sign-off, checks and recovery on
+# SIGNOFF_CPUS; then the top's sign-off and own checks on SIGNOFF_CPUS beside
+# the top's recovery on LKG_TOP_CPUS. Each own check runs even when an earlier
+# one fails; a failed check is written to $(failures) and make fails at the end.
 tile_final := $(root)/build/flow/rxeq_tile/results/asap7/rxeq_tile/eco/6_final.odb
 top_final := $(root)/build/flow/rxeq/results/asap7/rxeq/eco/6_final.odb
 
 # SIGNOFF_ARGS goes to every sign-off run, for example "-j 8 --record".
 SIGNOFF_ARGS ?=
+SIGNOFF_CPUS ?= 0-7
+LKG_TILE_CPUS ?= 0-7
+LKG_TOP_CPUS ?= 8-14
+failures := build/signoff/failures
+# The flow's own make calls run without this make's job server and options,
+# as they do when make signoff runs serially. The recovery targets run in a
+# make of their own with one job, which keeps make -n a dry run.
+flow_env = MAKEFLAGS= MFLAGS=
+part_start = @echo "make signoff: $@ started $$(date -u +%FT%TZ)"
+part_end = @echo "make signoff: $@ ended $$(date -u +%FT%TZ)"
+lkg_vars = LKG_THREADS=$(LKG_THREADS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)"
 
-signoff: tile views top
+signoff:
+	mkdir -p build/signoff
+	rm -f $(failures)
 	status=0; \
-	signoff run signoff/rxeq_tile.toml $(SIGNOFF_ARGS) --out build/signoff/rxeq_tile || status=1; \
-	signoff run signoff/rxeq.toml $(SIGNOFF_ARGS) --out build/signoff/rxeq || status=1; \
-	bash tests/reset_x/run.sh || status=1; \
-	openroad -python -no_splash -exit scripts/check_floorplan.py --odb $(tile_final) --final || status=1; \
-	openroad -python -no_splash -exit scripts/check_top_floorplan.py $(top_final) --chains 8 || status=1; \
-	python3 scripts/check_vt.py || status=1; \
-	bash tests/scan/run.sh || status=1; \
-	bash scripts/flat_timing.sh || status=1; \
-	$(MAKE) --no-print-directory lkg-tile || status=1; \
-	$(MAKE) --no-print-directory lkg-top || status=1; \
+	$(MAKE) --no-print-directory -k -j 4 signoff-parts || status=1; \
+	if [ -s $(failures) ]; then echo "make signoff: failed:"; cat $(failures); status=1; fi; \
+	echo "make signoff: exit status $$status $$(date -u +%FT%TZ)"; \
 	exit $$status
+
+signoff-parts: so-tile-checks so-lkg-tile so-top-checks so-lkg-top
+
+so-tile:
+	$(part_start)
+	$(flow_env) flow/rxeq_tile/run.sh finish
+	$(flow_env) flow/rxeq_tile/run.sh eco
+	$(flow_env) flow/rxeq_tile/run.sh views FLOW_VARIANT=eco
+	$(part_end)
+
+so-top: so-tile
+	$(part_start)
+	$(flow_env) flow/rxeq/run.sh views finish
+	$(flow_env) flow/rxeq/run.sh eco
+	$(part_end)
+
+so-tile-checks: so-tile
+	$(part_start)
+	taskset -c $(SIGNOFF_CPUS) signoff run signoff/rxeq_tile.toml $(SIGNOFF_ARGS) --out build/signoff/rxeq_tile || \
+	  echo "signoff rxeq_tile" >> $(failures)
+	taskset -c $(SIGNOFF_CPUS) bash tests/reset_x/run.sh || echo "reset_x" >> $(failures)
+	taskset -c $(SIGNOFF_CPUS) openroad -python -no_splash -exit scripts/check_floorplan.py --odb $(tile_final) --final || \
+	  echo "check_floorplan (tile)" >> $(failures)
+	$(part_end)
+
+so-lkg-tile: so-tile-checks
+	$(part_start)
+	$(MAKE) -j1 --no-print-directory lkg-tile LKG_CPUS=$(LKG_TILE_CPUS) $(lkg_vars) || echo "lkg-tile" >> $(failures)
+	$(part_end)
+
+# The top's sign-off waits for the tile's recovery, which shares its cores.
+so-top-signoff: so-top so-lkg-tile
+	$(part_start)
+	taskset -c $(SIGNOFF_CPUS) signoff run signoff/rxeq.toml $(SIGNOFF_ARGS) --out build/signoff/rxeq || \
+	  echo "signoff rxeq" >> $(failures)
+	$(part_end)
+
+so-top-checks: so-top-signoff so-tile-checks
+	$(part_start)
+	taskset -c $(SIGNOFF_CPUS) openroad -python -no_splash -exit scripts/check_top_floorplan.py $(top_final) --chains 8 || \
+	  echo "check_top_floorplan" >> $(failures)
+	python3 scripts/check_vt.py || echo "check_vt" >> $(failures)
+	taskset -c $(SIGNOFF_CPUS) bash tests/scan/run.sh || echo "scan" >> $(failures)
+	taskset -c $(SIGNOFF_CPUS) bash scripts/flat_timing.sh || echo "flat_timing" >> $(failures)
+	$(part_end)
+
+so-lkg-top: so-top so-lkg-tile
+	$(part_start)
+	$(MAKE) -j1 --no-print-directory lkg-top LKG_CPUS=$(LKG_TOP_CPUS) $(lkg_vars) || echo "lkg-top" >> $(failures)
+	$(part_end)
 
 # Leakage recovery on the closed databases, each level with its own sign-off
 # run and the Vt floor. The tile comes first, since the top reads its views.
@@ -122,7 +183,7 @@ lkg-tile:
 	($(call same_database,$(signed)/rxeq_tile_closed,$(tile_closed)/6_final.odb)) >/dev/null || \
 	taskset -c $(LKG_CPUS) signoff run signoff/rxeq_tile_lkg.toml $(tile_signoff_vars) -D variant=eco \
 	  --only parasitics --out $(signed)/rxeq_tile_closed || true
-	RXEQ_CPUS=$(LKG_CPUS) RXEQ_LKG_PARASITICS=$(abspath $(signed))/rxeq_tile_closed/parasitics \
+	$(flow_env) RXEQ_CPUS=$(LKG_CPUS) RXEQ_LKG_PARASITICS=$(abspath $(signed))/rxeq_tile_closed/parasitics \
 	  flow/rxeq_tile/run.sh lkg WORK_HOME=$(abspath $(tile_work)) NUM_CORES=$(LKG_THREADS)
 	status=0; \
 	taskset -c $(LKG_CPUS) signoff run signoff/rxeq_tile_lkg.toml $(tile_signoff_vars) $(SIGNOFF_ARGS) --out $(signed)/rxeq_tile_lkg || status=1; \
