@@ -380,6 +380,32 @@ with '/' and escaped slashes, as flat timing does, and ``check_views.py``
 then passes on every view (tile and top LEF against the pin-order file, both
 SDC modes, Liberty at TT, netlists with SPEF at SS and FF).
 
+Corner of each timing view
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With several corners loaded in one session, a written timing model can take
+the slow corner's delays at every corner and so hide hold misses at the top.
+The views here are written one corner a session (``flow/scripts/tile_views.tcl``
+through ``flow/rxeq_tile/run.sh views``, ``flow/scripts/handoff_views.tcl``
+through ``make handoff``), each with the clock alone in its SDC and no driving
+cell. The first clock-to-output entry of ``reg_ack`` (tile) and
+``cfg_in_ready`` (top) read from the written Liberty files shows each corner's
+own delays:
+
+==============================================  =========  =========
+View, first cell_rise entry                     SS (ps)    FF (ps)
+==============================================  =========  =========
+Tile views of the closed tile (``make views``)  292.5      167.4
+Tile hand-off view, recovered tile              328.3      179.2
+Top hand-off view, recovered top                629.9      338.7
+==============================================  =========  =========
+
+The mean register arrival that the tile views report is 167.3 ps at SS,
+129.3 ps at TT and 108.1 ps at FF. These figures were read from the
+files in the main checkout's build: the closed tile's views of run
+``rxeq_tile`` and the hand-off views of runs ``rxeq_tile-lkg`` and
+``rxeq-lkg``. No new run was made for them.
+
 North band rail ties
 --------------------
 
