@@ -28,6 +28,7 @@ Edge rails tied, routed, ECO, sign-off         GDS         +31.3     0.0       +
 Same, rebuilt from a clean checkout            GDS         +31.3     0.0       +10.0           0         0      55.2%
 North-band budgets, make tile and views        GDS         +31.7     0.0       +10.0           0         0      4,581 um2, 55.2%
 Same, make signoff on a clean checkout         GDS         +31.7     0.0       +10.0           0         0      4,581 um2, 55.2%
+Same, make signoff at f846dff, side by side    GDS         +31.7     0.0       +10.0           0         0      4,581 um2, 55.2%
 =============================================  ==========  ========  ========  ==============  ========  =====  ===================
 
 The first routed tile also missed the tile's 1% of static drop on VSS
@@ -69,6 +70,8 @@ Leakage recovery, sign-off (rxeq-lkg)          GDS         +5.0      0.0        
 North band rail ties, sign-off (rxeq)          GDS         +24.7     0.0          +5.0 (FF)       0         0       4,751 um2
 Same, leakage recovery, sign-off (rxeq-lkg)    GDS         +5.0      0.0          +8.7            0         0       4,751 um2
 Tied top, make signoff on a clean checkout     GDS         +24.7     0.0          +5.0 (FF)       0         0       4,751 um2
+Same, make signoff at f846dff, side by side    GDS         +24.7     0.0          +5.0 (FF)       0         0       4,751 um2
+Same, its leakage recovery (rxeq-lkg)          GDS         +5.0      0.0          +8.7            0         0       4,751 um2
 =============================================  ==========  ========  ===========  ==============  ========  ======  ===================
 
 The runs are described in ``runs/rxeq_place.rst`` (placement) and

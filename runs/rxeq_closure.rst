@@ -689,3 +689,105 @@ ran out, and it was stopped there, so the exit status of the whole target
 is not on record. Its wall time to that point was 5 hours 40 minutes; the
 recovered top's sign-off run took 69 minutes before, which puts a full
 ``make signoff`` at about 7 hours on this machine.
+
+make signoff with its parts side by side
+----------------------------------------
+
+A full serial ``make signoff`` takes about 7 hours, most of it while the
+cores that the top's flow does not use stand idle. Since commit f846dff the
+target runs its parts as separate make targets with ``-j 4 -k``, each on its
+own cores at the thread counts of the serial target:
+
+- ``so-tile``: the tile to GDS, its ECO and views (cores 0 to 7);
+- ``so-top``: the top to GDS and its ECO, after ``so-tile`` (cores 8 to 13);
+- ``so-tile-checks`` and ``so-lkg-tile``: the tile's sign-off, the
+  four-state reset check, the tile floorplan check, then the tile's
+  recovery with its sign-off run, after ``so-tile`` (``SIGNOFF_CPUS`` and
+  ``LKG_TILE_CPUS``, 0 to 7);
+- ``so-top-signoff`` and ``so-top-checks``: the top's sign-off, the top
+  floorplan check, the Vt check, the scan shift and flat timing, after the
+  top and the tile's recovery (``SIGNOFF_CPUS``, 0 to 7);
+- ``so-lkg-top``: the top's recovery with its sign-off run, after the top
+  and the tile's recovery (``LKG_TOP_CPUS``, 8 to 14).
+
+A check that fails is written to ``build/signoff/failures`` and the others
+still run; make lists the file and fails at the end.
+
+The run: a new worktree at f846dff beside the project's checkout, so that
+``signoff lock`` compares the locked limits, with ``build/`` a link to an
+empty folder and::
+
+    env -i HOME=<empty folder> PATH=$PATH make signoff SIGNOFF_ARGS="-j 8 --record" LKG_THREADS=6
+
+============================  =============  ========  =====  =====================================
+Part                          Started (UTC)  Time      Cores  Result
+============================  =============  ========  =====  =====================================
+``so-tile``                   09:17:15       48.6 min  0-7    tile routed, ECO, views
+``so-tile-checks``            10:05:52       7.3 min   0-7    SIGNOFF PASS rxeq_tile, 27 passed
+``so-lkg-tile``               10:13:07       49.8 min  0-7    SIGNOFF PASS rxeq_tile-lkg, 28 passed
+``so-top``: synthesis to GDS  10:05:52       85.3 min  8-13   routed, 0 violations
+``so-top``: ECO, ties, GDS    11:31:12       70.8 min  8-13   1,086 cells, 4,390 nets; 1,021 ties
+``so-top-signoff``            12:41:57       54.7 min  0-7    SIGNOFF PASS rxeq, 29 passed
+``so-top-checks``             13:36:41       14.0 min  0-7    every check PASS
+``so-lkg-top``: swaps, GDS    12:41:57       49.9 min  8-14   12,523 swaps
+``so-lkg-top``: sign-off      13:31:48       60.0 min  8-14   SIGNOFF PASS rxeq-lkg, 30 passed
+============================  =============  ========  =====  =====================================
+
+Every database that sign-off read is the same file, byte for byte, as in
+the earlier runs (sha256 of ``6_final.odb``: tile eco d0917afad4a1, top eco
+c4c1a6949d9f, recovered tile 874a12523f7b, recovered top 296e92d29a60), and
+so are the stages compared on the way (tile 5_route; top 2_1_floorplan,
+3_3_place_gp, 3_5_place_dp, 4_1_cts, 5_1_grt, 5_route and the base
+6_final) and the tile's views for the top (LEF, netlist and the SS, TT and FF
+Liberty of the closed tile; LEF and the three Liberty files of the
+recovered tile). The ECO took the same two rounds
+(1,086 cells, 4,390 nets, then none to repair) and the recovery the same
+12,523 swaps.
+
+Sign-off's verdicts::
+
+    SIGNOFF PASS rxeq_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rxeq_tile-lkg: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rxeq: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS rxeq-lkg: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+With the worktree beside the project's checkout, each run also passed the
+lock check. The figures are those of the earlier runs, and
+``runs/signoff.csv`` came out unchanged after the four ``--record`` runs:
+tile setup +31.7 ps and hold +10.0 ps, recovered tile +0.1 ps and
++10.3 ps, top +24.7 ps at SS and +5.0 ps at FF, recovered top +5.0 ps and +8.7 ps.
+
+The own checks::
+
+    reset_x: PASS
+    PASS: 0 failed                        (check_floorplan.py, tile, --final)
+    TOP FLOORPLAN PASS: 0 faults          (check_top_floorplan.py, --chains 8)
+    check_vt (before recovery): PASS
+    check_vt (recovered): PASS            (tile)
+    check_vt (recovered): PASS            (top)
+    scan tile: PASS
+    scan top: PASS
+    flat func SS: PASS, setup 24.7 ps (TNS 0.0), hold 4.8 ps (TNS 0.0), boundary 256.8 / 73.0 ps, 3712 north ports 357.9 / 73.0 ps
+    flat func FF: PASS, setup 348.4 ps (TNS 0.0), hold 5.0 ps (TNS 0.0), boundary 348.4 / 10.2 ps, 3712 north ports 529.9 / 14.4 ps
+    flat shift SS: PASS, setup 1160.2 ps (TNS 0.0), hold 4.8 ps (TNS 0.0), boundary 4636.2 / 73.0 ps, 3712 north ports 9116.7 / 73.0 ps
+    flat shift FF: PASS, setup 1198.2 ps (TNS 0.0), hold 5.0 ps (TNS 0.0), boundary 4727.8 / 10.2 ps, 3712 north ports 9288.8 / 14.3 ps
+
+The target ended with ``make signoff: exit status 0`` at 14:31:55 UTC,
+5 hours 14 minutes 40 seconds (18,880 s) after its start, against about
+7 hours for the serial target. No check was written to the failures
+list.
+
+The parts that share the machine run slower than alone: the top's ECO took
+71 minutes against 60, the top's recovery swaps 50 against 39, and the
+top's sign-off 55 against 49. The tile's recovery ran beside the top's
+flow and ended 99 minutes before the top was ready, so the path that
+decides the wall time is the tile, the top, and then the top's recovery
+with its sign-off run.
+
+Before this run, a dry run of the new target (``make -n signoff``) in the
+project's own checkout ran the tile's recovery for real, since the
+recursive make had cleared MAKEFLAGS and lost ``-n``. It was stopped within
+two minutes; it had rewritten only the recovery's copied inputs in that
+checkout's build folder. The recursive makes now keep make's flags and run
+with ``-j1``, and ``make -n signoff`` in a scratch worktree printed the
+commands without running them.

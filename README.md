@@ -6,7 +6,7 @@ RXEQ is the DSP receive equalizer of a 16-lane 25.78 Gb/s NRZ backplane transcei
 
 **RTL freeze:** the RTL is frozen at commit d7066d3 (`FLOAT_TAPS` = 2). The outline, 1014.768 um x 185.6 um (5.47:1), is derived in the specification (Die and channels). It replaces the first outline (956.448 um x 172.640 um), whose 13.5 um strip did not route (design review R4-1). Later RTL changes need a reason from a report, a review or a failing test.
 
-**Status: release 1.0, signed off at both levels before and after leakage recovery (Release 1.0 below).** The tile gives SIGNOFF PASS (setup +31.7 ps at SS, hold +10.0 ps at FF, run `rxeq_tile` in `runs/signoff.csv`), and so does its leakage-recovery ECO (run `rxeq_tile-lkg`). The top gives SIGNOFF PASS with 29 checks passed (run `rxeq`): setup +24.7 ps at SS, hold +5.0 ps at FF, electrical, structure, equivalence, RTL equivalence, crossings, static IR drop (VDD 0.74%, VSS 0.95% against 2%), DRC and LVS. The top's IR drop was closed by the north band's rail ties, the last stage of the top's ECO (`flow/scripts/top_rail_ties.py`, run records North band rail ties). The top's leakage-recovery ECO (12,523 swaps to RVT) gives SIGNOFF PASS with 30 checks passed, setup +5.0 ps and hold +8.7 ps (run `rxeq-lkg`). Flat timing of the routed top with its tiles, the scan shift simulation and the Vt check pass on the sign-off netlists. `make handoff` writes the hand-off views from the recovered databases and reads them back. `make signoff` from a clean checkout (commit 59eb9ce, empty `build/` and HOME) rebuilt both levels to the same databases, byte for byte, as the runs above signed off, and gave SIGNOFF PASS at `rxeq_tile` (26 passed) and `rxeq` (28 passed; lock not applicable outside the project's checkout) with every own check passing, 4 h 13 min after its start (run records, make signoff from a clean checkout).
+**Status: release 1.0, signed off at both levels before and after leakage recovery (Release 1.0 below).** The tile gives SIGNOFF PASS (setup +31.7 ps at SS, hold +10.0 ps at FF, run `rxeq_tile` in `runs/signoff.csv`), and so does its leakage-recovery ECO (run `rxeq_tile-lkg`). The top gives SIGNOFF PASS with 29 checks passed (run `rxeq`): setup +24.7 ps at SS, hold +5.0 ps at FF, electrical, structure, equivalence, RTL equivalence, crossings, static IR drop (VDD 0.74%, VSS 0.95% against 2%), DRC and LVS. The top's IR drop was closed by the north band's rail ties, the last stage of the top's ECO (`flow/scripts/top_rail_ties.py`, run records North band rail ties). The top's leakage-recovery ECO (12,523 swaps to RVT) gives SIGNOFF PASS with 30 checks passed, setup +5.0 ps and hold +8.7 ps (run `rxeq-lkg`). Flat timing of the routed top with its tiles, the scan shift simulation and the Vt check pass on the sign-off netlists. `make handoff` writes the hand-off views from the recovered databases and reads them back. `make signoff` from a clean checkout (commit f846dff, empty `build/` and HOME) rebuilt both levels and both recoveries to the same databases, byte for byte, as the runs above signed off. It gave SIGNOFF PASS at `rxeq_tile` (27 passed), `rxeq` (29 passed), `rxeq_tile-lkg` (28 passed) and `rxeq-lkg` (30 passed), every own check passed, and the target exited with status 0 after 5 h 15 min (run records, make signoff with its parts side by side).
 
 Leakage at TT on the sign-off workload, before and after the recovery:
 
@@ -18,7 +18,7 @@ Leakage at TT on the sign-off workload, before and after the recovery:
 
 ## Release 1.0
 
-Release 1.0 is commit c4ad91c: the release runs below judged the databases that the scripts of that commit build, and the commits after it change documents and add two probe scripts (`scripts/trunk_probe.tcl`, `scripts/spef_coupling.py`) that the build does not run. Each level and each leakage-recovery configuration gave SIGNOFF PASS under the release bars (`signoff run ... --release`), which also compare the figures with `runs/signoff.csv`:
+Release 1.0 is commit c4ad91c: the release runs below judged the databases that the scripts of that commit build, and the commits after it change documents, add two probe scripts (`scripts/trunk_probe.tcl`, `scripts/spef_coupling.py`) that the build does not run, and let `make signoff` run its parts side by side, which rebuilt the same databases byte for byte. Each level and each leakage-recovery configuration gave SIGNOFF PASS under the release bars (`signoff run ... --release`), which also compare the figures with `runs/signoff.csv`:
 
 | Configuration | Release run | Verdict |
 |---|---|---|
@@ -64,7 +64,7 @@ The project needs the tools installed on the `chip` machine: `signoff` (the sign
 | `make cases` | regenerates every vector file in `tests/cases` from the model |
 | `make model-test` | the model's own tests |
 | `make tile`, `make views`, `make top` | the flows: tile to GDS, the tile's hand-off views, the top |
-| `make signoff` | rebuilds every level from a clean checkout and runs `signoff`, the project's own checks and the leakage recovery; `SIGNOFF_ARGS="-j 8"` passes options to each sign-off run |
+| `make signoff` | rebuilds every level from a clean checkout and runs `signoff`, the project's own checks and the leakage recovery, with independent parts side by side on pinned cores (`SIGNOFF_CPUS`, `LKG_TILE_CPUS`, `LKG_TOP_CPUS`; the flows pin their own); `SIGNOFF_ARGS="-j 8"` passes options to each sign-off run, and a failed check is listed at the end |
 | `make formal` | the formal checks of the control top and their bad cases (`tests/formal/run.sh`) |
 | `make lkg-tile`, `make lkg-top` | the leakage-recovery ECO of each level on its closed database, with its sign-off run and the Vt check (`make signoff` runs both) |
 | `make handoff` | the hand-off views of both levels from the recovered databases, read back by `scripts/check_views.py` |
@@ -88,7 +88,6 @@ The project needs the tools installed on the `chip` machine: `signoff` (the sign
 ## Open items
 
 - The top's DRC runs the deck on 388 of the die's 1,938 windows of 10 um, drawn by sign-off. Five more draws (`--only drc --seed 2`, `--seed 4` and `--seed 6` on the tied top, `--seed 3` and `--seed 5` on its recovery) passed as well, but the draws may overlap and not every window, nor every one of the north band's rail ties, has been checked.
-- `make signoff` from a clean checkout at commit 59eb9ce passed both levels' sign-off runs, every own check and the tile's recovery, and its recovered top is byte for byte the database of run `rxeq-lkg`. Its last step, the recovered top's sign-off run, was stopped by the end of the session's time for runs, so the whole target's exit status is not on record. A full run takes about 7 hours, since the levels' sign-off and recovery run one after the other.
 - The ECO's hold cells gather in the north band over lanes 8 to 11 (362 to 420 a lane, about 210 elsewhere), because the clock reaches those tiles 16 to 29 ps later at FF than lanes 0 to 7. The cause is coupling of 15 fF between two neighbouring M6 wires of the east half of the `clk_dsp` trunk, which has no non-default rule (run records, Later clock at lanes 8 to 11). A double-spacing rule on the trunk would remove it; it was not applied to the signed-off top. The rail ties leave fewer free tracks there (34 to 46 ties a lane, against 69 to 77 elsewhere).
 - The RTL equivalence check of the top proves all but 78 of 20,223 compare points. Those 78 (`u_search.agreements`) rest on 20,000 random cycles, as sign-off notes.
 - The five top mutants that survive are proved unobservable by the formal checks, which have known weaknesses of their own (verification plan, Known weaknesses).
