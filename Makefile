@@ -12,7 +12,8 @@ ODB ?= $(tile_results)/3_3_place_gp.odb
         check-tile-floorplan check-tile-floorplan-bad check-top-floorplan-bad reset-x \
         lkg-tile lkg-top handoff check-views-bad formal \
         clk-top signoff-parts so-tile so-top so-tile-checks so-lkg-tile so-top-signoff so-top-checks so-lkg-top \
-        so-lkg-checks so-clk-top so-clk-checks trunk-image check-trunk-rule check-trunk-rule-bad
+        so-lkg-checks so-clk-top so-clk-checks trunk-image check-trunk-rule check-trunk-rule-bad \
+        so-lkg-top-db lkg-top-db lkg-top-signoff clk-top-eco clk-top-signoff
 
 # Landing checks, as CI runs them
 test ci:
@@ -106,7 +107,7 @@ signoff:
 	echo "make signoff: exit status $$status $$(date -u +%FT%TZ)"; \
 	exit $$status
 
-signoff-parts: so-tile-checks so-lkg-tile so-top-checks so-lkg-top so-lkg-checks so-clk-top so-clk-checks
+signoff-parts: so-tile-checks so-lkg-tile so-top-checks so-lkg-top-db so-lkg-top so-lkg-checks so-clk-top so-clk-checks
 
 so-tile:
 	$(part_start)
@@ -151,9 +152,19 @@ so-top-checks: so-top-signoff so-tile-checks
 	taskset -c $(SIGNOFF_CPUS) bash scripts/flat_timing.sh || echo "flat_timing" >> $(failures)
 	$(part_end)
 
-so-lkg-top: so-top so-lkg-tile
+# The top's recovery builds its database on LKG_TOP_CPUS, and the trunk ECO
+# starts from it at once on the same cores. The recovered top's sign-off runs
+# on SIGNOFF_CPUS after the closed top's checks, beside the ECO; the ECO's
+# checks then confirm that the recovered top's sign-off run read the
+# database that the ECO started from.
+so-lkg-top-db: so-top so-lkg-tile
 	$(part_start)
-	$(MAKE) -j1 --no-print-directory lkg-top LKG_CPUS=$(LKG_TOP_CPUS) $(lkg_vars) || echo "lkg-top" >> $(failures)
+	$(MAKE) -j1 --no-print-directory lkg-top-db LKG_CPUS=$(LKG_TOP_CPUS) $(lkg_vars) || echo "lkg-top (recovery)" >> $(failures)
+	$(part_end)
+
+so-lkg-top: so-lkg-top-db so-top-checks
+	$(part_start)
+	$(MAKE) -j1 --no-print-directory lkg-top-signoff LKG_CPUS=$(SIGNOFF_CPUS) $(lkg_vars) || echo "lkg-top (sign-off)" >> $(failures)
 	$(part_end)
 
 # Own checks of the released databases of release 1.0 (the recovered ones):
@@ -166,21 +177,23 @@ so-lkg-checks: so-lkg-top so-top-checks
 	  --top build/signoff/rxeq_lkg/layout/final.v --work build/checks/scan_lkg || echo "scan (recovered)" >> $(failures)
 	$(part_end)
 
-so-clk-top: so-lkg-top
+so-clk-top: so-lkg-top-db
 	$(part_start)
-	$(MAKE) -j1 --no-print-directory clk-top LKG_CPUS=$(LKG_TOP_CPUS) $(lkg_vars) || echo "clk-top" >> $(failures)
+	$(MAKE) -j1 --no-print-directory clk-top-eco clk-top-signoff LKG_CPUS=$(LKG_TOP_CPUS) $(lkg_vars) || echo "clk-top" >> $(failures)
 	$(part_end)
 
 # Own checks of the ECO's database: flat timing, scan shift and the Vt floor
-# on its sign-off outputs with the recovered tile's
-so-clk-checks: so-clk-top so-lkg-checks
+# on its sign-off outputs with the recovered tile's, on the ECO's cores
+so-clk-checks: so-clk-top so-lkg-top
 	$(part_start)
-	taskset -c $(SIGNOFF_CPUS) bash scripts/flat_timing.sh --top build/signoff/rxeq_clk --tile build/signoff/rxeq_tile_lkg \
+	($(call same_database,$(signed)/rxeq_lkg,$(top_recovered)/6_final.odb)) || \
+	  echo "clk-top (the recovered top's sign-off run did not read the ECO's start)" >> $(failures)
+	taskset -c $(LKG_TOP_CPUS) bash scripts/flat_timing.sh --top build/signoff/rxeq_clk --tile build/signoff/rxeq_tile_lkg \
 	  --out build/checks/flat_timing_clk || echo "flat_timing (trunk ECO)" >> $(failures)
-	taskset -c $(SIGNOFF_CPUS) bash tests/scan/run.sh --tile build/signoff/rxeq_tile_lkg/layout/final.v \
+	taskset -c $(LKG_TOP_CPUS) bash tests/scan/run.sh --tile build/signoff/rxeq_tile_lkg/layout/final.v \
 	  --top build/signoff/rxeq_clk/layout/final.v --levels top --work build/checks/scan_clk || echo "scan (trunk ECO)" >> $(failures)
 	python3 scripts/check_vt.py --recovered build/signoff/rxeq_clk/layout/final.v || echo "check_vt (trunk ECO)" >> $(failures)
-	taskset -c $(SIGNOFF_CPUS) $(MAKE) -j1 --no-print-directory check-trunk-rule || echo "check_trunk_rule" >> $(failures)
+	taskset -c $(LKG_TOP_CPUS) $(MAKE) -j1 --no-print-directory check-trunk-rule || echo "check_trunk_rule" >> $(failures)
 	$(part_end)
 
 # The trunk's rule in the ECO's database (sign-off holds ruled nets to the
@@ -231,7 +244,9 @@ lkg-tile:
 	python3 scripts/check_vt.py --recovered $(signed)/rxeq_tile_lkg/layout/final.v || status=1; \
 	exit $$status
 
-lkg-top:
+lkg-top: lkg-top-db lkg-top-signoff
+
+lkg-top-db:
 	($(call same_database,$(signed)/rxeq_closed,$(top_closed)/6_final.odb)) >/dev/null || \
 	taskset -c $(LKG_CPUS) signoff run signoff/rxeq_lkg.toml $(top_signoff_vars) -D variant=eco \
 	  --only parasitics --out $(signed)/rxeq_closed || true
@@ -243,20 +258,28 @@ lkg-top:
 	  RUN_SCRIPT=$(root)/flow/scripts/top_lkg.tcl RUN_LOG_NAME_STEM=6_0_lkg FLOW_VARIANT=lkg
 	$(top_orfs) do-6_report do-gds FLOW_VARIANT=lkg \
 	  ADDITIONAL_GDS=$(abspath $(tile_work))/results/asap7/rxeq_tile/lkg/6_final.gds
+
+lkg-top-signoff:
 	status=0; \
 	taskset -c $(LKG_CPUS) signoff run signoff/rxeq_lkg.toml $(top_signoff_vars) $(SIGNOFF_ARGS) --out $(signed)/rxeq_lkg || status=1; \
 	python3 scripts/check_vt.py --recovered $(signed)/rxeq_lkg/layout/final.v || status=1; \
 	exit $$status
 
 # Release 1.1: the metal-only ECO of the clk_dsp trunk on the released top
-# (flow/rxeq/clk_eco.sh), its sign-off run and the Vt floor. The ECO starts
-# from the recovered top that sign-off passed.
+# (flow/rxeq/clk_eco.sh), its sign-off run and the Vt floor. Alone, the ECO
+# starts from the recovered top that sign-off passed; make signoff starts it
+# beside that sign-off run and compares the two afterwards (so-clk-checks).
 top_clk = $(top_work)/results/asap7/rxeq/clk
 
 clk-top:
 	$(call same_database,$(signed)/rxeq_lkg,$(top_recovered)/6_final.odb)
+	$(MAKE) -j1 --no-print-directory clk-top-eco clk-top-signoff
+
+clk-top-eco:
 	RXEQ_CPUS=$(LKG_CPUS) RXEQ_THREADS=$(LKG_THREADS) RXEQ_TOP_WORK=$(top_work) RXEQ_TILE_WORK=$(tile_work) \
 	  flow/rxeq/clk_eco.sh
+
+clk-top-signoff:
 	status=0; \
 	taskset -c $(LKG_CPUS) signoff run signoff/rxeq_clk.toml $(top_signoff_vars) $(SIGNOFF_ARGS) --out $(signed)/rxeq_clk || status=1; \
 	python3 scripts/check_vt.py --recovered $(signed)/rxeq_clk/layout/final.v || status=1; \
