@@ -98,10 +98,10 @@ The project needs the tools installed on the `chip` machine: `signoff` (the sign
 | `make cases` | regenerates every vector file in `tests/cases` from the model |
 | `make model-test` | the model's own tests |
 | `make tile`, `make views`, `make top` | the flows: tile to GDS, the tile's hand-off views, the top |
-| `make signoff` | rebuilds every level from a clean checkout and runs `signoff`, the project's own checks, the leakage recovery and the trunk ECO, with independent parts side by side on pinned cores (`SIGNOFF_CPUS`, `LKG_TILE_CPUS`, `LKG_TOP_CPUS`; the flows pin their own); `SIGNOFF_ARGS="-j 8"` passes options to each sign-off run, and a failed check is listed at the end |
+| `make signoff` | rebuilds every level from a clean checkout and runs `signoff`, the project's own checks, the leakage recovery and the trunk ECO, with independent parts side by side on pinned cores (`SIGNOFF_CPUS`, `LKG_TILE_CPUS`, `LKG_TOP_CPUS`; the flows pin their own); the trunk ECO starts as soon as the recovered top is built, beside that top's sign-off run, and its checks then confirm that the run read the database the ECO started from; `SIGNOFF_ARGS="-j 8"` passes options to each sign-off run, and a failed check is listed at the end |
 | `make formal` | the formal checks of the control top and their bad cases (`tests/formal/run.sh`) |
-| `make lkg-tile`, `make lkg-top` | the leakage-recovery ECO of each level on its closed database, with its sign-off run and the Vt check (`make signoff` runs both) |
-| `make clk-top` | release 1.1: the trunk ECO on the recovered top (`flow/rxeq/clk_eco.sh`), its sign-off run `rxeq-clk` and the Vt check (`make signoff` runs it, then flat timing, scan and `make check-trunk-rule` on its outputs) |
+| `make lkg-tile`, `make lkg-top` | the leakage-recovery ECO of each level on its closed database, with its sign-off run and the Vt check (`make signoff` runs both; `lkg-top-db` and `lkg-top-signoff` are the top's two halves) |
+| `make clk-top` | release 1.1: once the recovered top's sign-off run has read it, the trunk ECO on the recovered top (`flow/rxeq/clk_eco.sh`, target `clk-top-eco`), its sign-off run `rxeq-clk` and the Vt check (`clk-top-signoff`); `make signoff` runs the two halves, then flat timing, scan and `make check-trunk-rule` on its outputs |
 | `make handoff` | the hand-off views of release 1.1, the tile's from its recovered database and the top's from the trunk ECO's, read back by `scripts/check_views.py` |
 
 `build/` holds every result and is never committed.
