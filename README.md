@@ -45,7 +45,7 @@ The netlist is the same as release 1.0's (sign-off's `final.v` of both runs diff
 | `signoff/rxeq_tile_lkg.toml` | `rxeq_tile-lkg` | SIGNOFF PASS, 29 passed |
 | `signoff/rxeq_tile.toml` | `rxeq_tile` | SIGNOFF PASS, 28 passed |
 | `signoff/rxeq_lkg.toml` | `rxeq-lkg` (`--out build/signoff/rxeq_lkg_release`), run twice | first run SIGNOFF FAIL: 30 passed, and `mutants` could not start its bench (`prlimit: failed to execute .../mutants/bench0/test=lock.sh: Text file busy`); second run on the same database SIGNOFF PASS, 31 passed (mutants 2 of 2 items) |
-| `signoff/rxeq.toml` | not run again for release 1.1 (about an hour); its release run of release 1.0 stands | |
+| `signoff/rxeq.toml` | `rxeq` (`--out build/signoff/rxeq_release`), on the closed top of release 1.0 | SIGNOFF PASS, 30 passed |
 
 What remains open for release 1.1 is under Open items.
 
@@ -127,7 +127,7 @@ The project needs the tools installed on the `chip` machine: `signoff` (the sign
 - The shields cover 10% of the track beside the trunk's M6 runs. The free stretches that were left out end at the grid's via pads under the M7 straps or lie below the core rows, where no VSS shape can join them.
 - The trunk ECO's router moved 41 nets besides the trunk, among them the roots of the top's local trees and of `clk_mgmt`. Holding every other wire fixed did not converge. The hold cells over lanes 8 to 11 (362 to 420 a lane, about 210 elsewhere) are kept; removing those that no longer serve is left to a later recovery. Flat hold at SS fell from +8.0 to +1.7 ps on a path from a station on tap 4's local tree into the search engine.
 - Sign-off holds nets with a non-default rule to the LEF's spacing, not to the rule's (its routing check says so in a note). `make check-trunk-rule` (`scripts/check_trunk_rule.py`) measures the rule's spacing from every trunk shape on M2 to M7 to every other net's wires, vias and supply shapes and the tiles' outlines, and passes on the release 1.1 database; it leaves out the cells' own pin shapes and 200 nm around the trunk's own pins, and its bad case (`make check-trunk-rule-bad`) fails as it should.
-- Release 1.1 has not yet been rebuilt by `make signoff` from a clean checkout. The release run of `signoff/rxeq.toml` was not repeated.
+- Release 1.1 has not yet been rebuilt by `make signoff` from a clean checkout.
 - The first release run of `signoff/rxeq_lkg.toml` for release 1.1 failed because its mutants check could not start a bench script (`Text file busy`) and judged no mutant, since the system refused to run a script still open for writing; the second run on the same database passed. Why the file was still open was not found.
 - The RTL equivalence check of the top proves all but 78 of 20,223 compare points. Those 78 (`u_search.agreements`) rest on 20,000 random cycles, as sign-off notes.
 - The five top mutants that survive are proved unobservable by the formal checks, which have known weaknesses of their own (verification plan, Known weaknesses).
