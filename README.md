@@ -122,7 +122,7 @@ The project needs the tools installed on the `chip` machine: `signoff` (the sign
 
 ## Open items
 
-- The top's DRC runs the deck on 388 of the die's 1,938 windows of 10 um, drawn by sign-off. Five more draws (`--only drc --seed 2`, `--seed 4` and `--seed 6` on the tied top, `--seed 3` and `--seed 5` on its recovery) passed as well, but the draws may overlap and not every window, nor every one of the north band's rail ties, has been checked. On the release 1.1 top, the sign-off draw and two more (`--seed 2`, `--seed 3`) passed and covered at least 55% of the trunk's wires and 61% of its shields (`scripts/drc_window_cover.py`, run records, Trunk ECO); the rest was not checked by the deck.
+- The top's DRC runs the deck on 388 of the die's 1,938 windows of 10 um, drawn by sign-off. Five more draws (`--only drc --seed 2`, `--seed 4` and `--seed 6` on the tied top, `--seed 3` and `--seed 5` on its recovery) passed as well, but the draws may overlap and not every window, nor every one of the north band's rail ties, has been checked. On the release 1.1 top, the sign-off draw and two more (`--seed 2`, `--seed 3`) passed and covered about 55% of the trunk's wires and at least 61% of its shields (`scripts/drc_window_cover.py`, run records, Trunk ECO); the rest was not checked by the deck.
 - Release 1.1 misses two targets of the trunk ECO, listed in `signoff/pending` with their best figures: the east repeater's output and the east level-1 node's output still couple by 2.7 fF (target 2 fF), since the tree makes them run side by side for 127 um and the rule leaves them two tracks apart with no room for a shield; and the arrival at the tile clock roots spreads by 16.3 ps at FF and 17.0 ps at SS (target 10 ps), mostly from the east level-1 segment, whose rerouted wire leaves M6 around the node, and from the two tiles of a tap's pair. Closing the spread needs the trunk's branches balanced again with cells, which a metal-only ECO cannot do (run records, Trunk ECO).
 - The shields cover 10% of the track beside the trunk's M6 runs. The free stretches that were left out end at the grid's via pads under the M7 straps or lie below the core rows, where no VSS shape can join them.
 - The trunk ECO's router moved 41 nets besides the trunk, among them the roots of the top's local trees and of `clk_mgmt`. Holding every other wire fixed did not converge. The hold cells over lanes 8 to 11 (362 to 420 a lane, about 210 elsewhere) are kept; removing those that no longer serve is left to a later recovery. Flat hold at SS fell from +8.0 to +1.7 ps on a path from a station on tap 4's local tree into the search engine.
