@@ -218,8 +218,8 @@ Limits of the sign-off
 
 Both levels, both leakage recoveries and the trunk ECO of release 1.1 give SIGNOFF PASS (runs ``rxeq_tile``, ``rxeq_tile-lkg``, ``rxeq``, ``rxeq-lkg`` and ``rxeq-clk``). What the block's sign-off leaves out is listed here; the README's open items are kept up to date.
 
-* The top's DRC runs the deck on 388 of the die's 1,938 windows of 10 um, drawn by sign-off. Three more draws with other seeds passed too; they may overlap, and the remaining windows were not checked. For release 1.1 the deck ran on its own draw of 388 windows (run ``rxeq-clk``) and on a second draw (``--seed 2``), both clean; the trunk's new wires and shields were judged only where a window fell on them.
+* The top's DRC runs the deck on 388 of the die's 1,938 windows of 10 um, drawn by sign-off. Three more draws with other seeds passed too; they may overlap, and the remaining windows were not checked. For release 1.1 the deck ran on its own draw of 388 windows (run ``rxeq-clk``) and on two more draws (``--seed 2``, ``--seed 3``), all clean; the trunk's new wires and shields were judged only where a window fell on them, about 55% of the wires and at least 61% of the shields (``scripts/drc_window_cover.py``).
 * The RTL equivalence of the top rests on 20,000 random cycles for 78 of its 20,223 compare points (``u_search.agreements``).
 * The views in this guide's table are written by ``make handoff`` from the recovered tile and the trunk ECO's top, after a check that each level's sign-off run read the same database, and read back by ``scripts/check_views.py``.
 * The trunk ECO misses two of its own targets: one pair of trunk nets couples by 2.7 fF (target 2 fF), and the arrival at the tile clock roots spreads by 16.3 ps at FF and 17.0 ps at SS (target 10 ps). Both are in the sign-off's timing, which passes; neither is a sign-off bar.
-* Release 1.1 has not yet been rebuilt from a clean checkout by ``make signoff``. Its own configuration gives SIGNOFF PASS under the release bars (release run ``rxeq-clk``).
+* ``make signoff`` on a clean checkout (commit 417b5a2) rebuilt release 1.1 to the same databases and signed off every configuration; ``make handoff`` was not run in that checkout. Release 1.1's own configuration gives SIGNOFF PASS under the release bars (release run ``rxeq-clk``).

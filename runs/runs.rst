@@ -29,6 +29,7 @@ Same, rebuilt from a clean checkout            GDS         +31.3     0.0       +
 North-band budgets, make tile and views        GDS         +31.7     0.0       +10.0           0         0      4,581 um2, 55.2%
 Same, make signoff on a clean checkout         GDS         +31.7     0.0       +10.0           0         0      4,581 um2, 55.2%
 Same, make signoff at f846dff, side by side    GDS         +31.7     0.0       +10.0           0         0      4,581 um2, 55.2%
+Same, make signoff at 417b5a2 (release 1.1)    GDS         +31.7     0.0       +10.0           0         0      4,581 um2, 55.2%
 =============================================  ==========  ========  ========  ==============  ========  =====  ===================
 
 The first routed tile also missed the tile's 1% of static drop on VSS
@@ -75,6 +76,9 @@ Same, its leakage recovery (rxeq-lkg)          GDS         +5.0      0.0        
 Trunk on a held-wire route (stopped)           DRT         n/a       n/a          n/a             n/a       23-51   n/a
 Trunk ECO, 2x spacing, sign-off (rxeq-clk)     GDS         +5.0      0.0          +4.1            0         0       4,751 um2
 Trunk ECO, 4x spacing on M6 (not taken)        DRT         n/a       n/a          n/a             n/a       0       n/a
+Tied top, make signoff at 417b5a2              GDS         +24.7     0.0          +5.0 (FF)       0         0       4,751 um2
+Same, its leakage recovery (rxeq-lkg)          GDS         +5.0      0.0          +8.7            0         0       4,751 um2
+Same, trunk ECO, 2x spacing (rxeq-clk)         GDS         +5.0      0.0          +4.1            0         0       4,751 um2
 =============================================  ==========  ========  ===========  ==============  ========  ======  ===================
 
 The runs are described in ``runs/rxeq_place.rst`` (placement) and

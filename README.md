@@ -6,7 +6,7 @@ RXEQ is the DSP receive equalizer of a 16-lane 25.78 Gb/s NRZ backplane transcei
 
 **RTL freeze:** the RTL is frozen at commit d7066d3 (`FLOAT_TAPS` = 2). The outline, 1014.768 um x 185.6 um (5.47:1), is derived in the specification (Die and channels). It replaces the first outline (956.448 um x 172.640 um), whose 13.5 um strip did not route (design review R4-1). Later RTL changes need a reason from a report, a review or a failing test.
 
-**Status: release 1.1 is built and signed off, also under the release bars, but not yet rebuilt by `make signoff` from a clean checkout (Release 1.1 below).** Release 1.1 is the release 1.0 block with its `clk_dsp` trunk routed again on a double-spacing rule by a metal-only ECO on the released top; the tiles are unchanged. The ECO's configuration `signoff/rxeq_clk.toml` gives SIGNOFF PASS (run `rxeq-clk`, 30 checks passed: setup +5.0 ps at SS, hold +4.1 ps at SS and +10.0 ps at FF, static IR drop 0.94%, DRC on the deck's 388 sampled windows, and LVS), with the frozen check against the released top: no cell added, removed, resized or moved, 59 nets rerouted. Two of its targets are missed and listed in `signoff/pending`: the largest coupling of a trunk net to one other net is 2.7 fF (target 2 fF, 15.0 fF before), and the clock arrival at the sixteen tile clock roots spreads by 16.3 ps at FF and 17.0 ps at SS (target 10 ps; 29.2 and 37.8 ps before).
+**Status: release 1.1 is built and signed off, also under the release bars, and `make signoff` on a clean checkout (commit 417b5a2) rebuilt it and every configuration before it, byte for byte, with SIGNOFF PASS at each (Release 1.1 below).** Release 1.1 is the release 1.0 block with its `clk_dsp` trunk routed again on a double-spacing rule by a metal-only ECO on the released top; the tiles are unchanged. The ECO's configuration `signoff/rxeq_clk.toml` gives SIGNOFF PASS (run `rxeq-clk`, 30 checks passed: setup +5.0 ps at SS, hold +4.1 ps at SS and +10.0 ps at FF, static IR drop 0.94%, DRC on the deck's 388 sampled windows, and LVS), with the frozen check against the released top: no cell added, removed, resized or moved, 59 nets rerouted. Two of its targets are missed and listed in `signoff/pending`: the largest coupling of a trunk net to one other net is 2.7 fF (target 2 fF, 15.0 fF before), and the clock arrival at the sixteen tile clock roots spreads by 16.3 ps at FF and 17.0 ps at SS (target 10 ps; 29.2 and 37.8 ps before).
 
 Release 1.0 stands as it was signed off at both levels before and after leakage recovery. The tile gives SIGNOFF PASS (setup +31.7 ps at SS, hold +10.0 ps at FF, run `rxeq_tile` in `runs/signoff.csv`), and so does its leakage-recovery ECO (run `rxeq_tile-lkg`). The top gives SIGNOFF PASS with 29 checks passed (run `rxeq`): setup +24.7 ps at SS, hold +5.0 ps at FF, electrical, structure, equivalence, RTL equivalence, crossings, static IR drop (VDD 0.74%, VSS 0.95% against 2%), DRC and LVS. The top's IR drop was closed by the north band's rail ties, the last stage of the top's ECO (`flow/scripts/top_rail_ties.py`, run records North band rail ties). The top's leakage-recovery ECO (12,523 swaps to RVT) gives SIGNOFF PASS with 30 checks passed, setup +5.0 ps and hold +8.7 ps (run `rxeq-lkg`). Flat timing of the routed top with its tiles, the scan shift simulation and the Vt check pass on the sign-off netlists. `make signoff` from a clean checkout (commit f846dff, empty `build/` and HOME) rebuilt both levels and both recoveries to the same databases, byte for byte, as the runs above signed off. It gave SIGNOFF PASS at `rxeq_tile` (27 passed), `rxeq` (29 passed), `rxeq_tile-lkg` (28 passed) and `rxeq-lkg` (30 passed), every own check passed, and the target exited with status 0 after 5 h 15 min (run records, make signoff with its parts side by side).
 
@@ -46,6 +46,8 @@ The netlist is the same as release 1.0's (sign-off's `final.v` of both runs diff
 | `signoff/rxeq_tile.toml` | `rxeq_tile` | SIGNOFF PASS, 28 passed |
 | `signoff/rxeq_lkg.toml` | `rxeq-lkg` (`--out build/signoff/rxeq_lkg_release`), run twice | first run SIGNOFF FAIL: 30 passed, and `mutants` could not start its bench (`prlimit: failed to execute .../mutants/bench0/test=lock.sh: Text file busy`); second run on the same database SIGNOFF PASS, 31 passed (mutants 2 of 2 items) |
 | `signoff/rxeq.toml` | `rxeq` (`--out build/signoff/rxeq_release`), on the closed top of release 1.0 | SIGNOFF PASS, 30 passed |
+
+`make signoff` on a clean checkout at commit 417b5a2 (empty `build/` and HOME, beside the locked limits) rebuilt the tile, the top, both recoveries and the trunk ECO to the same databases, byte for byte, as the runs above judged (`6_final.odb` of the ECO sha256 9c9224e39de9). It gave SIGNOFF PASS at `rxeq_tile` (27 passed), `rxeq_tile-lkg` (28), `rxeq` (29), `rxeq-lkg` (30) and `rxeq-clk` (30), each with the lock compared; every own check passed, the trunk ECO's flat timing, scan, Vt check and `make check-trunk-rule` included, and the target exited with status 0 after 5 h 19 min (run records, make signoff for release 1.1). `make handoff` was not run in that clone; its views come from the project's own build, whose databases carry the same hashes.
 
 What remains open for release 1.1 is under Open items.
 
@@ -127,7 +129,6 @@ The project needs the tools installed on the `chip` machine: `signoff` (the sign
 - The shields cover 10% of the track beside the trunk's M6 runs. The free stretches that were left out end at the grid's via pads under the M7 straps or lie below the core rows, where no VSS shape can join them.
 - The trunk ECO's router moved 41 nets besides the trunk, among them the roots of the top's local trees and of `clk_mgmt`. Holding every other wire fixed did not converge. The hold cells over lanes 8 to 11 (362 to 420 a lane, about 210 elsewhere) are kept; removing those that no longer serve is left to a later recovery. Flat hold at SS fell from +8.0 to +1.7 ps on a path from a station on tap 4's local tree into the search engine.
 - Sign-off holds nets with a non-default rule to the LEF's spacing, not to the rule's (its routing check says so in a note). `make check-trunk-rule` (`scripts/check_trunk_rule.py`) measures the rule's spacing from every trunk shape on M2 to M7 to every other net's wires, vias and supply shapes and the tiles' outlines, and passes on the release 1.1 database; it leaves out the cells' own pin shapes and 200 nm around the trunk's own pins, and its bad case (`make check-trunk-rule-bad`) fails as it should.
-- Release 1.1 has not yet been rebuilt by `make signoff` from a clean checkout.
 - The first release run of `signoff/rxeq_lkg.toml` for release 1.1 failed because its mutants check could not start a bench script (`Text file busy`) and judged no mutant, since the system refused to run a script still open for writing; the second run on the same database passed. Why the file was still open was not found.
 - The RTL equivalence check of the top proves all but 78 of 20,223 compare points. Those 78 (`u_search.agreements`) rest on 20,000 random cycles, as sign-off notes.
 - The five top mutants that survive are proved unobservable by the formal checks, which have known weaknesses of their own (verification plan, Known weaknesses).
