@@ -107,7 +107,7 @@ Core                                53.568 um x 154.98 um           one empty ro
 Sites per row                       992                             53.568 / 0.054
 ==================================  ==============================  ========================================
 
-The 58% counts the final cells, so the figure that decides is the utilization of the routed tile, reported by ``scripts/check_floorplan.py``.
+The 58% counts the final cells, so the figure that decides is the utilization of the routed tile, reported by ``scripts/check_floorplan.py``. The routed tile's cells, taps included, take 4,581 um2 against the 4,780 um2 estimated above, because the clock tree and the setup and hold buffers added less than the 8% allowed for them. Its utilization is therefore 55.2%, below the 58% that the outline was sized for (``scripts/check_floorplan.py --final`` on the routed tile of ``make signoff`` at commit 417b5a2). The outline was fixed at RTL freeze and has not been changed.
 
 Die and channels
 ^^^^^^^^^^^^^^^^
