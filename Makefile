@@ -13,7 +13,7 @@ ODB ?= $(tile_results)/3_3_place_gp.odb
         lkg-tile lkg-top handoff check-views-bad formal \
         clk-top signoff-parts so-tile so-top so-tile-checks so-lkg-tile so-top-signoff so-top-checks so-lkg-top \
         so-lkg-checks so-clk-top so-clk-checks trunk-image check-trunk-rule check-trunk-rule-bad \
-        so-lkg-top-db lkg-top-db lkg-top-signoff clk-top-eco clk-top-signoff
+        so-lkg-top-db lkg-top-db lkg-top-signoff clk-top-eco clk-top-signoff layout-image
 
 # Landing checks, as CI runs them
 test ci:
@@ -294,6 +294,11 @@ trunk_image = IMAGE_AREA="$1" IMAGE_RESOLUTION=$2 IMAGE_PNG=$3 IMAGE_ODB=$(top_c
 trunk-image:
 	$(call trunk_image,600 0 800 30,0.08,runs/rxeq_trunk.png)
 	$(call trunk_image,645 12.5 680 16.5,0.0175,runs/rxeq_trunk_zoom.png)
+
+# The README's picture: the release 1.1 top with its wires, 0.8 um a pixel
+layout-image:
+	RXEQ_IMAGE_ODB=$(top_clk)/6_final.odb RXEQ_IMAGE_PNG=runs/rxeq_route.png RXEQ_IMAGE_ROUTED=1 RXEQ_IMAGE_RESOLUTION=0.8 \
+	  QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_init -gui -no_splash flow/scripts/top_place_image.tcl
 
 # Hand-off views of release 1.1: the tile's from its recovered database, the
 # top's from the trunk ECO's, each with its sign-off run, one

@@ -2,7 +2,7 @@
 
 RXEQ is the DSP receive equalizer of a 16-lane 25.78 Gb/s NRZ backplane transceiver, in ASAP7 at 805.664 MHz. Each of sixteen hardened lane tiles takes 32 six-bit ADC samples per cycle and returns 32 decisions and an 8-bit phase-interpolator code, using a three-tap FFE, a loop-unrolled DFE, floating taps for reflections 96 to 351 UI back, sign-sign LMS adaptation and a Mueller-Müller timing loop. A control top holds the configuration endpoint on a 200 MHz management clock, the register bus to the tiles and a reflection search that places the floating taps. The design is written in SystemVerilog and implemented with OpenROAD-flow-scripts and the project's own floorplan, grid, clock, scan, repair and ECO scripts.
 
-![Routed top: sixteen tiles along the north edge, the control strip below](runs/rxeq_route.png)
+![Release 1.1, routed: sixteen tiles along the north edge, the control strip below (make layout-image)](runs/rxeq_route.png)
 
 ## Targets and results
 
@@ -45,6 +45,7 @@ The project needs `signoff` (the sign-off command), OpenROAD-flow-scripts in `$F
 | `make lkg-tile`, `make lkg-top`, `make clk-top` | leakage recovery of each level, the trunk ECO, each with its sign-off run |
 | `make signoff` | every level, recovery and ECO from a clean checkout, with `signoff` and the own checks on the cores in `SIGNOFF_CPUS`, `LKG_TILE_CPUS` and `LKG_TOP_CPUS` |
 | `make handoff` | the hand-off views, read back by `scripts/check_views.py` |
+| `make layout-image` | the picture above, from the release 1.1 database |
 | `make formal`, `make cases`, `make model-test` | formal checks, vector files, model tests |
 
 ## Folders
