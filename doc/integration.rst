@@ -224,7 +224,7 @@ Both levels, both leakage recoveries and the trunk ECO of release 1.1 give SIGNO
 * The RTL equivalence rests on 20,000 random cycles for 78 of the top's 20,223 compare points (``u_search.agreements``) and for 3 of the tile's 11,229 (``u_adapt.h1_sum[1]``, ``u_adapt.sign_sum[22]``, ``u_phase.later_count[0]``), as sign-off notes in runs ``rxeq-clk`` and ``rxeq_tile-lkg``.
 * The views in this guide's table are written by ``make handoff`` from the recovered tile and the trunk ECO's top, after a check that each level's sign-off run read the same database, and read back by ``scripts/check_views.py``.
 * The trunk ECO misses two of its own targets: one pair of trunk nets couples by 2.7 fF (target 2 fF), and the arrival at the tile clock roots spreads by 16.3 ps at FF and 17.0 ps at SS (target 10 ps). Both are in the sign-off's timing, which passes, and neither is a sign-off bar. Its three attempts changed the spacing rule and what the router could move, and none added wire to the early west branch or held the east level-1 segment on M6 (run records, Trunk ECO).
-* ``make signoff`` on a clean checkout (commit 417b5a2) rebuilt release 1.1 to the same databases and signed off every configuration; ``make handoff`` was not run in that checkout. Release 1.1's own configuration gives SIGNOFF PASS under the release bars (release run ``rxeq-clk``).
+* ``make signoff`` on a clean checkout (commit 417b5a2) rebuilt release 1.1 to the same databases and signed off every configuration. ``make handoff`` on that build wrote the same views as the project's build, but for the date fields of the GDS and SPEF files (run records, make signoff for release 1.1). Release 1.1's own configuration gives SIGNOFF PASS under the release bars (release run ``rxeq-clk``).
 
 Releases
 --------
@@ -300,7 +300,7 @@ The netlist is the same as release 1.0's (sign-off's ``final.v`` of both runs di
      - ``rxeq`` (``--out build/signoff/rxeq_release``), on the closed top of release 1.0
      - SIGNOFF PASS, 30 passed
 
-``make signoff`` on a clean checkout at commit 417b5a2 (empty ``build/`` and HOME, beside the locked limits) rebuilt the tile, the top, both recoveries and the trunk ECO to the same databases, byte for byte, as the runs above judged (``6_final.odb`` of the ECO sha256 9c9224e39de9). It gave SIGNOFF PASS at ``rxeq_tile`` (27 passed), ``rxeq_tile-lkg`` (28), ``rxeq`` (29), ``rxeq-lkg`` (30) and ``rxeq-clk`` (30), each with the lock compared; every own check passed, the trunk ECO's flat timing, scan, Vt check and ``make check-trunk-rule`` included, and the target exited with status 0 after 5 h 19 min (run records, make signoff for release 1.1). ``make handoff`` was not run in that clone; its views come from the project's own build, whose databases carry the same hashes.
+``make signoff`` on a clean checkout at commit 417b5a2 (empty ``build/`` and HOME, beside the locked limits) rebuilt the tile, the top, both recoveries and the trunk ECO to the same databases, byte for byte, as the runs above judged (``6_final.odb`` of the ECO sha256 9c9224e39de9). It gave SIGNOFF PASS at ``rxeq_tile`` (27 passed), ``rxeq_tile-lkg`` (28), ``rxeq`` (29), ``rxeq-lkg`` (30) and ``rxeq-clk`` (30), each with the lock compared; every own check passed, the trunk ECO's flat timing, scan, Vt check and ``make check-trunk-rule`` included, and the target exited with status 0 after 5 h 19 min (run records, make signoff for release 1.1). ``make handoff`` was run on that build afterwards and wrote the same views as the project's build, but for the date fields of the GDS and SPEF files.
 
 What remains open is listed under Limits of the sign-off above and in the README's open items.
 
@@ -352,7 +352,7 @@ Release 1.0 is commit c4ad91c: the release runs below judged the databases that 
      - ``rxeq-lkg``
      - SIGNOFF PASS, 31 passed
 
-The hand-off views come from ``make handoff`` on the recovered databases (Views, above).
+The hand-off views of release 1.0 came from ``make handoff`` on the recovered databases of both levels. Since release 1.1 the top's views come from the trunk ECO's database (Views, above).
 
 The table of targets as the README gave it for release 1.0, with the closed design's figures and the runs that made them:
 

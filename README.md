@@ -63,4 +63,3 @@ The project needs `signoff` (the sign-off command), OpenROAD-flow-scripts in `$F
 - Five top mutants survive, proved unobservable by formal checks with known weaknesses (verification plan).
 - The four-state reset check misses a clock gate without its reset term, which the tile bench catches.
 - The first release run of `rxeq-lkg` for 1.1 failed with "Text file busy" before judging its mutants. The repeat passed, and the cause was not found.
-- `make handoff` was not run in the clean checkout, and its views come from a build with the same database hashes.
