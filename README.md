@@ -17,7 +17,7 @@ The figures are those of release 1.1, which is handed over: the recovered tiles 
 | `clk_dsp` 805.664 MHz, setup at SS, hold at SS and FF | tile setup +0.09 ps, hold +28.9 ps at SS, +10.3 ps at FF (closed +31.7, +11.7, +10.0) | `rxeq_tile-lkg` (`rxeq_tile`) |
 | | top setup +5.0 ps, hold +4.1 ps at SS, +10.0 ps at FF (closed +24.7, +7.3, +5.0) | `rxeq-clk` (`rxeq`) |
 | | top with tiles, flat, func and shift pass with setup +0.1 ps, hold +1.7 ps at SS, +9.0 ps at FF | `scripts/flat_timing.sh` on both runs |
-| Insertion under 450 ps to the tile registers | 439 ps at SS, 290 ps at FF (closed 446, 293) | same flat timing |
+| Insertion under 450 ps to the tile registers | 439 ps at SS and 290 ps at FF to the tile input registers (closed 446, 293) | same flat timing |
 | About 493,000 placed cells | 564,445, with 32,953 in each tile and 37,197 in the top | `scripts/count_cells.py` on both runs' databases |
 | Tile utilization 58% | 55.2%, below plan, as the routed cells take 4,581 um2, not the 4,780 um2 that sized the outline at RTL freeze | `scripts/check_floorplan.py --final` |
 | Outline about 5.5:1, channels at most 10 um | 1014.768 um x 185.6 um (5.47:1), 9.936 um channels with no cells | `scripts/check_top_floorplan.py` |
