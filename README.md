@@ -62,4 +62,4 @@ The project needs `signoff` (the sign-off command), OpenROAD-flow-scripts in `$F
 - RTL equivalence rests on random cycles for 78 of the top's 20,223 compare points and 3 of the tile's 11,229 (runs `rxeq-clk`, `rxeq_tile-lkg`).
 - Five top mutants survive, proved unobservable by formal checks with known weaknesses (verification plan).
 - The four-state reset check misses a clock gate without its reset term, which the testbenches' reset runs catch (verification plan, Four-state reset check).
-- The first release run of `rxeq-lkg` for 1.1 failed with "Text file busy" before judging its mutants. The repeat passed, and the cause was not found (run records, Trunk ECO).
+- The first release run of `rxeq-lkg` for 1.1 failed with "Text file busy" before judging its mutants. The repeat passed. The cause was not found, and the error resembles a known Linux race between writing a script and running it from a multithreaded program (run records, Trunk ECO).
