@@ -220,7 +220,7 @@ Limits of the sign-off
 
 Both levels, both leakage recoveries and the trunk ECO of release 1.1 give SIGNOFF PASS (runs ``rxeq_tile``, ``rxeq_tile-lkg``, ``rxeq``, ``rxeq-lkg`` and ``rxeq-clk``). What the block's sign-off leaves out is listed here; the README's open items are kept up to date.
 
-* The top's DRC runs the deck on 388 of the die's 1,938 windows of 10 um, drawn by sign-off. Three more draws with other seeds passed too; they may overlap, and the remaining windows were not checked. For release 1.1 the deck ran on its own draw of 388 windows (run ``rxeq-clk``) and on two more draws (``--seed 2``, ``--seed 3``), all clean; the trunk's new wires and shields were judged only where a window fell on them, about 55% of the wires and at least 61% of the shields (``scripts/drc_window_cover.py``).
+* The top's DRC runs the deck on 388 of the die's 1,938 windows of 10 um, drawn by sign-off. Three more draws with other seeds passed too; they may overlap, and the remaining windows were not checked. For release 1.1 the deck ran on its own draw of 388 windows (run ``rxeq-clk``) and on four more draws (``--seed 2`` to ``--seed 5``), all clean. The trunk's new wires and shields were judged only where a window fell on them, about 60% of the wires and at least 69% of the shields (``scripts/drc_window_cover.py``).
 * The RTL equivalence rests on 20,000 random cycles for 78 of the top's 20,223 compare points (``u_search.agreements``) and for 3 of the tile's 11,229 (``u_adapt.h1_sum[1]``, ``u_adapt.sign_sum[22]``, ``u_phase.later_count[0]``), as sign-off notes in runs ``rxeq-clk`` and ``rxeq_tile-lkg``.
 * The views in this guide's table are written by ``make handoff`` from the recovered tile and the trunk ECO's top, after a check that each level's sign-off run read the same database, and read back by ``scripts/check_views.py``.
 * The trunk ECO misses two of its own targets: one pair of trunk nets couples by 2.7 fF (target 2 fF), and the arrival at the tile clock roots spreads by 16.3 ps at FF and 17.0 ps at SS (target 10 ps). Both are in the sign-off's timing, which passes, and neither is a sign-off bar. Its three attempts changed the spacing rule and what the router could move, and none added wire to the early west branch or held the east level-1 segment on M6 (run records, Trunk ECO).

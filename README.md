@@ -57,7 +57,7 @@ The project needs `signoff` (the sign-off command), OpenROAD-flow-scripts in `$F
 - One pair of trunk nets couples by 2.7 fF against 2 fF in run `rxeq-clk` (`trunk-eco:coupling` in `signoff/pending`), since the tree runs them side by side for 127 um with no room for a shield (run records, Trunk ECO).
 - The arrival at the tile clock roots spreads by 16.3 ps at FF and 17.0 ps at SS against 10 ps in flat timing of run `rxeq-clk` (`trunk-eco:spread`). The three attempts changed the spacing rule and what the router could move. A detour on the west level-1 segment and a layer range holding the east one on M6 are the next tries (run records, Trunk ECO).
 - Shields cover 10% of the trunk's M6 runs, and the ECO's router moved 41 other nets (run records, Trunk ECO).
-- The top's DRC runs on 388 of 1,938 windows a draw. The draws of run `rxeq-clk` and seeds 2 and 3 reached about 55% of the trunk's wires (`scripts/drc_window_cover.py`, integration guide, Limits of the sign-off).
+- The top's DRC runs on 388 of 1,938 windows a draw. The draws of run `rxeq-clk` and seeds 2 to 5 reached about 60% of the trunk's wires (`scripts/drc_window_cover.py`, integration guide, Limits of the sign-off).
 - Sign-off holds the trunk to the LEF's spacing, and `make check-trunk-rule` measures the rule's, pin shapes aside (run records, Trunk ECO).
 - RTL equivalence rests on random cycles for 78 of the top's 20,223 compare points and 3 of the tile's 11,229 (runs `rxeq-clk`, `rxeq_tile-lkg`).
 - Five top mutants survive, proved unobservable by formal checks with known weaknesses (verification plan).
