@@ -118,7 +118,7 @@ out
 ``rst_n``                                              none         asynchronous
 =====================================================  ===========  ==============  ======================
 
-For example, with the SS arrival above, a word on ``adc_data`` must reach the pin no later than 430 + 435 = 865 ps after the ``clk_dsp`` edge at the block's pin. Every port is timed with a BUFx2 (RVT) driving it and 4 fF on it. ``rst_n`` must reach every synchronizer within one DSP period of the others, which the block holds inside.
+For example, with the SS arrival above, a word on ``adc_data`` must reach the pin no later than 424 + 435 = 859 ps after the ``clk_dsp`` edge at the block's pin. Every port is timed with a BUFx2 (RVT) driving it and 4 fF on it. ``rst_n`` must reach every synchronizer within one DSP period of the others, which the block holds inside.
 
 Reset
 -----
@@ -186,7 +186,7 @@ Tile, closed                                           16.76 mW    17.4 uW      
 Block, closed                                          280.9 mW    307 uW           ``rxeq``, with ``rxeq_tile``
 =====================================================  ==========  ===============  ==============================================
 
-The block's leakage is the top's own cells (7.98 uW recovered, 28.9 uW closed) and sixteen times the tile's. Leakage at SS is about seven times that at TT.
+The block's leakage is the top's own cells (7.98 uW recovered, 28.9 uW closed) and sixteen times the tile's.
 
 After each level is closed, a leakage-recovery ECO swaps cells to a higher Vt of the same footprint wherever the slack at SS (setup) and FF (hold) leaves room, with the margins that the level was closed with. Placement and routing do not change. On the tile, sign-off's power check on the same workload gave (runs ``rxeq_tile`` and ``rxeq_tile-lkg``):
 
@@ -220,7 +220,8 @@ Limits of the sign-off
 
 Both levels, both leakage recoveries and the trunk ECO of release 1.1 give SIGNOFF PASS (runs ``rxeq_tile``, ``rxeq_tile-lkg``, ``rxeq``, ``rxeq-lkg`` and ``rxeq-clk``). What the block's sign-off leaves out is listed here; the README's open items are kept up to date.
 
-* The top's DRC runs the deck on 388 of the die's 1,938 windows of 10 um, drawn by sign-off. Three more draws with other seeds passed too; they may overlap, and the remaining windows were not checked. For release 1.1 the deck ran on its own draw of 388 windows (run ``rxeq-clk``) and on four more draws (``--seed 2`` to ``--seed 5``), all clean. The trunk's new wires and shields were judged only where a window fell on them, about 60% of the wires and at least 69% of the shields (``scripts/drc_window_cover.py``).
+* The top's DRC runs the deck on 388 of the die's 1,938 windows of 10 um, drawn by sign-off. On release 1.0, five more draws with other seeds passed too (``--seed`` 2, 4 and 6 on the closed top, 3 and 5 on its recovery). Draws may overlap, and the remaining windows were not checked. For release 1.1 the deck ran on its own draw of 388 windows (run ``rxeq-clk``) and on four more draws (``--seed 2`` to ``--seed 5``), all clean. The trunk's new wires and shields were judged only where a window fell on them, about 60% of the wires and at least 69% of the shields (``scripts/drc_window_cover.py``).
+* The hold cells on ``adc_data`` over lanes 8 to 11 (362 to 420 a lane, about 210 elsewhere) were placed for release 1.0's later clock there and are kept in release 1.1. Removing those that no longer serve is left to a later recovery (run records, Later clock at lanes 8 to 11).
 * The RTL equivalence rests on 20,000 random cycles for 78 of the top's 20,223 compare points (``u_search.agreements``) and for 3 of the tile's 11,229 (``u_adapt.h1_sum[1]``, ``u_adapt.sign_sum[22]``, ``u_phase.later_count[0]``), as sign-off notes in runs ``rxeq-clk`` and ``rxeq_tile-lkg``.
 * The views in this guide's table are written by ``make handoff`` from the recovered tile and the trunk ECO's top, after a check that each level's sign-off run read the same database, and read back by ``scripts/check_views.py``.
 * The trunk ECO misses two of its own targets: one pair of trunk nets couples by 2.7 fF (target 2 fF), and the arrival at the tile clock roots spreads by 16.3 ps at FF and 17.0 ps at SS (target 10 ps). Both are in the sign-off's timing, which passes, and neither is a sign-off bar. Its three attempts changed the spacing rule and what the router could move, and none added wire to the early west branch or held the east level-1 segment on M6 (run records, Trunk ECO).
