@@ -6,27 +6,27 @@ RXEQ is the DSP receive equalizer of a 16-lane 25.78 Gb/s NRZ backplane transcei
 
 ## Targets and results
 
-The figures are those of release 1.1, which is handed over: the recovered tiles (sign-off run `rxeq_tile-lkg`) and the top after its trunk ECO (run `rxeq-clk`). Brackets give the closed design before recovery (runs `rxeq_tile` and `rxeq`). The runs and checks named here are those of `make signoff` on a clean checkout at commit 417b5a2, and `scripts/count_cells.py` read that build's databases afterwards.
+Figures are those of release 1.1, which is handed over: the recovered tiles (sign-off run `rxeq_tile-lkg`) and the top after its trunk ECO (run `rxeq-clk`). Brackets give the closed design (runs `rxeq_tile`, `rxeq`). All runs are those of `make signoff` on a clean checkout at commit 417b5a2.
 
 | Target (requirements) | Result | Run |
 |---|---|---|
 | Throughput 412.5 Gb/s | 512 decisions a cycle, 412.5 Gb/s | `rxeq-clk`, bench `test=workload` |
 | Latency within 10 cycles, pin to pin | 7 cycles | `rxeq-clk`, bench `test=workload` |
 | Tap-1 select in one cycle, floating-tap loop within 3 | one cycle (RES), three stages (FLT, SPEC, RES) | RTL, `rxeq_tile-lkg` bench `test=extremes` |
-| Bit-exact against the model | agrees cycle by cycle, on the RTL and the netlists | bench and gate simulation of `rxeq_tile-lkg` and `rxeq-clk` |
+| Bit-exact against the model | agrees cycle by cycle on the RTL and the netlists | bench and gate simulation of both runs |
 | `clk_dsp` 805.664 MHz, setup at SS, hold at SS and FF | tile setup +0.09 ps, hold +28.9 ps at SS, +10.3 ps at FF (closed +31.7, +11.7, +10.0) | `rxeq_tile-lkg` (`rxeq_tile`) |
 | | top setup +5.0 ps, hold +4.1 ps at SS, +10.0 ps at FF (closed +24.7, +7.3, +5.0) | `rxeq-clk` (`rxeq`) |
 | | top with tiles, flat, func and shift pass with setup +0.1 ps, hold +1.7 ps at SS, +9.0 ps at FF | `scripts/flat_timing.sh` on both runs |
 | Insertion under 450 ps to the tile registers | 439 ps at SS and 290 ps at FF to the tile input registers (closed 446, 293) | same flat timing |
-| About 493,000 placed cells | 564,445, with 32,953 in each tile and 37,197 in the top | `scripts/count_cells.py` on both runs' databases |
-| Tile utilization 58% | 55.2%, below plan, as the routed cells take 4,581 um2, not the 4,780 um2 that sized the outline at RTL freeze | `scripts/check_floorplan.py --final` |
+| About 493,000 placed cells | 564,445, with 32,953 in each tile and 37,197 in the top | `scripts/count_cells.py` on both databases, after the run |
+| Tile utilization 58% | 55.2%, below plan, since the routed cells take 4,581 um2, not the 4,780 um2 estimated at RTL freeze | `scripts/check_floorplan.py --final` |
 | Outline about 5.5:1, channels at most 10 um | 1014.768 um x 185.6 um (5.47:1), 9.936 um channels with no cells | `scripts/check_top_floorplan.py` |
 | 3,712 lane pins on the north edge, in pin-file order | pass on the routed tile and the placed top | both floorplan checks |
-| SLVT at most 35%, RVT at least 30% after recovery | RVT 97.6% tile, 96.6% top, SLVT 0.0% (closed RVT 76.0% and 62.9%, SLVT 0.0% and 0.2%) | `scripts/check_vt.py` on the sign-off netlists |
+| SLVT at most 35%, RVT at least 30% after recovery | RVT 97.6% tile, 96.6% top, SLVT 0.0% (closed RVT 76.0% and 62.9%, SLVT 0.2% at most) | `scripts/check_vt.py` on the sign-off netlists |
 | Eight scan chains through every tile and the top | 8 chains of 7,960 to 7,977 flops, 22 lockup latches each, shifted through | `tests/scan/run.sh` on both runs' netlists |
 | Static IR drop 1% tile, 2% top | 0.30% tile, 0.94% top (closed 0.32%, 0.95%) | `rxeq_tile-lkg`, `rxeq-clk` |
 | Power at TT on the workload | block 275.3 mW, tile 16.4 mW, block leakage 94.5 uW (closed 280.9 mW, 16.8 mW, 307 uW) | `rxeq-clk`, `rxeq_tile-lkg`, `rxeq-lkg` |
-| DRC with no class of error beyond a stock block's, LVS | DRC clean at the tile, and at the top on the deck's 388 sampled windows. LVS traces metal to pins, as the kit has no LVS deck | `rxeq_tile-lkg`, `rxeq-clk` |
+| DRC with no class of error beyond a stock block's, LVS | clean at the tile, and at the top on the deck's 388 sampled windows, with LVS traced to the cells' pins | `rxeq_tile-lkg`, `rxeq-clk` |
 | Coverage 90%, lines and branches | tile 100% and 100%, top 98.5% and 97.4% | `rxeq_tile-lkg`, `rxeq-clk` |
 | Mutants caught, all and control | tile 30/30 and 20/20, top 30/30 and 15/20, the five survivors proved unobservable | `rxeq_tile-lkg`, `rxeq-clk`, and `make formal` at 6231feb (verification plan, Mutants) |
 
@@ -50,16 +50,18 @@ The project needs `signoff` (the sign-off command), OpenROAD-flow-scripts in `$F
 
 ## Folders
 
-`build/` holds every result and is never committed. The folders are `rtl/`, `model/`, `tb/` and `tests/`, `constraints/` (SDC by level and mode), `flow/` (ORFS configurations and hook scripts), `signoff/` (configurations, limits, pending list), `scripts/` (own checks), `doc/` (specification, interface specification, integration guide, design review, verification plan, model) and `runs/` (run records).
+`rtl/`, `model/`, `tb/` and `tests/` hold the design and its verification, `constraints/` the SDC by level and mode, `flow/` the ORFS configurations and hook scripts, `signoff/` the sign-off configurations, limits and pending list, `scripts/` the own checks, `doc/` the specifications and the integration guide, and `runs/` the run records. `build/` holds every result and is never committed.
 
 ## Open items
 
-- One pair of trunk nets couples by 2.7 fF against 2 fF in run `rxeq-clk` (`trunk-eco:coupling` in `signoff/pending`), since the tree runs them side by side for 127 um with no room for a shield (run records, Trunk ECO).
-- The arrival at the tile clock roots spreads by 16.3 ps at FF and 17.0 ps at SS against 10 ps in flat timing of run `rxeq-clk` (`trunk-eco:spread`). The three attempts changed the spacing rule and what the router could move. A detour on the west level-1 segment and a layer range holding the east one on M6 are the next tries (run records, Trunk ECO).
-- Shields cover 10% of the trunk's M6 runs, and the ECO's router moved 41 other nets (run records, Trunk ECO).
-- The top's DRC runs on 388 of 1,938 windows a draw. The draws of run `rxeq-clk` and seeds 2 to 5 reached about 60% of the trunk's wires (`scripts/drc_window_cover.py`, integration guide, Limits of the sign-off).
-- Sign-off holds the trunk to the LEF's spacing, and `make check-trunk-rule` measures the rule's, pin shapes aside (run records, Trunk ECO).
+- One pair of trunk nets couples by 2.7 fF against the ECO's 2 fF (run `rxeq-clk`, `trunk-eco:coupling` in `signoff/pending`). The tree runs them side by side for 127 um with no room for a shield.
+- The arrival at the tile clock roots spreads by 16.3 ps at FF and 17.0 ps at SS against 10 ps (flat timing of `rxeq-clk`, `trunk-eco:spread`). The three attempts changed the spacing rule and what the router could move. A detour on the west level-1 segment and a layer range holding the east one on M6 are the next tries.
+- Shields cover 10% of the trunk's M6 runs, and the router moved 41 other nets.
+- Sign-off holds the trunk to the LEF's spacing, and `make check-trunk-rule` measures the rule's, pin shapes aside.
+- The top's DRC runs on 388 of 1,938 windows a draw. Five draws reached about 60% of the trunk's wires (`scripts/drc_window_cover.py`).
 - RTL equivalence rests on random cycles for 78 of the top's 20,223 compare points and 3 of the tile's 11,229 (runs `rxeq-clk`, `rxeq_tile-lkg`).
-- Five top mutants survive, proved unobservable by formal checks with known weaknesses (verification plan).
+- Five top mutants survive, proved unobservable by formal checks with known weaknesses (verification plan, Mutants).
 - The four-state reset check misses a clock gate without its reset term, which the testbenches' reset runs catch (verification plan, Four-state reset check).
-- The first release run of `rxeq-lkg` for 1.1 failed with "Text file busy" before judging its mutants. The repeat passed. The cause was not found, and the error resembles a known Linux race between writing a script and running it from a multithreaded program (run records, Trunk ECO).
+- The first release run of `rxeq-lkg` for 1.1 failed with "Text file busy" before judging its mutants, and the repeat passed. The cause was not found.
+
+The run records (Trunk ECO) and the integration guide (Limits of the sign-off) give the detail of the first five items and of the last.
