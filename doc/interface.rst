@@ -10,6 +10,8 @@ All datapath values are integers in units of half an ADC LSB. Signed fields are 
 
 ``FLOAT_TAPS`` (written T below) is the number of floating taps per lane, a constant in ``rxeq_pkg``. It is 2, chosen by trial synthesis (see the RXEQ specification, Tile size), and the design accepts 2 to 6. The floating-tap sum is ``VW`` bits wide, with ``VW = 10`` for T up to 4 and ``VW = 11`` for 5 or 6.
 
+In the tile register map and in the maps of targets 16 and 17, unused bits and addresses that are not listed read 0 and ignore writes, and writes to a register of type RO are ignored.
+
 Top ports
 ---------
 
@@ -155,7 +157,7 @@ When a write and an integrator or filter update meet at one edge, the write wins
 Tile register map
 -----------------
 
-Unused bits read 0 and ignore writes. An address that is not listed reads 0 and ignores writes, and so do the TAP addresses for k >= T and the ADAPT bits 4+k for k >= T. Reading a tap returns the integrator's top bits, and reading PHASE returns ``PI_A[23:16]``, which ``pi_code`` shows one edge later.
+The TAP addresses for k >= T and the ADAPT bits 4+k for k >= T read 0 and ignore writes. Reading a tap returns the integrator's top bits, and reading PHASE returns ``PI_A[23:16]``, which ``pi_code`` shows one edge later.
 
 =======  =============  ====  ===========================================================  ============
 Addr     Name           Type  Fields                                                       Reset
@@ -197,7 +199,7 @@ Bits     Field      Meaning
 
 A write request carries count data words after the header, the last with ``cfg_in_last``. A read request is the header alone, with ``cfg_in_last``. Word i of the packet goes to address + i, modulo 256.
 
-The response header repeats the request's opcode, target, address and count, and puts a status in bits 27..24. A read with status done is followed by count data words. Every other response is the header alone. ``cfg_out_last`` marks the response's final word.
+The response header repeats the request's opcode, target, address and count, and puts a status in bits 27..24. Bits 23..21 are 0. A read with status done is followed by count data words. Every other response is the header alone. ``cfg_out_last`` marks the response's final word.
 
 ======  ==================  =======================================================================
 Code    Status              Cause
@@ -236,8 +238,11 @@ Addr     Name            Type  Fields                                           
 0x00     SEARCH_CTRL     RW    0 enable, 31..16 lane mask                                            0
 0x01     SEARCH_CFG      RW    3..0 window exponent k, 7..4 energy shift, 15..8 ratio (unsigned,     0
                                1/16 units), 23..16 move scale (unsigned, 1/16 units)
-0x02     SEARCH_STATUS   RO    0 busy, 7..4 lane, 15..8 sweeps done (mod 256), 23..16 taps moved
-                               (mod 256)
+0x02     SEARCH_STATUS   RO    0 busy, 7..4 lane, 15..8 sweeps done (mod 256), 23..16 taps moved     0
+                               (mod 256). Busy is set at the edge that selects a lane and cleared
+                               at the edge where the sweep ends or is dropped. A dropped sweep that
+                               waits for an answer clears it at the edge where that answer reaches
+                               the engine. Lane is the lane selected last
 =======  ==============  ====  ====================================================================  =====
 
 Reflection search
@@ -245,11 +250,11 @@ Reflection search
 
 The engine sweeps one lane at a time. It takes the next lane of the lane mask in increasing order, wrapping, starting at lane 0 after the DSP domain leaves reset, and checks ``enable`` only when it chooses a lane. It skips a lane in reset and abandons a sweep whose lane enters reset, without writing anything.
 
-The engine keeps the selected lane's decision history from ``snp_data``. A sweep is eight passes. Pass p (0 .. 7) correlates, for each j in 0 .. 31 and delay D = 96 + 32p + j, the sum over 2^k words and their 32 symbols of ``e[n] d[n - D]``, giving C_j. After the pass each candidate gets ``m_j = min(|C_j >>> shift|, 255)`` and energy ``E_j = m_j^2``, E_j is added to the sweep sum, and the candidate competes for the T places of the kept list. A candidate enters the list only if its energy is strictly above the weakest kept one, which it replaces, so ties go to the shorter delay.
+The engine keeps the selected lane's decision history from ``snp_data``. A sweep is eight passes. Pass p (0 .. 7) correlates, for each j in 0 .. 31 and delay D = 96 + 32p + j, the sum over 2^k words and their 32 symbols of ``e[n] d[n - D]``, giving C_j. After the pass each candidate gets ``m_j = min(|C_j >>> shift|, 255)`` and energy ``E_j = m_j^2``, E_j is added to the sweep sum, and the candidate competes for the T places of the kept list. A candidate enters the list only if its energy is strictly above the weakest kept one, which it replaces (of equally weak ones, the one with the longest delay), so ties go to the shorter delay.
 
 After pass 7 the mean is the sweep sum >> 8 and the threshold is ``(mean * ratio) >> 4``. A kept candidate qualifies when its energy is strictly above the threshold. The engine then takes the lane lock and reads TAP_POS_k and TAP_WT_k of every tap. First, each tap whose position equals a qualifying delay (q_k = D - 96) stays. Then, for the remaining qualifying candidates from strongest to weakest (equal energies by shorter delay), the tap with the smallest ``|f_k|`` among the taps that neither stay nor have moved in this update is chosen (equal weights by lowest index). It moves only if ``(m * scale) >> 4`` is strictly above its ``|f_k|``, by a write of D - 96 to TAP_POS_k, and otherwise the update ends. The engine then releases the lock.
 
-The scale test keeps a tap that is cancelling a reflection, because the error taken after the floating taps shows little correlation at a position that is already cancelled.
+A position whose reflection a tap already cancels shows little correlation, because the error is taken after the floating taps, so it does not normally qualify and its tap does not stay. Since m is at most M = min(2^(k+5-shift), 255), or M = 1 for a shift above k + 5, a tap with ``|f_k|`` of at least ``(M * scale) >> 4`` is never moved. A weaker tap moves when a candidate qualifies with ``(m * scale) >> 4`` above its ``|f_k|``, so the ratio must keep noise candidates below the threshold, and the scale must fail the test for the weak candidates that still qualify. As an example, the top testbench's search run (``+test=search``, see the RXEQ verification plan, Top runs) uses k = 5, shift 3, ratio 255 and scale 1 on lane 12, whose channel has a main cursor of 16 LSB and reflections of 0.20 at 110 UI, -0.17 at 150 UI and 0.05 at 320 UI. The first sweep places the two taps on the larger reflections, and the next two sweeps leave them there. Their weights (6 and -5) are below the bound of (128 * 1) >> 4 = 8, and the reflection at 320 UI qualifies but is too weak to pass the scale test.
 
 Lane lock and order of requests
 -------------------------------
@@ -312,9 +317,10 @@ Drain (error status)                        ``cfg_in_ready`` high, words taken a
 Response                                    The header is loaded at Z + 1, where Z is the edge that ends the
                                             request: H for an error header with ``cfg_in_last``, the edge that
                                             takes the last word of a drained packet or of a write to target
-                                            17, the C of the packet's last access, or the C of an access
-                                            answered in reset. Then one word an edge while ``cfg_out_ready``
-                                            is high
+                                            17, the edge that reads the last register of a read of target 17
+                                            (H + count), the C of the packet's last access, or the C of an
+                                            access answered in reset. Then one word an edge while
+                                            ``cfg_out_ready`` is high
 Next header                                 ``cfg_in_ready`` rises at the edge that takes the response's last
                                             word, so the next header can be taken at the following edge
 ==========================================  ==================================================================
@@ -392,7 +398,7 @@ Update              by bus timing         lock, reads and moves
 
 Pass 0 starts at edge P0 = A + 32 and pass p + 1 at P(p+1) = Pp + 4 x 2^k + 37. Pass p takes every fourth word that enters the engine's input register, those of edges Pp - 1, Pp + 3 and so on up to Pp + 4 x 2^k - 5. For each such word w it correlates the errors of w with the decisions of words w - 3 - p and w - 4 - p, which the history holds, at eight delays a cycle over four cycles. This lets eight counters and adders serve the 32 delays. The energies of pass p are in the sweep sum and the kept list at edge Pp + 4 x 2^k + 37. After pass 7 the threshold and the qualifying flags are registered at edge T0 = P7 + 4 x 2^k + 42, where the first read is raised.
 
-The update raises one access at a time, each at the edge where the previous answer reaches the engine (Y + 1 of that access): first TAP_POS_0 to TAP_POS_T-1, then TAP_WT_0 to TAP_WT_T-1. After the last read it takes three edges for each remaining candidate: one picks the candidate and its tap, one forms m times scale, and one makes the scale test and raises the write. The next candidate's three edges start at the edge where the write's answer arrives. The update ends at a pick that finds no candidate or no free tap, or at a failed test. At that edge the engine counts the sweep and drops its lock, which the root frees at the next edge. A move is counted when its write is answered done. For lane 0 with four taps, eight reads and one move hold the lock for about 200 cycles.
+The update raises one access at a time, each at the edge where the previous answer reaches the engine (Y + 1 of that access): first TAP_POS_0 to TAP_POS_T-1, then TAP_WT_0 to TAP_WT_T-1. After the last read, each remaining candidate takes three edges, from the edge after the one at which the answer reaches the engine: one picks the candidate and its tap, one forms m times scale, and one makes the scale test and raises the write. The next candidate's three edges start at the edge after the write's answer reaches the engine. The update ends at a pick that finds no candidate or no free tap (Y + 2 of the last read or write), or at a failed test (Y + 4). At that edge the engine counts the sweep and drops its lock, which the root frees at the next edge. A move is counted when its write is answered done. For lane 0 with four taps, eight reads and one move hold the lock for about 200 cycles.
 
 At any edge where the selected lane is in reset, as the root sees it, or an access of the update is answered in reset, the engine drops the sweep. It first waits for the answer of an access that is granted or open. The sweep is not counted and the next scan starts from the lane after it.
 

@@ -10,7 +10,7 @@ Rates and latency
 
 The clock period is 1 / 805.664 MHz = 1.2412 ns. A tile decides 32 symbols per cycle, which is 32 x 805.664 MHz = 25.78125 GBd, and the sixteen lanes give 16 x 25.78125 = 412.5 Gb/s.
 
-Word w is captured at edge 0 and its decisions are registered at edge 6, so an ADC word's decisions leave the block six cycles after capture. The top adds no register on the lane paths, so the latency is the same pin to pin at both levels and lies within the ten cycles allowed. The figures that the testbenches measure are in the README.
+A word is driven on ``adc_data`` in the cycle that ends at edge 0, where it is captured. Its decisions are registered at edge 6, six cycles after capture, and are on ``dec_data`` in the cycle after that edge. The latency pin to pin, counted from the cycle in which a word is driven to the cycle in which its decisions are on the pins, is therefore 7 cycles, within the ten allowed. The top adds no register on the lane paths, so the latency is the same at both levels. The figures that the testbenches measure are in the README.
 
 The two loops that the requirements bound are met by construction:
 

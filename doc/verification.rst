@@ -145,7 +145,7 @@ crossing    ``rst_n`` at its minimum length starting in each ``clk_mgmt`` cycle 
 Figures
 ^^^^^^^
 
-The workload runs measure both figures from the pins. Decisions per cycle count the decision bits that arrive equal to the model's, over the cycles in which every lane's decisions are known, divided by the number of those cycles. The top shows 512 and the tile 32. Latency is taken from marked words. The testbench notes the cycle in which it drives a marked word and watches ``dec_data`` for that word's decisions, which the generator has made sure appear nowhere in between. It prints the largest distance, counted from the cycle in which the word is driven to the cycle in which its decisions are on the pins. That is 7 at both levels: the word is captured at the end of the cycle it is driven in and its decisions are registered six edges later, as the specification states. ``FIGURE steady_from_ns`` and ``steady_to_ns`` give the window in which the activity for power is representative.
+The workload runs measure both figures from the pins. Decisions per cycle count the decision bits that arrive equal to the model's, over the cycles in which every lane's decisions are known, divided by the number of those cycles. The top shows 512 and the tile 32. Latency is taken from marked words. The testbench notes the cycle in which it drives a marked word and watches ``dec_data`` for that word's decisions, which the generator has made sure appear nowhere in between. It prints the largest distance, counted from the cycle in which the word is driven to the cycle in which its decisions are on the pins. That is 7 at both levels, the pin-to-pin latency given in the RXEQ specification (Rates and latency). The word is captured at the end of the cycle in which it is driven, and its decisions are registered six cycles after capture. ``FIGURE steady_from_ns`` and ``steady_to_ns`` give the window in which the activity for power is representative.
 
 Four-state reset check
 ----------------------

@@ -11,7 +11,7 @@ Figures are those of release 1.1, which is handed over: the recovered tiles (sig
 | Target (requirements) | Result | Run |
 |---|---|---|
 | Throughput 412.5 Gb/s | 512 decisions a cycle, 412.5 Gb/s | `rxeq-clk`, bench `test=workload` |
-| Latency within 10 cycles, pin to pin | 7 cycles | `rxeq-clk`, bench `test=workload` |
+| Latency within 10 cycles, pin to pin | 7 cycles, from the cycle a word is driven to the cycle its decisions are on the pins | `rxeq-clk`, bench `test=workload` |
 | Tap-1 select in one cycle, floating-tap loop within 3 | one cycle (RES), three stages (FLT, SPEC, RES) | RTL, `rxeq_tile-lkg` bench `test=extremes` |
 | Bit-exact against the model | agrees cycle by cycle on the RTL and the netlists | bench and gate simulation of both runs |
 | `clk_dsp` 805.664 MHz, setup at SS, hold at SS and FF | tile setup +0.09 ps, hold +28.9 ps at SS, +10.3 ps at FF (closed +31.7, +11.7, +10.0) | `rxeq_tile-lkg` (`rxeq_tile`) |
