@@ -138,5 +138,5 @@ reason = "the answer is held while the acknowledge is high, and clk_mgmt capture
 
 [[crossing]]
 scheme = "static"
-from = ["u_tile_*.reg_rdata[2*]", "u_tile_*.reg_rdata[3*]"]
+from = ["u_tile_*.reg_rdata[22]", "u_tile_*.reg_rdata[23]", "u_tile_*.reg_rdata[24]", "u_tile_*.reg_rdata[25]", "u_tile_*.reg_rdata[26]", "u_tile_*.reg_rdata[27]", "u_tile_*.reg_rdata[28]", "u_tile_*.reg_rdata[29]", "u_tile_*.reg_rdata[30]", "u_tile_*.reg_rdata[31]"]
 reason = "no tile register has bits 22 to 31, so the tile ties those reg_rdata bits low and its timing view has no arc for them"
