@@ -400,7 +400,7 @@ Pass 0 starts at edge P0 = A + 32 and pass p + 1 at P(p+1) = Pp + 4 x 2^k + 37. 
 
 The update raises one access at a time, each at the edge where the previous answer reaches the engine (Y + 1 of that access): first TAP_POS_0 to TAP_POS_T-1, then TAP_WT_0 to TAP_WT_T-1. After the last read, each remaining candidate takes three edges, from the edge after the one at which the answer reaches the engine: one picks the candidate and its tap, one forms m times scale, and one makes the scale test and raises the write. The next candidate's three edges start at the edge after the write's answer reaches the engine. The update ends at a pick that finds no candidate or no free tap (Y + 2 of the last read or write), or at a failed test (Y + 4). At that edge the engine counts the sweep and drops its lock, which the root frees at the next edge. A move is counted when its write is answered done. For lane 0 with four taps, eight reads and one move hold the lock for about 200 cycles.
 
-At any edge where the selected lane is in reset, as the root sees it, or an access of the update is answered in reset, the engine drops the sweep. It first waits for the answer of an access that is granted or open. The sweep is not counted and the next scan starts from the lane after it.
+At any edge where the selected lane is in reset, as the root sees it, or an access of the update is answered in reset, the engine drops the sweep. It first waits for the answer of an access that is granted or open. The sweep is not counted and the next scan starts from the lane after it. The energies of the dropped sweep that are still in the squarer's pipeline are discarded at the drop, so that none reaches the sweep sum or the kept list of the next sweep, which can select its lane at the next edge.
 
 Reset distribution
 ^^^^^^^^^^^^^^^^^^

@@ -117,6 +117,13 @@ search      Lane 3 with one reflection at 200 UI: its first sweep moves a tap to
             104. Lane 12 with FLOAT_TAPS + 1 reflections: its first sweep puts the
             taps on the largest, and its next two sweeps, with a move scale of
             1/16, leave them there although the weakest qualifies
+drop        Lanes 3 and 4 in the mask, lane 3 at +20 in every sample. Lane 3 is put in  R2-2      rxeq_drop
+            reset while two energies of its pass 3 are in the squarer, and lane 4 is
+            selected at the next edge. Then a drop in the correlation cycles of a
+            pass, and one in the energy stage with the search disabled, the engine's
+            clock gated and the search enabled again. After each, lane 4's sweep runs
+            and its tap registers are read back. Only the mended top runs it (RXEQ
+            integration guide, Releases)
 lock        Lane 7 swept over and over. In each sweep one software request to its tap   DR-5,     rxeq_lock
             registers (a write of TAP_POS_1 onto the reflection, a write of TAP_WT_0,   R2-3
             a read of two taps, a two-word write) reaches the bus root in a chosen

@@ -16,7 +16,7 @@ sys.path.insert(0, str(ROOT / "model"))
 from rxeq import tile as regs  # noqa: E402
 from rxeq.channel import Channel  # noqa: E402
 from rxeq.tile import TileModel, pack_word  # noqa: E402
-from rxeq.top import TopModel  # noqa: E402
+from rxeq.top import S_FILL, S_PASS, S_SCAN, TopModel  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
 SEED = 7100
@@ -1339,6 +1339,125 @@ def top_lock(seed):
     return case
 
 
+def top_drop(seed):
+    case = TopCase("drop", seed, "lane 3's sweep dropped by its lane reset while energies of a "
+                   "pass are in the squarer and then in the correlation cycles of a pass, each time "
+                   "with lane 4 selected at the next edge, and last in the squarer with the "
+                   "engine's clock gated until the search is enabled again; after each drop, lane "
+                   "4's sweep and its taps read back")
+    rng = case.rng
+    model = case.model
+    steady = pack_word([20] * 32)
+    # Lane 4 has a generator of its own, since the request stream draws from case.rng
+    samples = random.Random(seed + 1)
+    case.sources[3] = lambda: steady
+    case.sources[4] = lambda: samples.getrandbits(192)
+    top_start(case)
+    for lane in (3, 4):
+        case.write(lane, regs.TAP_POS, *[rng.randrange(256) for _ in range(TAPS)])
+        case.write(lane, regs.TAP_WT, *[rng.randint(-40, 40) & 0x7F for _ in range(TAPS)])
+
+    # The generator watches the engine to place the lane resets. A sweep that leaves FILL
+    # must not hold any energy yet.
+    selects = []
+    drops = []
+    enables = []
+    last = {"state": model.e_state, "sweeps": model.sweeps, "enable": 0}
+
+    def watch(edge):
+        if model.search_ctrl & 1 and not last["enable"]:
+            enables.append(edge)
+        if last["state"] == S_SCAN and model.e_state != S_SCAN:
+            selects.append((edge, model.e_lane))
+        elif last["state"] != S_SCAN and model.e_state == S_SCAN and model.sweeps == last["sweeps"]:
+            drops.append(edge)
+        if last["state"] == S_FILL and model.e_state == S_PASS:
+            if model.total or any(entry[0] for entry in model.kept):
+                raise AssertionError(f"drop: lane {model.e_lane} leaves FILL at edge {edge} with "
+                                     f"sweep sum {model.total} and kept list {model.kept}")
+        last.update(state=model.e_state, sweeps=model.sweeps, enable=model.search_ctrl & 1)
+
+    case.watch = watch
+
+    def pass_start(select, index):
+        return select + 32 + 41 * index
+
+    def drop_edge(header):
+        """Edge at which the root sees the lane reset of a write whose header is taken at header."""
+        taken = case.MGMT_FIRST + (header + 1) * case.MGMT_PERIOD
+        return (taken - case.DSP_FIRST) // case.DSP_PERIOD + 4
+
+    def drop_lane_3(windows, latest=False):
+        """LANE_RESET of lane 3, timed to drop the sweep in the first window a header reaches."""
+        plan = None
+        for low, high in windows:
+            for header in range(case.mgmt_index + 2, case.mgmt_index + 200):
+                edge = drop_edge(header)
+                if edge > high:
+                    break
+                if edge >= low:
+                    plan = (header, edge)
+                    if not latest:
+                        break
+            if plan is not None:
+                break
+        if plan is None:
+            raise AssertionError(f"drop: no header cycle reaches {windows}")
+        header, edge = plan
+        while case.mgmt_index < header:
+            case.mgmt_cycle()
+        case.write(TARGET_MGMT, LANE_RESET, 1 << 3)
+        if drops[-1:] != [edge]:
+            raise AssertionError(f"drop: sweep dropped at {drops[-1:]}, planned {edge}")
+        return edge
+
+    def lane_4_sweep(count, edge):
+        if selects[-1] != (edge, 4):
+            raise AssertionError(f"drop: {selects[-1]} selected, expected lane 4 at {edge}")
+        wait_for(case, lambda: model.sweeps == count)
+        status = search_status(case)
+        if status["sweeps"] != count:
+            raise AssertionError(f"drop: {status['sweeps']} sweeps counted, expected {count}")
+        case.read(4, regs.TAP_POS, TAPS)
+        case.read(4, regs.TAP_WT, TAPS)
+
+    # With k 0, shift 0 and ratio 0, lane 3's candidates are stronger than lane 4's, and every
+    # kept candidate qualifies and moves a tap
+    case.write(TARGET_TOP, SEARCH_CFG, search_cfg(0, 0, 0, 255))
+    case.write(TARGET_TOP, SEARCH_CTRL, 0x00180001)
+
+    # Pass 3's energies in the squarer, with its first two stages full
+    wait_for(case, lambda: selects)
+    start = pass_start(selects[-1][0], 3)
+    drop = drop_lane_3([(start + 8, start + 38)], latest=True)
+    case.write(TARGET_MGMT, LANE_RESET, 0)
+    lane_4_sweep(1, drop + 1)
+
+    # Correlation cycles of a pass, with the window and agreement registers both valid
+    wait_for(case, lambda: selects[-1][1] == 3)
+    select = selects[-1][0]
+    windows = [(pass_start(select, p) + 2, pass_start(select, p) + 4) for p in range(1, 8)]
+    drop = drop_lane_3(windows)
+    case.write(TARGET_MGMT, LANE_RESET, 0)
+    lane_4_sweep(2, drop + 1)
+
+    # The search is disabled during the sweep, so the clock gate closes at the edge after the drop
+    wait_for(case, lambda: selects[-1][1] == 3)
+    select = selects[-1][0]
+    case.write(TARGET_TOP, SEARCH_CTRL, 0x00180000)
+    drop_lane_3([(pass_start(select, p) + 8, pass_start(select, p) + 38) for p in range(8)])
+    case.write(TARGET_MGMT, LANE_RESET, 0)
+    chosen = len(selects)
+    case.run(30)
+    if len(selects) != chosen or model.e_state != S_SCAN or search_status(case)["busy"]:
+        raise AssertionError("drop: the engine went on with the search disabled")
+    case.write(TARGET_TOP, SEARCH_CTRL, 0x00180001)
+    lane_4_sweep(3, enables[-1] + 1)
+    case.write(TARGET_TOP, SEARCH_CTRL, 0)
+    case.run(20)
+    return case
+
+
 # Four-state reset check: reset lengths in the clock that each level's reset is timed in.
 # The tile needs one clk_dsp cycle, the top four clk_mgmt cycles (interface specification,
 # Control top timing). The cases without reset must fail the check.
@@ -1376,6 +1495,7 @@ TOP_CASES = {
     "crossing": top_crossing,
     "search": top_search,
     "lock": top_lock,
+    "drop": top_drop,
 }
 
 

@@ -979,6 +979,9 @@ class TopModel:
             return
         answer = self.resp_search
         if in_reset or (answer and self.resp_in_reset):
+            # The energies still in the squarer belong to the dropped sweep. The next lane
+            # can be selected at the next edge, and its sweep sum would take them.
+            n.update(va=0, vb=0, vc=0)
             if grant_search or (self.outstanding and not answer):
                 n.update(e_state=S_DROP, outstanding=1, s_valid=0, s_lock=0, select_valid=0)
             else:

@@ -1,8 +1,11 @@
+import random
+
 import pytest
 
 from rxeq.channel import Channel
-from rxeq.top import (hops, touches_taps, S_ENERGY, S_READ, S_SCAN, BAD_LENGTH, BAD_OPCODE,
-                      BAD_TARGET, DONE, IN_RESET)
+from rxeq.tile import pack_word
+from rxeq.top import (hops, touches_taps, S_ENERGY, S_PASS, S_READ, S_SCAN, S_THRESH,
+                      BAD_LENGTH, BAD_OPCODE, BAD_TARGET, DONE, IN_RESET)
 from top_driver import Driver, header, read, status, write
 
 AMPLITUDE = 12.0
@@ -396,6 +399,120 @@ def test_lane_reset_drops_update_without_writes():
     driver.transact(write(16, 0, [0]))
     driver.transact(write(17, 1, [0]))
     assert driver.transact(read(lane, TAP_POS, 4))[1:] == [0, 0, 0, 0]
+
+
+# Sweeps dropped with energies in the squarer
+
+STEADY = pack_word([20] * 32)
+DROP_CFG = search_cfg(0, 0, 0, 255)
+
+
+def drop_adc(seed=11):
+    """Lane 3 at +20 in every sample, lane 4 on random samples."""
+    rng = random.Random(seed)
+    words = []
+
+    def adc(k):
+        while len(words) <= k:
+            words.append(rng.getrandbits(192))
+        return (STEADY << (192 * 3)) | (words[k] << (192 * 4))
+    return adc
+
+
+def step_to(driver, condition):
+    """Step until condition() holds; the engine state before that edge and the edge's index."""
+    top = driver.top
+    while True:
+        before = (top.e_state, top.count_q, top.pass_index)
+        driver.step()
+        if condition():
+            return before, driver.dsp_count - 1
+
+
+def drop_run(taps, first_cfg, gated, send_at=None):
+    """Lane 3's sweep under first_cfg, dropped by a lane reset sent at clk_mgmt cycle send_at or,
+    by default, during pass 3's energies. Then lane 4's sweep under DROP_CFG, selected at once or,
+    with gated, once the search is enabled again."""
+    driver = started(float_taps=taps, adc=drop_adc())
+    top = driver.top
+    rng = random.Random(taps)
+    for lane in (3, 4):
+        driver.transact(write(lane, TAP_POS, [rng.randrange(256) for _ in range(taps)]))
+        driver.transact(write(lane, TAP_WT, [rng.randint(-40, 40) & 0x7F for _ in range(taps)]))
+    driver.transact(write(16, 1, [first_cfg]))
+    answer = len(driver.responses)
+    driver.send(write(16, 0, [0x00180001]))
+    _, select = step_to(driver, lambda: top.e_state != S_SCAN)
+    assert top.e_lane == 3
+    driver.wait_response(answer)
+
+    # lane 4's sweep takes SEARCH_CFG at its selection
+    driver.transact(write(16, 1, [DROP_CFG]))
+    if gated:
+        driver.transact(write(16, 0, [0x00180000]))
+    if send_at is None:
+        driver.run_until(lambda: top.e_state == S_ENERGY and top.pass_index == 3
+                         and top.count_q >= 14)
+        send_at = driver.mgmt_count
+    else:
+        driver.run_until(lambda: driver.mgmt_count >= send_at)
+    answer = len(driver.responses)
+    driver.send(write(17, 1, [1 << 3]))
+    before, drop = step_to(driver, lambda: top.e_state == S_SCAN)
+    result = {"send_at": send_at, "drop": drop - select, "before": before,
+              "in_flight": (top.v1, top.v2)}
+
+    if gated:
+        driver.wait_response(answer)
+        driver.transact(write(17, 1, [0]))
+        frozen = list(top.hist)
+        driver.run_dsp(100)
+        assert top.e_state == S_SCAN and top.hist == frozen
+        answer = len(driver.responses)
+        driver.send(write(16, 0, [0x00180001]))
+    _, selected = step_to(driver, lambda: top.e_state != S_SCAN)
+    assert top.e_lane == 4
+    result["selected"] = selected - drop
+    driver.wait_response(answer)
+    if not gated:
+        driver.transact(write(17, 1, [0]))
+
+    step_to(driver, lambda: top.e_state == S_PASS)
+    result["fill_end"] = (top.total, list(top.kept))
+    step_to(driver, lambda: top.e_state == S_ENERGY and top.count_q == 2)
+    result["accumulators"] = list(top.acc)
+    step_to(driver, lambda: top.e_state == S_THRESH)
+    result["threshold"] = (top.total, list(top.kept))
+    driver.run_until(lambda: top.sweeps == 1)
+    result["positions"] = driver.transact(read(4, TAP_POS, taps))[1:]
+    result["weights"] = driver.transact(read(4, TAP_WT, taps))[1:]
+    return result
+
+
+@pytest.mark.parametrize("gated", [False, True], ids=["next_lane_at_once", "clock_gated"])
+@pytest.mark.parametrize("taps", [2, 6])
+def test_drop_in_energy_stage_leaves_next_sweep_clean(taps, gated):
+    dropped = drop_run(taps, DROP_CFG, gated)
+    # Drop lane 3's sweep at the same edge with k = 3 instead, which puts that edge in
+    # the correlation cycles of pass 2. No energy is in flight there, so lane 4's sweep
+    # is a sweep without the dropped one.
+    reference = drop_run(taps, search_cfg(3, 0, 0, 255), gated, send_at=dropped["send_at"])
+
+    state, count, index = dropped["before"]
+    assert state == S_ENERGY and index == 3 and 3 <= count <= 33
+    assert reference["before"][0] == S_PASS and reference["in_flight"] == (1, 1)
+    assert dropped["drop"] == reference["drop"]
+    assert dropped["selected"] == reference["selected"]
+    if not gated:
+        assert dropped["selected"] == 1
+
+    # nothing of lane 3's sweep reaches lane 4's
+    assert dropped["fill_end"] == (0, [(0, 0, 0)] * taps)
+    assert reference["fill_end"] == (0, [(0, 0, 0)] * taps)
+    assert dropped["accumulators"] == reference["accumulators"]
+    assert dropped["threshold"] == reference["threshold"]
+    assert dropped["positions"] == reference["positions"]
+    assert dropped["weights"] == reference["weights"]
 
 
 @pytest.mark.parametrize("offset", range(0, 44, 4))
