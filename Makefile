@@ -10,10 +10,11 @@ ODB ?= $(tile_results)/3_3_place_gp.odb
 
 .PHONY: test ci cases model-test bench tile-gp tile top top-synth views signoff \
         check-tile-floorplan check-tile-floorplan-bad check-top-floorplan-bad reset-x \
-        lkg-tile lkg-top handoff check-views-bad formal \
+        lkg-tile lkg-top handoff check-views-bad formal formal-drop \
         clk-top signoff-parts so-tile so-top so-tile-checks so-lkg-tile so-top-signoff so-top-checks so-lkg-top \
-        so-lkg-checks so-clk-top so-clk-checks trunk-image check-trunk-rule check-trunk-rule-bad \
-        so-lkg-top-db lkg-top-db lkg-top-signoff clk-top-eco clk-top-signoff layout-image
+        so-lkg-checks so-clk-top so-clk-signoff so-clk-checks so-drop-synth so-drop-top so-drop-checks trunk-image check-trunk-rule check-trunk-rule-bad \
+        so-lkg-top-db lkg-top-db lkg-top-signoff clk-top-eco clk-top-signoff layout-image drop-rtl \
+        drop-top drop-top-synth drop-top-eco drop-top-signoff
 
 # Landing checks, as CI runs them
 test ci:
@@ -26,9 +27,9 @@ cases:
 model-test:
 	python3 -m pytest -q tests/model
 
-bench:
+bench: drop-rtl
 	signoff run signoff/rxeq_tile.toml --only lock,design,bench --out build/bench-tile
-	signoff run signoff/rxeq.toml --only lock,design,bench --out build/bench-top
+	signoff run signoff/rxeq_drop.toml --only lock,design,bench --out build/bench-top
 
 reset-x:
 	bash tests/reset_x/run.sh
@@ -38,6 +39,15 @@ reset-x:
 # names others.
 formal:
 	bash tests/formal/run.sh
+
+# The same checks on the search engine's mended copy of the RTL (make
+# drop-rtl), whose relative paths the copy of tests/formal resolves there
+formal-drop: drop-rtl
+	rm -rf build/formal_drop
+	mkdir -p build/formal_drop/tests
+	cp -r tests/formal build/formal_drop/tests/formal
+	ln -s ../drop_rtl/rtl build/formal_drop/rtl
+	bash build/formal_drop/tests/formal/run.sh
 
 # Tile flow
 tile-gp:
@@ -89,6 +99,7 @@ SIGNOFF_ARGS ?=
 SIGNOFF_CPUS ?= 0-7
 LKG_TILE_CPUS ?= 0-7
 LKG_TOP_CPUS ?= 8-14
+DROP_SYNTH_CPUS ?= 14
 failures := build/signoff/failures
 # The flow's own make calls run without this make's job server and options,
 # as they do when make signoff runs serially. The recovery targets run in a
@@ -107,7 +118,8 @@ signoff:
 	echo "make signoff: exit status $$status $$(date -u +%FT%TZ)"; \
 	exit $$status
 
-signoff-parts: so-tile-checks so-lkg-tile so-top-checks so-lkg-top-db so-lkg-top so-lkg-checks so-clk-top so-clk-checks
+signoff-parts: so-tile-checks so-lkg-tile so-top-checks so-lkg-top-db so-lkg-top so-lkg-checks so-clk-top so-clk-signoff \
+  so-clk-checks so-drop-synth so-drop-top so-drop-checks
 
 so-tile:
 	$(part_start)
@@ -179,21 +191,53 @@ so-lkg-checks: so-lkg-top so-top-checks
 
 so-clk-top: so-lkg-top-db
 	$(part_start)
-	$(MAKE) -j1 --no-print-directory clk-top-eco clk-top-signoff LKG_CPUS=$(LKG_TOP_CPUS) $(lkg_vars) || echo "clk-top" >> $(failures)
+	$(MAKE) -j1 --no-print-directory clk-top-eco LKG_CPUS=$(LKG_TOP_CPUS) $(lkg_vars) || echo "clk-top" >> $(failures)
 	$(part_end)
 
-# Own checks of the ECO's database: flat timing, scan shift and the Vt floor
-# on its sign-off outputs with the recovered tile's, on the ECO's cores
-so-clk-checks: so-clk-top so-lkg-top
+# The trunk ECO's sign-off run waits for the recovered design's checks, so
+# that the search engine's ECO has the top's cores to itself
+so-clk-signoff: so-clk-top so-lkg-checks
+	$(part_start)
+	$(MAKE) -j1 --no-print-directory clk-top-signoff LKG_CPUS=$(SIGNOFF_CPUS) $(lkg_vars) || echo "clk-top (sign-off)" >> $(failures)
+	$(part_end)
+
+# Own checks of the trunk ECO's database: flat timing, scan shift and the Vt
+# floor on its sign-off outputs with the recovered tile's, and the trunk's rule
+so-clk-checks: so-clk-signoff so-lkg-top
 	$(part_start)
 	($(call same_database,$(signed)/rxeq_lkg,$(top_recovered)/6_final.odb)) || \
 	  echo "clk-top (the recovered top's sign-off run did not read the ECO's start)" >> $(failures)
-	taskset -c $(LKG_TOP_CPUS) bash scripts/flat_timing.sh --top build/signoff/rxeq_clk --tile build/signoff/rxeq_tile_lkg \
+	taskset -c $(SIGNOFF_CPUS) bash scripts/flat_timing.sh --top build/signoff/rxeq_clk --tile build/signoff/rxeq_tile_lkg \
 	  --out build/checks/flat_timing_clk || echo "flat_timing (trunk ECO)" >> $(failures)
-	taskset -c $(LKG_TOP_CPUS) bash tests/scan/run.sh --tile build/signoff/rxeq_tile_lkg/layout/final.v \
+	taskset -c $(SIGNOFF_CPUS) bash tests/scan/run.sh --tile build/signoff/rxeq_tile_lkg/layout/final.v \
 	  --top build/signoff/rxeq_clk/layout/final.v --levels top --work build/checks/scan_clk || echo "scan (trunk ECO)" >> $(failures)
 	python3 scripts/check_vt.py --recovered build/signoff/rxeq_clk/layout/final.v || echo "check_vt (trunk ECO)" >> $(failures)
-	taskset -c $(LKG_TOP_CPUS) $(MAKE) -j1 --no-print-directory check-trunk-rule || echo "check_trunk_rule" >> $(failures)
+	taskset -c $(SIGNOFF_CPUS) $(MAKE) -j1 --no-print-directory check-trunk-rule || echo "check_trunk_rule" >> $(failures)
+	($(call same_database,$(signed)/rxeq_clk,$(top_clk)/6_final.odb)) || \
+	  echo "drop-top (the trunk ECO's sign-off run did not read the search ECO's start)" >> $(failures)
+	$(part_end)
+
+# Release 1.2: the search engine's mend. Its resynthesis needs only the
+# tile's views and runs beside the top's flow on DROP_SYNTH_CPUS; the ECO and
+# its sign-off run follow the trunk ECO on the top's cores.
+so-drop-synth: so-tile
+	$(part_start)
+	$(MAKE) -j1 --no-print-directory drop-rtl drop-top-synth LKG_CPUS=$(DROP_SYNTH_CPUS) $(lkg_vars) || echo "drop-top (synthesis)" >> $(failures)
+	$(part_end)
+
+so-drop-top: so-clk-top so-drop-synth so-lkg-tile
+	$(part_start)
+	$(MAKE) -j1 --no-print-directory drop-top-eco drop-top-signoff LKG_CPUS=$(LKG_TOP_CPUS) $(lkg_vars) || echo "drop-top" >> $(failures)
+	$(part_end)
+
+# Own checks of the released top: flat timing, scan shift and the Vt floor
+so-drop-checks: so-drop-top
+	$(part_start)
+	taskset -c $(LKG_TOP_CPUS) bash scripts/flat_timing.sh --top build/signoff/rxeq_drop --tile build/signoff/rxeq_tile_lkg \
+	  --out build/checks/flat_timing_drop || echo "flat_timing (search ECO)" >> $(failures)
+	taskset -c $(LKG_TOP_CPUS) bash tests/scan/run.sh --tile build/signoff/rxeq_tile_lkg/layout/final.v \
+	  --top build/signoff/rxeq_drop/layout/final.v --levels top --work build/checks/scan_drop || echo "scan (search ECO)" >> $(failures)
+	python3 scripts/check_vt.py --recovered build/signoff/rxeq_drop/layout/final.v || echo "check_vt (search ECO)" >> $(failures)
 	$(part_end)
 
 # The trunk's rule in the ECO's database (sign-off holds ruled nets to the
@@ -204,6 +248,36 @@ check-trunk-rule:
 
 check-trunk-rule-bad:
 	! RXEQ_BAD_CASE=1 RXEQ_ODB=$(top_recovered)/6_final.odb openroad -python -no_splash -exit scripts/check_trunk_rule.py
+
+# Release 1.2: the search engine's mend (eco/rxeq_search_drop.patch) on a
+# copy of the RTL, which the top's ECO and its sign-off configuration read
+drop-rtl:
+	rm -rf build/drop_rtl
+	mkdir -p build/drop_rtl
+	cp -r rtl build/drop_rtl/rtl
+	patch -s -p1 -d build/drop_rtl < eco/rxeq_search_drop.patch
+
+# The ECO starts from the trunk ECO's top that sign-off passed, unless make
+# signoff runs it, which compares the two afterwards (so-clk-checks)
+top_drop = $(top_work)/results/asap7/rxeq/drop
+
+drop-top:
+	$(call same_database,$(signed)/rxeq_clk,$(top_clk)/6_final.odb)
+	$(MAKE) -j1 --no-print-directory drop-rtl drop-top-synth drop-top-eco drop-top-signoff
+
+drop-top-synth:
+	RXEQ_CPUS=$(LKG_CPUS) RXEQ_THREADS=$(LKG_THREADS) RXEQ_TOP_WORK=$(top_work) RXEQ_TILE_WORK=$(tile_work) \
+	  flow/rxeq/drop_eco.sh synth
+
+drop-top-eco:
+	RXEQ_CPUS=$(LKG_CPUS) RXEQ_THREADS=$(LKG_THREADS) RXEQ_TOP_WORK=$(top_work) RXEQ_TILE_WORK=$(tile_work) \
+	  flow/rxeq/drop_eco.sh eco
+
+drop-top-signoff:
+	status=0; \
+	taskset -c $(LKG_CPUS) signoff run signoff/rxeq_drop.toml $(top_signoff_vars) $(SIGNOFF_ARGS) --out $(signed)/rxeq_drop || status=1; \
+	python3 scripts/check_vt.py --recovered $(signed)/rxeq_drop/layout/final.v || status=1; \
+	exit $$status
 
 # Leakage recovery on the closed databases, each level with its own sign-off
 # run and the Vt floor. The tile comes first, since the top reads its views.

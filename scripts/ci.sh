@@ -29,7 +29,8 @@ tile_odb=build/flow/rxeq_tile/results/asap7/rxeq_tile/base/3_3_place_gp.odb
 step lock signoff lock
 step model python3 -m pytest -q tests/model
 step tile-function signoff run signoff/rxeq_tile.toml --only lock,design,bench,coverage,mutants --out "$out/signoff-tile"
-step top-function signoff run signoff/rxeq.toml --only lock,design,bench,coverage,mutants --out "$out/signoff-top"
+step drop-rtl make -s drop-rtl
+step top-function signoff run signoff/rxeq_drop.toml --only lock,design,bench,coverage,mutants --out "$out/signoff-top"
 step reset-x bash tests/reset_x/run.sh
 step tile-gp make -s tile-gp
 step tile-floorplan make -s check-tile-floorplan ODB="$tile_odb"
