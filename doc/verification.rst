@@ -243,7 +243,7 @@ Check                             What it proves                                
                                   outputs in every cycle. The proof is k-induction with depth 3.  ``index_agrees``.
 ================================  ==============================================================  ============================================
 
-The table gives two runs of ``make formal``, one on commit a120af9 and one with ``FORMAL_CPUS=0-2`` on commit 6231feb. The RTL is the same in both and unchanged since 92be69e. Every result was as expected in both runs, each bad case failed on the assertion shown, and the runs took about 13 and 14 minutes on three cores. Times are in seconds and vary with the load on the machine.
+The table gives two runs of ``make formal``, one on commit a120af9 and one with ``FORMAL_CPUS=0-2`` on commit 6231feb. The RTL is the same in both and unchanged since 92be69e. Every result was as expected in both runs, each bad case failed on the assertion shown, and the runs took about 13 and 14 minutes on three cores. Times are in seconds and vary with the load on the machine. ``make formal-drop`` runs the same checks on the search engine's mended copy of the RTL (the release 1.2 patch). With ``FORMAL_CPUS=14 FORMAL_JOBS=1`` on the files of commit 1eec239 every result was as expected, in about 31 minutes on one core (``search_miter.sby fill_start`` 568 s, ``bus.sby shadow_station5`` 506 s).
 
 ======================================  ========  ====================================  =======  =======
 Check                                   Expected  Result                                a120af9  6231feb
@@ -325,7 +325,7 @@ The testbenches do not exercise scan shift, which has its own simulation. ``snp_
 Mutants
 ^^^^^^^
 
-Against the mutants that signoff draws from the RTL, the top runs catch 30 of 30 over all modules and 15 of 20 in control logic (``signoff run signoff/rxeq.toml --only lock,design,bench,mutants``, commit 92be69e, 1,067 s for the mutants). The five control mutants that survive change no output under any input sequence that the specification allows, so the plan has no run for them. The formal checks (Formal checks above) prove why, and each mutant fails at least one of them. The table gives, for each survivor, the checks that prove it unobservable and the bad cases that fail on it.
+Against the mutants that signoff draws from the RTL, the top runs catch 30 of 30 over all modules and 15 of 20 in control logic (``signoff run signoff/rxeq.toml --only lock,design,bench,mutants``, commit 92be69e, 1,067 s for the mutants). On the mended copy of the RTL the top runs again catch 30 of 30 and 15 of 20, and the survivors are the same five, with 96 and 103 six lines further down in ``rxeq_search.sv`` (``signoff run signoff/rxeq_drop.toml --only lock,design,bench,coverage,mutants`` on the files of commit 1eec239, 747 s for the mutants). The five control mutants that survive change no output under any input sequence that the specification allows, so the plan has no run for them. The formal checks (Formal checks above) prove why, and each mutant fails at least one of them. The table gives, for each survivor, the checks that prove it unobservable and the bad cases that fail on it.
 
 ========================  ==============================================================  ================================  ================================
 Survivor                  Why no run catches it                                           Proved unobservable by            Bad cases that fail
