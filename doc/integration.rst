@@ -232,6 +232,13 @@ Releases
 
 The RTL is frozen at commit d7066d3 (``FLOAT_TAPS`` = 2). The outline, 1014.768 um x 185.6 um (5.47:1), is derived in the specification (Die and channels). It replaces the first outline (956.448 um x 172.640 um), whose 13.5 um strip did not route (design review R4-1). Later RTL changes need a reason from a report, a review or a failing test.
 
+Release 1.2 (not built)
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.2 is to be the release 1.1 block with one change to the top's search engine, made by a functional ECO on the 1.1 top; the tiles are unchanged. At a drop the engine clears the valid bits of its energy stage, so that no energy of the dropped sweep reaches the sum or the kept list of the next lane's sweep (RXEQ interface specification, Search engine). In release 1.1 a lane reset during the energy stage of a pass, with the next lane of the mask out of reset, passes two energies of the old lane's correlations to the new sweep. They raise its threshold and can move a tap of the new lane onto a delay of 96 to 127 UI (run records, Search engine ECO). On release 1.1, software avoids it by clearing ``SEARCH_CTRL.enable`` and waiting for ``SEARCH_STATUS.busy`` to fall before it puts a lane that the mask holds into reset.
+
+The change is ``eco/rxeq_search_drop.patch``, which ``make drop-rtl`` applies to a copy of the RTL, since ``rtl/`` stays as the released layout was built from it. ``make drop-top`` resynthesises the top from the copy, finds the changed registers and their new gates by comparing the two netlists (``flow/scripts/top_drop_cones.py``: ``energy_valid_a``, ``_b`` and ``_c``, four gates), adds them to the routed 1.1 top (``flow/rxeq/drop_eco.sh``, flow variant ``drop``) and signs it off with ``signoff/rxeq_drop.toml`` (run ``rxeq-drop``), whose frozen check holds every other cell of the 1.1 top in its place and size. None of this has run on the 1.1 top yet. The ECO has run as a trial on the routed top before its timing ECO, where sign-off's equivalence, RTL equivalence, gate simulation, structure, crossing, routing and frozen checks passed; timing, power and the decks were not judged there. The bench with the new case ``drop``, coverage, mutants and the formal checks pass on the mended copy (RXEQ verification plan, Top runs and Mutants).
+
 Release 1.1
 ^^^^^^^^^^^
 

@@ -79,6 +79,7 @@ Trunk ECO, 4x spacing on M6 (not taken)        DRT         n/a       n/a        
 Tied top, make signoff at 417b5a2              GDS         +24.7     0.0          +5.0 (FF)       0         0       4,751 um2
 Same, its leakage recovery (rxeq-lkg)          GDS         +5.0      0.0          +8.7            0         0       4,751 um2
 Same, trunk ECO, 2x spacing (rxeq-clk)         GDS         +5.0      0.0          +4.1            0         0       4,751 um2
+Search ECO, trial before the timing ECO        GDS         n/a       n/a          n/a             n/a       0       n/a
 =============================================  ==========  ========  ===========  ==============  ========  ======  ===================
 
 The runs are described in ``runs/rxeq_place.rst`` (placement) and

@@ -19,15 +19,24 @@ synth = "build/drop_synth/rxeq.v"
 odb = "$work/results/asap7/rxeq/drop/6_final.odb"
 gds = "$work/results/asap7/rxeq/drop/6_final.gds"
 
-# The ECO adds the mend's gates in free sites and routes their nets again,
-# with those of the cells beside them. Every other cell keeps its place,
-# size, Vt and connections. The fill cells in the new gates' places are taken
-# out, and the gaps left are filled again by new fill cells.
+# The ECO adds the mend's four gates in free sites, taking out the fill
+# there, and removes the three gates that drove the valid bits before, which
+# nothing reads after it. Every other cell keeps its place, size, Vt and
+# connections, and the nets of the new gates and of the cells beside them are
+# routed again.
 [frozen]
 start = "$work/results/asap7/rxeq/clk/6_final.odb"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["FILLER_*"]
-reason = "fill cells where the mend's gates are placed are taken out; new fill takes the rest of their sites"
+except = ["u_search._21391_", "u_search._21392_", "u_search._21393_"]
+reason = "the old D gates of energy_valid_a, _b and _c, which nothing reads once the mend's gates drive the three registers"
+
+[[goal]]
+figure = "cells_added"
+max = 4
+
+[[goal]]
+figure = "cells_removed"
+max = 3
 
 [[goal]]
 figure = "cells_resized"
@@ -36,6 +45,12 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# The router moves neighbours of the rerouted nets too: 181 nets changed in
+# the trial on the routed top before its timing ECO
+[[goal]]
+figure = "nets_rerouted"
+max = 250
 
 # Leakage of the top's own cells at TT on the workload, as in release 1.0
 [[goal]]

@@ -59,7 +59,7 @@ foreach gate [dict get $plan gates] {
     drop_eco_fail "no master [dict get $gate master]"
   }
   set inst [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   [drop_eco_iterm $inst [dict get $gate output]] connect $net
   dict for {pin reference} [dict get $gate inputs] {
     set source [drop_eco_net $reference]
@@ -68,7 +68,7 @@ foreach gate [dict get $plan gates] {
   }
   dict set gate_nets [dict get $gate name] $net
   lappend added $inst
-  lappend touched $name
+  lappend touched ${name}_out
   puts "drop ECO: $name ([dict get $gate master]), as [dict get $gate synthesized] of the resynthesized netlist"
 }
 
@@ -125,7 +125,7 @@ foreach line $removed {
 # Each new gate goes among the pins it joins. The fill around that place is
 # taken out, and only the new gates move.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set reach_x [ord::microns_to_dbu 1.5]
+set reach_x [ord::microns_to_dbu 1.0]
 set fill_removed 0
 foreach inst $added {
   set xs {}
@@ -150,7 +150,7 @@ foreach inst $added {
     if {![string match FILLER* $master] && ![string match DECAP* $master]} continue
     set box [$other getBBox]
     if {[$box xMax] < $x - $reach_x || [$box xMin] > $x + $reach_x} continue
-    if {[$box yMax] < $y - $row_height || [$box yMin] > $y + 2 * $row_height} continue
+    if {[$box yMax] <= $y - $row_height || [$box yMin] >= $y + 2 * $row_height} continue
     odb::dbInst_destroy $other
     incr fill_removed
   }

@@ -34,26 +34,30 @@ Figures are those of release 1.1, which is handed over: the recovered tiles (sig
 
 Release 1.1 (commit bd3f5fa) is release 1.0 with the top's `clk_dsp` trunk routed again on a double-spacing rule by a metal-only ECO. `make signoff` on a clean checkout at 417b5a2 rebuilt it and every earlier configuration byte for byte and exited with status 0 after 5 h 19 min. It gave SIGNOFF PASS at `rxeq_tile` (27 checks), `rxeq_tile-lkg` (28), `rxeq` (29), `rxeq-lkg` (30) and `rxeq-clk` (30), and every own check passed. Each configuration has also passed under the release bars. Two targets of the trunk ECO are missed (Open items). The RTL is frozen at d7066d3. The release history is in the integration guide (Releases).
 
+Release 1.2 is not built yet, so release 1.1 is the design that is handed over. It will add the search engine's mend to the 1.1 top by a functional ECO: a sweep dropped by a lane reset while energies are in the squarer no longer passes them to the next lane's sweep. The mend is `eco/rxeq_search_drop.patch`, which `make drop-rtl` applies to a copy of the RTL, and the same change in the reference model. The new top case `drop` fails on the released RTL and passes on the mended copy. `make drop-top` runs the ECO (`flow/rxeq/drop_eco.sh`) and its sign-off (`signoff/rxeq_drop.toml`, run `rxeq-drop`). The ECO has run only as a trial on the routed top before its timing ECO (run records, Search engine ECO).
+
 ## Running
 
-The project needs `signoff` (the sign-off command), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3 with pytest and NumPy, as installed on the `chip` machine.
+The project needs `signoff` (the sign-off command), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog, `patch` and Python 3 with pytest and NumPy, as installed on the `chip` machine.
 
 | Command | What it does |
 |---|---|
 | `make test` | the landing checks, as CI runs them |
 | `make tile`, `make views`, `make top` | the tile to GDS, its views, the top |
 | `make lkg-tile`, `make lkg-top`, `make clk-top` | leakage recovery of each level, the trunk ECO, each with its sign-off run |
-| `make signoff` | every level, recovery and ECO from a clean checkout, with `signoff` and the own checks on the cores in `SIGNOFF_CPUS`, `LKG_TILE_CPUS` and `LKG_TOP_CPUS` |
+| `make drop-rtl`, `make drop-top` | the mended copy of the RTL, the search engine's ECO on the 1.1 top with its sign-off run |
+| `make signoff` | every level, recovery and ECO from a clean checkout, with `signoff` and the own checks on the cores in `SIGNOFF_CPUS`, `LKG_TILE_CPUS`, `LKG_TOP_CPUS` and `DROP_SYNTH_CPUS` |
 | `make handoff` | the hand-off views, read back by `scripts/check_views.py` |
 | `make layout-image` | the picture above, from the release 1.1 database |
-| `make formal`, `make cases`, `make model-test` | formal checks, vector files, model tests |
+| `make formal`, `make formal-drop`, `make cases`, `make model-test` | formal checks on the RTL and on the mended copy, vector files, model tests |
 
 ## Folders
 
-`rtl/`, `model/`, `tb/` and `tests/` hold the design and its verification, `constraints/` the SDC by level and mode, `flow/` the ORFS configurations and hook scripts, `signoff/` the sign-off configurations, limits and pending list, `scripts/` the own checks, `doc/` the specifications and the integration guide, and `runs/` the run records. `build/` holds every result and is never committed.
+`rtl/`, `model/`, `tb/` and `tests/` hold the design and its verification, `eco/` the RTL patch of release 1.2, `constraints/` the SDC by level and mode, `flow/` the ORFS configurations and hook scripts, `signoff/` the sign-off configurations, limits and pending list, `scripts/` the own checks, `doc/` the specifications and the integration guide, and `runs/` the run records. `build/` holds every result and is never committed.
 
 ## Open items
 
+- Release 1.2's ECO has not run on the 1.1 top, so neither its sign-off run nor `make signoff` with it has been run (Status).
 - One pair of trunk nets couples by 2.7 fF against the ECO's 2 fF (run `rxeq-clk`, `trunk-eco:coupling` in `signoff/pending`). The tree runs them side by side for 127 um with no room for a shield.
 - The arrival at the tile clock roots spreads by 16.3 ps at FF and 17.0 ps at SS against 10 ps (flat timing of `rxeq-clk`, `trunk-eco:spread`). The three attempts changed the spacing rule and what the router could move. A detour on the west level-1 segment and a layer range holding the east one on M6 are the next tries.
 - Shields cover 10% of the trunk's M6 runs, and the router moved 41 other nets.
