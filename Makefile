@@ -14,7 +14,8 @@ ODB ?= $(tile_results)/3_3_place_gp.odb
         clk-top signoff-parts so-tile so-top so-tile-checks so-lkg-tile so-top-signoff so-top-checks so-lkg-top \
         so-lkg-checks so-clk-top so-clk-signoff so-clk-checks so-drop-synth so-drop-top so-drop-checks trunk-image check-trunk-rule check-trunk-rule-bad \
         so-lkg-top-db lkg-top-db lkg-top-signoff clk-top-eco clk-top-signoff layout-image drop-rtl \
-        drop-top drop-top-synth drop-top-eco drop-top-signoff
+        drop-top drop-top-synth drop-top-eco drop-top-signoff lkg-tile-db lkg-top-db-run clk-top-eco-run \
+        drop-top-synth-run drop-top-eco-run stage-test
 
 # Landing checks, as CI runs them
 test ci:
@@ -33,6 +34,10 @@ bench: drop-rtl
 
 reset-x:
 	bash tests/reset_x/run.sh
+
+# Own test of the stage keeper (scripts/stage.py)
+stage-test:
+	bash tests/stage/run.sh
 
 # Formal checks of the control top and their bad cases (verification plan,
 # Formal checks and Mutants). They run on cores 12 to 14 unless FORMAL_CPUS
@@ -94,6 +99,40 @@ check-top-floorplan-bad:
 tile_final := $(root)/build/flow/rxeq_tile/results/asap7/rxeq_tile/eco/6_final.odb
 top_final := $(root)/build/flow/rxeq/results/asap7/rxeq/eco/6_final.odb
 
+# Each stage that builds a database runs under scripts/stage.py, which skips
+# it when its inputs (below), settings and tools are the same in content as
+# at its last run and its outputs are still as that run left them. A new
+# checkout, whose files have new dates, therefore goes on from the stages
+# that a build folder already holds. Sign-off runs and own checks always run.
+stage = python3 scripts/stage.py
+# A stage's make is named without $(MAKE), so that make -n shows it and runs
+# nothing
+stage_make = make -j1 --no-print-directory
+stage_tile_results = $(tile_work)/results/asap7/rxeq_tile
+stage_top_results = $(top_work)/results/asap7/rxeq
+flow_inputs = rtl constraints flow/pin_order.csv
+tile_inputs = $(flow_inputs) flow/rxeq_tile $(addprefix flow/scripts/,tile_cts_repair.tcl tile_eco.tcl tile_pdn.tcl \
+  tile_pins.tcl tile_place_repair.tcl tile_rc.tcl tile_supply_pins.tcl tile_synth.tcl tile_views.tcl scan_swap.tcl \
+  scan_stitch.tcl place_image.tcl place_report.tcl route_image.tcl)
+tile_outputs = $(stage_tile_results)/base $(stage_tile_results)/eco $(tile_work)/views
+tile_lkg_inputs = $(tile_inputs) signoff/rxeq_tile_lkg.toml flow/scripts/tile_lkg.tcl flow/scripts/lkg_vt_swap.tcl \
+  $(stage_tile_results)/eco
+tile_lkg_outputs = $(stage_tile_results)/lkg $(tile_work)/views_lkg
+top_inputs = $(flow_inputs) flow/rxeq/config.mk flow/rxeq/run.sh signoff/rxeq.toml $(addprefix flow/scripts/,top_clock_trunk.tcl \
+  top_cts_repair.tcl top_eco.tcl top_fence_members.tcl top_final_rc.tcl top_floorplan.tcl top_north_band.tcl top_pdn.tcl \
+  top_place_repair.tcl top_post_floorplan.tcl top_post_place.tcl top_pre_grt.tcl top_pre_place.tcl top_rail_ties.py \
+  top_scan_stitch.tcl top_scan_swap.tcl top_tile_abstract.tcl scan_swap.tcl) \
+  $(tile_work)/views $(stage_tile_results)/eco/6_final.gds
+top_outputs = $(stage_top_results)/base $(stage_top_results)/eco
+top_lkg_inputs = $(top_inputs) signoff/rxeq_lkg.toml flow/scripts/top_lkg.tcl flow/scripts/lkg_vt_swap.tcl \
+  $(stage_top_results)/eco $(tile_work)/views_lkg $(stage_tile_results)/lkg/6_final.gds
+top_clk_inputs = $(top_inputs) flow/rxeq/clk_eco.sh flow/scripts/top_clk_eco.py $(stage_top_results)/lkg \
+  $(tile_work)/views_lkg $(stage_tile_results)/lkg/6_final.gds
+drop_synth_inputs = $(top_inputs) flow/rxeq/drop_eco.sh build/drop_rtl
+drop_inputs = $(top_inputs) flow/rxeq/drop_eco.sh flow/scripts/top_drop_cones.py flow/scripts/top_drop_eco.tcl \
+  build/drop_synth/rxeq.v $(stage_top_results)/clk $(stage_top_results)/base/1_2_yosys.v $(tile_work)/views_lkg \
+  $(stage_tile_results)/lkg/6_final.gds
+
 # SIGNOFF_ARGS goes to every sign-off run, for example "-j 8 --record".
 SIGNOFF_ARGS ?=
 SIGNOFF_CPUS ?= 0-7
@@ -123,15 +162,14 @@ signoff-parts: so-tile-checks so-lkg-tile so-top-checks so-lkg-top-db so-lkg-top
 
 so-tile:
 	$(part_start)
-	$(flow_env) flow/rxeq_tile/run.sh finish
-	$(flow_env) flow/rxeq_tile/run.sh eco
-	$(flow_env) flow/rxeq_tile/run.sh views FLOW_VARIANT=eco
+	$(flow_env) $(stage) tile --in $(tile_inputs) --out $(tile_outputs) -- \
+	  sh -c 'flow/rxeq_tile/run.sh finish && flow/rxeq_tile/run.sh eco && flow/rxeq_tile/run.sh views FLOW_VARIANT=eco'
 	$(part_end)
 
 so-top: so-tile
 	$(part_start)
-	$(flow_env) flow/rxeq/run.sh views finish
-	$(flow_env) flow/rxeq/run.sh eco
+	$(flow_env) $(stage) top --in $(top_inputs) --out $(top_outputs) --tools openroad yosys signoff -- \
+	  sh -c 'flow/rxeq/run.sh views finish && flow/rxeq/run.sh eco'
 	$(part_end)
 
 so-tile-checks: so-tile
@@ -266,10 +304,18 @@ drop-top:
 	$(MAKE) -j1 --no-print-directory drop-rtl drop-top-synth drop-top-eco drop-top-signoff
 
 drop-top-synth:
+	$(stage) top-drop-synth --in $(drop_synth_inputs) --out build/drop_synth/rxeq.v --setting LKG_THREADS=$(LKG_THREADS) -- \
+	  $(stage_make) drop-top-synth-run $(stage_vars)
+
+drop-top-synth-run:
 	RXEQ_CPUS=$(LKG_CPUS) RXEQ_THREADS=$(LKG_THREADS) RXEQ_TOP_WORK=$(top_work) RXEQ_TILE_WORK=$(tile_work) \
 	  flow/rxeq/drop_eco.sh synth
 
 drop-top-eco:
+	$(stage) top-drop --in $(drop_inputs) --out $(top_drop) --setting LKG_THREADS=$(LKG_THREADS) -- \
+	  $(stage_make) drop-top-eco-run $(stage_vars)
+
+drop-top-eco-run:
 	RXEQ_CPUS=$(LKG_CPUS) RXEQ_THREADS=$(LKG_THREADS) RXEQ_TOP_WORK=$(top_work) RXEQ_TILE_WORK=$(tile_work) \
 	  flow/rxeq/drop_eco.sh eco
 
@@ -287,6 +333,7 @@ LKG_THREADS ?= 4
 tile_work ?= build/flow/rxeq_tile
 top_work ?= build/flow/rxeq
 signed ?= build/signoff
+stage_vars = LKG_CPUS=$(LKG_CPUS) LKG_THREADS=$(LKG_THREADS) tile_work=$(tile_work) top_work=$(top_work) signed=$(signed)
 tile_signoff_vars = -D work=$(tile_work)
 top_signoff_vars = -D work=$(top_work) -D tile=$(tile_work) -D tile_signoff=$(signed)/rxeq_tile_lkg
 
@@ -308,11 +355,8 @@ top_recovered = $(top_work)/results/asap7/rxeq/lkg
 
 # Sign-off extracts the closed database unless its run is already there
 lkg-tile:
-	($(call same_database,$(signed)/rxeq_tile_closed,$(tile_closed)/6_final.odb)) >/dev/null || \
-	taskset -c $(LKG_CPUS) signoff run signoff/rxeq_tile_lkg.toml $(tile_signoff_vars) -D variant=eco \
-	  --only parasitics --out $(signed)/rxeq_tile_closed || true
-	$(flow_env) RXEQ_CPUS=$(LKG_CPUS) RXEQ_LKG_PARASITICS=$(abspath $(signed))/rxeq_tile_closed/parasitics \
-	  flow/rxeq_tile/run.sh lkg WORK_HOME=$(abspath $(tile_work)) NUM_CORES=$(LKG_THREADS)
+	$(stage) tile-lkg --in $(tile_lkg_inputs) --out $(tile_lkg_outputs) --tools openroad yosys signoff \
+	  --setting LKG_THREADS=$(LKG_THREADS) -- $(stage_make) lkg-tile-db $(stage_vars)
 	status=0; \
 	taskset -c $(LKG_CPUS) signoff run signoff/rxeq_tile_lkg.toml $(tile_signoff_vars) $(SIGNOFF_ARGS) --out $(signed)/rxeq_tile_lkg || status=1; \
 	python3 scripts/check_vt.py --recovered $(signed)/rxeq_tile_lkg/layout/final.v || status=1; \
@@ -320,7 +364,18 @@ lkg-tile:
 
 lkg-top: lkg-top-db lkg-top-signoff
 
+lkg-tile-db:
+	($(call same_database,$(signed)/rxeq_tile_closed,$(tile_closed)/6_final.odb)) >/dev/null || \
+	taskset -c $(LKG_CPUS) signoff run signoff/rxeq_tile_lkg.toml $(tile_signoff_vars) -D variant=eco \
+	  --only parasitics --out $(signed)/rxeq_tile_closed || true
+	$(flow_env) RXEQ_CPUS=$(LKG_CPUS) RXEQ_LKG_PARASITICS=$(abspath $(signed))/rxeq_tile_closed/parasitics \
+	  flow/rxeq_tile/run.sh lkg WORK_HOME=$(abspath $(tile_work)) NUM_CORES=$(LKG_THREADS)
+
 lkg-top-db:
+	$(stage) top-lkg --in $(top_lkg_inputs) --out $(top_recovered) --tools openroad yosys signoff \
+	  --setting LKG_THREADS=$(LKG_THREADS) -- $(stage_make) lkg-top-db-run $(stage_vars)
+
+lkg-top-db-run:
 	($(call same_database,$(signed)/rxeq_closed,$(top_closed)/6_final.odb)) >/dev/null || \
 	taskset -c $(LKG_CPUS) signoff run signoff/rxeq_lkg.toml $(top_signoff_vars) -D variant=eco \
 	  --only parasitics --out $(signed)/rxeq_closed || true
@@ -350,6 +405,10 @@ clk-top:
 	$(MAKE) -j1 --no-print-directory clk-top-eco clk-top-signoff
 
 clk-top-eco:
+	$(stage) top-clk --in $(top_clk_inputs) --out $(top_clk) $(top_work)/clk_eco --setting LKG_THREADS=$(LKG_THREADS) -- \
+	  $(stage_make) clk-top-eco-run $(stage_vars)
+
+clk-top-eco-run:
 	RXEQ_CPUS=$(LKG_CPUS) RXEQ_THREADS=$(LKG_THREADS) RXEQ_TOP_WORK=$(top_work) RXEQ_TILE_WORK=$(tile_work) \
 	  flow/rxeq/clk_eco.sh
 

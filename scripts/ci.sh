@@ -28,6 +28,7 @@ tile_odb=build/flow/rxeq_tile/results/asap7/rxeq_tile/base/3_3_place_gp.odb
 
 step lock signoff lock
 step model python3 -m pytest -q tests/model
+step stage bash tests/stage/run.sh "$out/stage"
 step tile-function signoff run signoff/rxeq_tile.toml --only lock,design,bench,coverage,mutants --out "$out/signoff-tile"
 step drop-rtl make -s drop-rtl
 step top-function signoff run signoff/rxeq_drop.toml --only lock,design,bench,coverage,mutants --out "$out/signoff-top"
