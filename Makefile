@@ -86,16 +86,19 @@ check-top-floorplan-bad:
 	$(MAKE) -f tests/cases/check_top_floorplan.mk bad-top-floorplan
 
 # Every level from a clean checkout to GDS, then sign-off, our own checks, the
-# leakage recovery of both levels (release 1.0) and the trunk ECO of the top
-# (release 1.1), each with its sign-off run. The parts run side by side on
-# their own cores: the tile on 0-7; then the top's build on 8-13
-# (flow/rxeq/run.sh) beside the tile's sign-off, checks and recovery on
-# SIGNOFF_CPUS; then the top's sign-off and own checks on SIGNOFF_CPUS beside
-# the top's recovery on LKG_TOP_CPUS; then the trunk ECO and its sign-off on
-# LKG_TOP_CPUS beside the own checks of the recovered databases on
-# SIGNOFF_CPUS; last, the own checks of the ECO's database. Each own check
+# leakage recovery of both levels (release 1.0), the trunk ECO of the top
+# (release 1.1) and the search engine's ECO (release 1.2), each with its
+# sign-off run. The parts run side by side on their own cores: the tile on
+# 0-7; then the top's build on 8-13 (flow/rxeq/run.sh) beside the tile's
+# sign-off, checks and recovery on SIGNOFF_CPUS and the mended top's
+# synthesis on DROP_SYNTH_CPUS; then the top's sign-off and own checks on
+# SIGNOFF_CPUS beside the top's recovery on LKG_TOP_CPUS; then the trunk ECO
+# and the search engine's ECO with its sign-off on LKG_TOP_CPUS beside the
+# recovered top's sign-off, its checks and the trunk ECO's sign-off on
+# SIGNOFF_CPUS; last, the own checks of both ECOs' databases. Each own check
 # runs even when an earlier one fails; a failed check is written to
-# $(failures) and make fails at the end.
+# $(failures) and make fails at the end. The release builds ran with
+# LKG_THREADS=6 and SIGNOFF_ARGS="-j 8".
 tile_final := $(root)/build/flow/rxeq_tile/results/asap7/rxeq_tile/eco/6_final.odb
 top_final := $(root)/build/flow/rxeq/results/asap7/rxeq/eco/6_final.odb
 
@@ -428,13 +431,13 @@ trunk-image:
 	$(call trunk_image,600 0 800 30,0.08,runs/rxeq_trunk.png)
 	$(call trunk_image,645 12.5 680 16.5,0.0175,runs/rxeq_trunk_zoom.png)
 
-# The README's picture: the release 1.1 top with its wires, 0.8 um a pixel
+# The README's picture: the release 1.2 top with its wires, 0.8 um a pixel
 layout-image:
-	RXEQ_IMAGE_ODB=$(top_clk)/6_final.odb RXEQ_IMAGE_PNG=runs/rxeq_route.png RXEQ_IMAGE_ROUTED=1 RXEQ_IMAGE_RESOLUTION=0.8 \
+	RXEQ_IMAGE_ODB=$(top_drop)/6_final.odb RXEQ_IMAGE_PNG=runs/rxeq_route.png RXEQ_IMAGE_ROUTED=1 RXEQ_IMAGE_RESOLUTION=0.8 \
 	  QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_init -gui -no_splash flow/scripts/top_place_image.tcl
 
-# Hand-off views of release 1.1: the tile's from its recovered database, the
-# top's from the trunk ECO's, each with its sign-off run, one
+# Hand-off views of release 1.2: the tile's from its recovered database, the
+# top's from the search engine's ECO, each with its sign-off run, one
 # corner or mode a session, then read back. Netlists and parasitics are
 # sign-off's own, so that their names agree. Sign-off's SPEF of the top
 # divides with '|' and keeps the '/' of the flat names, which OpenSTA takes
@@ -443,7 +446,7 @@ handoff_dir ?= build/handoff
 
 handoff:
 	$(call same_database,$(signed)/rxeq_tile_lkg,$(tile_recovered)/6_final.odb)
-	$(call same_database,$(signed)/rxeq_clk,$(top_clk)/6_final.odb)
+	$(call same_database,$(signed)/rxeq_drop,$(top_drop)/6_final.odb)
 	mkdir -p $(handoff_dir)
 	for corner in SS TT FF; do \
 	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(abspath $(handoff_dir)) HANDOFF_PARASITICS=$(abspath $(signed))/rxeq_tile_lkg/parasitics \
@@ -452,30 +455,30 @@ handoff:
 	    FLOW_VARIANT=lkg || exit 1; \
 	done
 	for corner in SS TT FF; do \
-	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(abspath $(handoff_dir)) HANDOFF_PARASITICS=$(abspath $(signed))/rxeq_clk/parasitics \
+	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(abspath $(handoff_dir)) HANDOFF_PARASITICS=$(abspath $(signed))/rxeq_drop/parasitics \
 	    HANDOFF_CLOCKS=$(root)/flow/scripts/handoff_top_clocks.tcl HANDOFF_TILE_LIB=$(abspath $(handoff_dir))/rxeq_tile_CORNER.lib \
 	    $(top_orfs) run RUN_SCRIPT=$(root)/flow/scripts/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_$$corner \
-	    FLOW_VARIANT=clk || exit 1; \
+	    FLOW_VARIANT=drop || exit 1; \
 	done
 	for mode in func shift; do \
 	  HANDOFF_MODE=$$mode HANDOFF_DIR=$(abspath $(handoff_dir)) HANDOFF_PARASITICS=$(abspath $(signed))/rxeq_tile_lkg/parasitics \
 	    HANDOFF_SDC="$(root)/constraints/rxeq_tile_$$mode.sdc $(root)/constraints/rxeq_tile.sdc" \
 	    $(tile_orfs) run RUN_SCRIPT=$(root)/flow/scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_$$mode \
 	    FLOW_VARIANT=lkg || exit 1; \
-	  HANDOFF_MODE=$$mode HANDOFF_DIR=$(abspath $(handoff_dir)) HANDOFF_PARASITICS=$(abspath $(signed))/rxeq_clk/parasitics \
+	  HANDOFF_MODE=$$mode HANDOFF_DIR=$(abspath $(handoff_dir)) HANDOFF_PARASITICS=$(abspath $(signed))/rxeq_drop/parasitics \
 	    HANDOFF_SDC="$(root)/constraints/rxeq_$$mode.sdc $(root)/constraints/rxeq.sdc" \
 	    HANDOFF_TILE_LIB=$(abspath $(handoff_dir))/rxeq_tile_CORNER.lib \
 	    $(top_orfs) run RUN_SCRIPT=$(root)/flow/scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_$$mode \
-	    FLOW_VARIANT=clk || exit 1; \
+	    FLOW_VARIANT=drop || exit 1; \
 	done
 	cp $(tile_recovered)/6_final.gds $(handoff_dir)/rxeq_tile.gds
-	cp $(top_clk)/6_final.gds $(handoff_dir)/rxeq.gds
+	cp $(top_drop)/6_final.gds $(handoff_dir)/rxeq.gds
 	cp $(signed)/rxeq_tile_lkg/layout/final.v $(handoff_dir)/rxeq_tile.v
-	cp $(signed)/rxeq_clk/layout/final.v $(handoff_dir)/rxeq.v
+	cp $(signed)/rxeq_drop/layout/final.v $(handoff_dir)/rxeq.v
 	for corner in SS FF; do \
 	  cp $(signed)/rxeq_tile_lkg/parasitics/$$corner.spef $(handoff_dir)/rxeq_tile_$$corner.spef; \
 	  sed -e 's#^\*DIVIDER |#*DIVIDER /#' -e '/^\*DIVIDER/,$$ { /^\*DIVIDER/! { s#\\/#\x01#g; s#/#\\/#g; s#\x01#\\/#g } }' \
-	    $(signed)/rxeq_clk/parasitics/$$corner.spef > $(handoff_dir)/rxeq_$$corner.spef; \
+	    $(signed)/rxeq_drop/parasitics/$$corner.spef > $(handoff_dir)/rxeq_$$corner.spef; \
 	done
 	cp flow/pin_order.csv $(handoff_dir)/pin_order.csv
 	taskset -c $(LKG_CPUS) python3 scripts/check_views.py --dir $(handoff_dir)

@@ -54,7 +54,9 @@ for step in "${steps[@]}"; do
       cp "$synth_work/work/results/asap7/rxeq/base/1_2_yosys.v" "$synth_work/rxeq.v"
       ;;
     eco)
-      for file in "$released/6_final.odb" "$released/6_final.sdc" "$synth_work/rxeq.v" "$work/results/asap7/rxeq/base/1_2_yosys.v" \
+      # The trunk ECO leaves its constraints in 6_1_fill.sdc, as the recovered
+      # top's 6_final.sdc that it started from, and writes no 6_final.sdc
+      for file in "$released/6_final.odb" "$released/6_1_fill.sdc" "$synth_work/rxeq.v" "$work/results/asap7/rxeq/base/1_2_yosys.v" \
         "$tile_work/views_lkg/rxeq_tile.lef" \
         "$tile_work/results/asap7/rxeq_tile/lkg/6_final.gds"; do
         [ -s "$file" ] || { echo "drop_eco: no $file" >&2; exit 1; }
@@ -62,7 +64,7 @@ for step in "${steps[@]}"; do
       rm -rf "$patched" "$logs"
       mkdir -p "$patched" "$logs"
       cp "$released/6_final.odb" "$patched/6_0_drop.odb"
-      cp "$released/6_final.sdc" "$patched/6_0_drop.sdc"
+      cp "$released/6_1_fill.sdc" "$patched/6_0_drop.sdc"
       plan=$logs/6_0_drop_plan.json
       libs=$flow_home/platforms/asap7/lib/NLDM
       taskset -c "$cpus" python3 "$root/flow/scripts/top_drop_cones.py" \

@@ -46,7 +46,7 @@ The project needs `signoff` (the sign-off command), OpenROAD-flow-scripts in `$F
 | `make tile`, `make views`, `make top` | the tile to GDS, its views, the top |
 | `make lkg-tile`, `make lkg-top`, `make clk-top` | leakage recovery of each level, the trunk ECO, each with its sign-off run |
 | `make drop-rtl`, `make drop-top` | the mended copy of the RTL, the search engine's ECO on the 1.1 top with its sign-off run |
-| `make signoff` | every level, recovery and ECO from a clean checkout, with `signoff` and the own checks on the cores in `SIGNOFF_CPUS`, `LKG_TILE_CPUS`, `LKG_TOP_CPUS` and `DROP_SYNTH_CPUS` |
+| `make signoff` | every level, recovery and ECO from a clean checkout, with `signoff` and the own checks on the cores in `SIGNOFF_CPUS`, `LKG_TILE_CPUS`, `LKG_TOP_CPUS` and `DROP_SYNTH_CPUS`; a database stage whose inputs are the same in content as at its last run in `build/` is kept (`scripts/stage.py`, tested by `make stage-test`), and every sign-off run and own check runs again |
 | `make handoff` | the hand-off views, read back by `scripts/check_views.py` |
 | `make layout-image` | the picture above, from the release 1.1 database |
 | `make formal`, `make formal-drop`, `make cases`, `make model-test` | formal checks on the RTL and on the mended copy, vector files, model tests |
