@@ -46,6 +46,76 @@ proc drop_eco_net {reference} {
   return $net
 }
 
+proc drop_eco_slack {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+      if {$pin eq ""} {
+        drop_eco_fail "the timer has no pin $name"
+      }
+      return [get_property $pin slack_max]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    return [get_property [get_ports [$bterm getName]] slack_max]
+  }
+  drop_eco_fail "net [$net getName] has no driver"
+}
+
+# The output net of an inverter that the layout already has on a net
+proc drop_eco_inverse {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inverter [$iterm getInst]
+    if {![string match INVx*_ASAP7_75t_* [[$inverter getMaster] getName]]} continue
+    set out [[drop_eco_iterm $inverter Y] getNet]
+    if {$out ne "NULL"} {
+      return $out
+    }
+  }
+  return NULL
+}
+
+# Setup slack of each net of the layout that a new gate reads, estimated from
+# placement before any change. It orders the nets when the gates are placed,
+# and an OR2 of the plan that reads a net with less than
+# drop_eco_slack_margin of it is built as a NAND2 of its inputs' complements
+# where the layout has an inverter on each, so that the slow net gains no
+# load (NAND2x1, whose input takes half the load of NAND2x2's). The drop net lies on the search engine's worst path (+4.5 ps at SS in
+# release 1.1), and the OR2 that read it cost that path 20 ps, which sign-off's
+# setup at SS missed by 15 ps.
+set drop_eco_slack_margin 50.0
+estimate_parasitics -placement
+set net_slack {}
+set rewritten {}
+foreach gate [dict get $plan gates] {
+  set slowest {}
+  set inverses {}
+  dict for {pin reference} [dict get $gate inputs] {
+    if {[dict exists $reference gate]} {
+      lappend inverses NULL
+      continue
+    }
+    set net [drop_eco_net $reference]
+    set slack [drop_eco_slack $net]
+    dict set net_slack [$net getName] $slack
+    if {$slowest eq "" || $slack < $slowest} {
+      set slowest $slack
+    }
+    lappend inverses [drop_eco_inverse $net]
+  }
+  if {[string match OR2x*_ASAP7_75t_* [dict get $gate master]] && $slowest ne "" && $slowest < $drop_eco_slack_margin &&
+      [lsearch -exact $inverses NULL] < 0} {
+    set inputs {}
+    foreach pin [dict keys [dict get $gate inputs]] inverse $inverses {
+      dict set inputs $pin $inverse
+      dict set net_slack [$inverse getName] [drop_eco_slack $inverse]
+    }
+    dict set rewritten [dict get $gate name] [list NAND2x1_ASAP7_75t_R $inputs]
+  }
+}
+
 global_route -start_incremental
 
 # New gates, each input before its reader
@@ -54,22 +124,36 @@ set added {}
 set touched {}
 foreach gate [dict get $plan gates] {
   set name $prefix[dict get $gate name]
-  set master [[ord::get_db] findMaster [dict get $gate master]]
+  set master_name [dict get $gate master]
+  if {[dict exists $rewritten [dict get $gate name]]} {
+    lassign [dict get $rewritten [dict get $gate name]] master_name inverse_inputs
+  }
+  set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} {
-    drop_eco_fail "no master [dict get $gate master]"
+    drop_eco_fail "no master $master_name"
   }
   set inst [odb::dbInst_create $block $master $name]
   set net [odb::dbNet_create $block ${name}_out]
   [drop_eco_iterm $inst [dict get $gate output]] connect $net
   dict for {pin reference} [dict get $gate inputs] {
-    set source [drop_eco_net $reference]
+    if {[dict exists $rewritten [dict get $gate name]]} {
+      set source [dict get $inverse_inputs $pin]
+    } else {
+      set source [drop_eco_net $reference]
+    }
     [drop_eco_iterm $inst $pin] connect $source
     lappend touched [$source getName]
   }
   dict set gate_nets [dict get $gate name] $net
   lappend added $inst
   lappend touched ${name}_out
-  puts "drop ECO: $name ([dict get $gate master]), as [dict get $gate synthesized] of the resynthesized netlist"
+  if {[dict exists $rewritten [dict get $gate name]]} {
+    puts "drop ECO: $name ($master_name of the complements\
+      [join [lmap {pin source} $inverse_inputs {$source getName}] {, }]), for [dict get $gate master]\
+      [dict get $gate synthesized] of the resynthesized netlist"
+  } else {
+    puts "drop ECO: $name ($master_name), as [dict get $gate synthesized] of the resynthesized netlist"
+  }
 }
 
 # The changed registers take the new D inputs
@@ -122,29 +206,89 @@ foreach line $removed {
   puts "drop ECO: removed $line"
 }
 
-# Each new gate goes among the pins it joins. The fill around that place is
-# taken out, and only the new gates move.
+# Each new gate goes where it lengthens the nets of the layout that it reads
+# the least, the net with the least setup slack first, so that the paths
+# through those nets keep their timing; of such places, the one nearest the
+# middle of all the pins it joins. Its own output net takes the distance.
+# Placed at the middle of its pins, the OR2 of the drop net added 10.6 um to
+# that net, which lies on the search engine's worst path, and sign-off's
+# setup at SS missed by 15 ps. Slack here is the timer's estimate from
+# placement, which serves only to order the nets. The fill around the place
+# is taken out, and only the new gates move.
+proc drop_eco_growth {box x y} {
+  lassign $box x0 y0 x1 y1
+  return [expr {max(0, $x0 - $x) + max(0, $x - $x1) + max(0, $y0 - $y) + max(0, $y - $y1)}]
+}
+
+set new_nets [dict values $gate_nets]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set reach_x [ord::microns_to_dbu 1.0]
 set fill_removed 0
 foreach inst $added {
   set xs {}
   set ys {}
+  set read {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue
+    set net_xs {}
+    set net_ys {}
     foreach other [$net getITerms] {
       if {[$other getInst] eq $inst || [lsearch -exact $added [$other getInst]] >= 0} continue
       lassign [[$other getInst] getLocation] x y
       lappend xs $x
       lappend ys $y
+      lappend net_xs $x
+      lappend net_ys $y
+    }
+    if {[$iterm isInputSignal] && [lsearch -exact $new_nets $net] < 0 && [llength $net_xs]} {
+      if {![dict exists $net_slack [$net getName]]} {
+        drop_eco_fail "[$inst getName] reads [$net getName], which the plan does not name"
+      }
+      lappend read [list [dict get $net_slack [$net getName]] [$net getName] [list [tcl::mathfunc::min {*}$net_xs] \
+        [tcl::mathfunc::min {*}$net_ys] [tcl::mathfunc::max {*}$net_xs] [tcl::mathfunc::max {*}$net_ys]]]
     }
   }
   if {![llength $xs]} {
     drop_eco_fail "[$inst getName] has no placed neighbour"
   }
-  set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
-  set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys] / $row_height) * $row_height}]
+  set cx [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+  set cy [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+  set read [lsort -real -index 0 $read]
+  set candidates [list [list $cx $cy]]
+  foreach entry $read {
+    lassign [lindex $entry 2] x0 y0 x1 y1
+    lappend candidates [list [expr {min(max($cx, $x0), $x1)}] [expr {min(max($cy, $y0), $y1)}]]
+  }
+  # Compared growth by growth in slack order, then by the distance
+  set best {}
+  foreach candidate $candidates {
+    lassign $candidate x y
+    set key {}
+    foreach entry $read {
+      lappend key [drop_eco_growth [lindex $entry 2] $x $y]
+    }
+    lappend key [expr {abs($x - $cx) + abs($y - $cy)}]
+    set better [expr {$best eq ""}]
+    foreach a $key b [lindex $best 0] {
+      if {$better || $a > $b} break
+      if {$a < $b} {
+        set better 1
+        break
+      }
+    }
+    if {$better} {
+      set best [list $key $x $y]
+    }
+  }
+  lassign $best key x y
+  foreach entry $read growth [lrange $key 0 end-1] {
+    lassign $entry slack name box
+    puts "drop ECO: [$inst getName] reads $name (estimated slack [format %.1f $slack] ps), its pins over\
+      [join [lmap v $box {ord::dbu_to_microns $v}] { }] um, lengthened by [ord::dbu_to_microns $growth] um"
+  }
+  puts "drop ECO: [$inst getName] goes [ord::dbu_to_microns [lindex $key end]] um from the middle of its pins"
+  set y [expr {int($y / $row_height) * $row_height}]
   foreach other [$block getInsts] {
     set master [[$other getMaster] getName]
     if {![string match FILLER* $master] && ![string match DECAP* $master]} continue
@@ -172,6 +316,17 @@ foreach inst $locked {
 foreach inst $added {
   lassign [$inst getLocation] x y
   puts "drop ECO: [$inst getName] at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]"
+}
+# DROP_ECO_STOP=place ends a trial here, before any wire changes, with the
+# estimated slack of the nets that the new gates read
+if {[info exists ::env(DROP_ECO_STOP)] && $::env(DROP_ECO_STOP) eq "place"} {
+  estimate_parasitics -placement
+  dict for {name slack} $net_slack {
+    puts "drop ECO: $name estimated slack [format %.1f $slack] ps before, [format %.1f [drop_eco_slack [$block findNet $name]]] ps placed"
+  }
+  orfs_write_db $::env(RESULTS_DIR)/6_0_drop_placed.odb
+  puts "drop ECO: stopped after placement (DROP_ECO_STOP)"
+  exit 0
 }
 
 # The touched nets and those of the cells beside the new gates are routed
