@@ -82,7 +82,8 @@ proc drop_eco_inverse {net} {
 # and an OR2 of the plan that reads a net with less than
 # drop_eco_slack_margin of it is built as a NAND2 of its inputs' complements
 # where the layout has an inverter on each, so that the slow net gains no
-# load (NAND2x1, whose input takes half the load of NAND2x2's). The drop net lies on the search engine's worst path (+4.5 ps at SS in
+# load. The NAND2 has the OR2's drive: a NAND2x1 in place of the OR2x2 drove
+# the 70 um to the NOR2s with a slew of 0.33 ns, over the limit of 0.32. The drop net lies on the search engine's worst path (+4.5 ps at SS in
 # release 1.1), and the OR2 that read it cost that path 20 ps, which sign-off's
 # setup at SS missed by 15 ps.
 set drop_eco_slack_margin 50.0
@@ -112,7 +113,10 @@ foreach gate [dict get $plan gates] {
       dict set inputs $pin $inverse
       dict set net_slack [$inverse getName] [drop_eco_slack $inverse]
     }
-    dict set rewritten [dict get $gate name] [list NAND2x1_ASAP7_75t_R $inputs]
+    if {![regsub {^OR2(x[0-9]+_)} [dict get $gate master] {NAND2\1} nand]} {
+      drop_eco_fail "no NAND2 of the drive of [dict get $gate master]"
+    }
+    dict set rewritten [dict get $gate name] [list $nand $inputs]
   }
 }
 
@@ -323,6 +327,13 @@ if {[info exists ::env(DROP_ECO_STOP)] && $::env(DROP_ECO_STOP) eq "place"} {
   estimate_parasitics -placement
   dict for {name slack} $net_slack {
     puts "drop ECO: $name estimated slack [format %.1f $slack] ps before, [format %.1f [drop_eco_slack [$block findNet $name]]] ps placed"
+  }
+  foreach inst $added {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} continue
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      puts "drop ECO: [get_full_name $pin] estimated slew [format %.1f [get_property $pin slew_max]] ps"
+    }
   }
   orfs_write_db $::env(RESULTS_DIR)/6_0_drop_placed.odb
   puts "drop ECO: stopped after placement (DROP_ECO_STOP)"
