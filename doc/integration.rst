@@ -3,12 +3,12 @@ RXEQ integration guide
 
 RXEQ is the DSP receive equalizer of a 16-lane NRZ backplane transceiver, delivered as one hard block in ASAP7. Sixteen lane tiles sit in a row along the north edge, and the control top fills a strip below them. Each lane's ADC words come in and its decisions and phase code go out on the north edge, straight above the lane's tile, while clocks, reset, configuration and scan use the south edge. The ports and registers are described in the RXEQ interface specification, and the sizes are derived in the RXEQ specification.
 
-This guide describes release 1.1, and the history of the releases is at its end (Releases). Both levels are signed off, before and after their leakage recovery, and the top again after the trunk ECO of release 1.1, which changed only its metal (Limits of the sign-off, below). The figures come from the sign-off runs that each names, on the databases built by the project's scripts (the top rebuilt from global placement after the make signoff build, then its ECO, rail ties, recovery and trunk ECO).
+This guide describes release 1.2, and the history of the releases is at its end (Releases). Both levels are signed off, before and after their leakage recovery, the top again after the trunk ECO of release 1.1, which changed only its metal, and after the search engine's ECO of release 1.2, which added four gates (Limits of the sign-off, below). The figures come from the sign-off runs that each names, on the databases built by the project's scripts (the top rebuilt from global placement after the make signoff build, then its ECO, rail ties, recovery and trunk ECO).
 
 Views
 -----
 
-``make handoff`` writes the views into ``build/handoff``: the tile's from its leakage-recovered database (as in release 1.0), the top's from the database of the trunk ECO (run ``rxeq-clk``). ``scripts/check_views.py`` reads each of them back.
+``make handoff`` writes the views into ``build/handoff``: the tile's from its leakage-recovered database (as in release 1.0), the top's from the database of the search engine's ECO (run ``rxeq-drop``). ``scripts/check_views.py`` reads each of them back. ``make handoff`` has not been run on the release 1.2 top yet.
 
 =====================================  ==========================================================================
 File                                   Contents
@@ -86,7 +86,7 @@ Clock          Period      Uncertainty (setup, hold)     Pin
 
 The two clocks are asynchronous, and the block handles every crossing between them inside. Timing holds at SS (setup and hold) and at FF (hold), with extracted parasitics and 5% on-chip variation. In shift mode both clocks run at 10 ns, in phase, and are timed together.
 
-The insertion delay is the mean clock arrival at the block's registers. The block's own tree balances the top's flops to the tile registers, so one figure serves each clock. The sign-off run of release 1.1 (run ``rxeq-clk``, figures ``clock_arrival_*``) measured, with release 1.0's top (run ``rxeq``) in brackets:
+The insertion delay is the mean clock arrival at the block's registers. The block's own tree balances the top's flops to the tile registers, so one figure serves each clock. The sign-off run of release 1.2 (run ``rxeq-drop``, figures ``clock_arrival_*``, the same as release 1.1's run ``rxeq-clk``) measured, with release 1.0's top (run ``rxeq``) in brackets:
 
 =============  ===============  ===============  ===============
 Clock          SS               TT               FF
@@ -95,9 +95,9 @@ Clock          SS               TT               FF
 ``clk_mgmt``   449 ps (449)     328 ps (328)     258 ps (258)
 =============  ===============  ===============  ===============
 
-Flat timing of release 1.1 with its tiles (``scripts/flat_timing.sh`` on runs ``rxeq-clk`` and ``rxeq_tile-lkg``, in ``make signoff`` at commit 417b5a2) puts the mean arrival at the tile input registers at 439 ps at SS and 290 ps at FF, and at the top's flops at 422 ps and 263 ps. On release 1.0's closed top (run ``rxeq``) the same figures were 446, 293, 428 and 265 ps. The limit from the ``clk_dsp`` pin to the tile registers is 450 ps at SS.
+Flat timing of release 1.2 with its tiles (``scripts/flat_timing.sh`` on runs ``rxeq-drop`` and ``rxeq_tile-lkg``) puts the mean arrival at the tile input registers at 437 ps at SS and 290 ps at FF, and at the top's flops at 423 ps and 263 ps; on release 1.1 (run ``rxeq-clk``) they were 439, 290, 422 and 263 ps. On release 1.0's closed top (run ``rxeq``) the same figures were 446, 293, 428 and 265 ps. The limit from the ``clk_dsp`` pin to the tile registers is 450 ps at SS.
 
-The ``clk_dsp`` trunk, from the pin to the sixteen tile clock pins, runs on the rule ``clk_dsp_trunk`` (minimum width, twice the minimum spacing on M1 to M7) from release 1.1, mostly on M6 along the middle of the strip and at the taps' height, 2 um under the tiles. VSS shields lie two M6 tracks from it over 302 um of its 1,540 um of M6 runs (the trunk ECO's shield step, run records, Trunk ECO). Elsewhere its neighbours on M6 are at least two tracks away. In the parasitics of run ``rxeq-clk`` (``scripts/spef_coupling.py``) no trunk net couples more than 1.3 fF to any single other net, except the east repeater's output and the east level-1 node's output, which couple to each other by 2.7 fF over 127 um. The block's abstract covers each layer it occupies over its whole outline, so no wire of the chip passes over the trunk. At FF the trunk brings the clock to the tile clock roots between 164.7 and 181.1 ps after the pin, and at SS between 244.5 and 261.5 ps (``scripts/trunk_probe.sh`` in the flat sessions of runs ``rxeq-clk`` and ``rxeq_tile-lkg``, run records, Trunk ECO).
+The ``clk_dsp`` trunk, from the pin to the sixteen tile clock pins, runs on the rule ``clk_dsp_trunk`` (minimum width, twice the minimum spacing on M1 to M7) from release 1.1, mostly on M6 along the middle of the strip and at the taps' height, 2 um under the tiles. VSS shields lie two M6 tracks from it over 302 um of its 1,540 um of M6 runs (the trunk ECO's shield step, run records, Trunk ECO). Elsewhere its neighbours on M6 are at least two tracks away. In the parasitics of run ``rxeq-drop`` (``scripts/spef_coupling.py``) no trunk net couples more than 2.02 fF to any single other net (the east level-1 node's output to ``station_snoop[874]``); in release 1.1 the east repeater's output and the east level-1 node's output coupled to each other by 2.7 fF over 127 um, and now by 1.5 fF, since the search engine's ECO moved the trunk's wires. The block's abstract covers each layer it occupies over its whole outline, so no wire of the chip passes over the trunk. At FF the trunk brings the clock to the tile clock roots between 160.8 and 182.5 ps after the pin, and at SS between 240.0 and 262.3 ps (``scripts/trunk_probe.sh`` in the flat sessions of runs ``rxeq-drop`` and ``rxeq_tile-lkg``; 164.7 to 181.1 and 244.5 to 261.5 ps in release 1.1, run records, Trunk ECO).
 
 Port budgets
 ^^^^^^^^^^^^
@@ -170,7 +170,7 @@ Enable                    ``scan_en`` high for the whole shift; it opens every c
 Shift                     100 MHz, both clocks in phase
 ========================  ====================================================================
 
-The lengths and polarities were traced and shifted in simulation through all eight chains (``tests/scan/run.sh``) on the sign-off netlists of runs ``rxeq_tile-lkg`` and ``rxeq-clk``, and of the closed levels, in ``make signoff`` at commit 417b5a2.
+The lengths and polarities were traced and shifted in simulation through all eight chains (``tests/scan/run.sh``) on the sign-off netlists of runs ``rxeq_tile-lkg`` and ``rxeq-drop``, and of the closed levels and the 1.1 top in ``make signoff`` at commit 417b5a2.
 
 Power
 -----
@@ -181,7 +181,7 @@ Power is sign-off's figure at TT on the testbench workload, with extracted paras
 Level                                                  Total       Leakage          Run
 =====================================================  ==========  ===============  ==============================================
 Tile, recovered (release 1.1)                          16.42 mW    5.41 uW          ``rxeq_tile-lkg``
-Block, sixteen recovered tiles and the top             275.3 mW    94.5 uW          ``rxeq-clk``, with ``rxeq_tile-lkg``
+Block, sixteen recovered tiles and the top             275.3 mW    94.5 uW          ``rxeq-drop``, with ``rxeq_tile-lkg``
 Tile, closed                                           16.76 mW    17.4 uW          ``rxeq_tile``
 Block, closed                                          280.9 mW    307 uW           ``rxeq``, with ``rxeq_tile``
 =====================================================  ==========  ===============  ==============================================
@@ -208,7 +208,7 @@ The RVT share must be at least 30% and the SLVT share at most 35% at each level 
 Level                                        RVT      LVT      SLVT     Netlist of run
 ===========================================  =======  =======  =======  =============================
 Tile, after the recovery                     97.6%    2.4%     0.0%     ``rxeq_tile-lkg``
-Top, after the recovery and trunk ECO        96.6%    3.4%     0.0%     ``rxeq-clk``
+Top, after the recovery and both ECOs        96.6%    3.4%     0.0%     ``rxeq-drop``
 Tile, closed, before the recovery            76.0%    24.0%    0.0%     ``rxeq_tile``
 Top, closed, before the recovery             62.9%    36.9%    0.2%     ``rxeq``
 ===========================================  =======  =======  =======  =============================
@@ -218,26 +218,28 @@ Clock-tree buffers, clock gates and the tree's dummy loads keep their flavour wh
 Limits of the sign-off
 ----------------------
 
-Both levels, both leakage recoveries and the trunk ECO of release 1.1 give SIGNOFF PASS (runs ``rxeq_tile``, ``rxeq_tile-lkg``, ``rxeq``, ``rxeq-lkg`` and ``rxeq-clk``). What the block's sign-off leaves out is listed here; the README's open items are kept up to date.
+Both levels, both leakage recoveries, the trunk ECO of release 1.1 and the search engine's ECO of release 1.2 give SIGNOFF PASS (runs ``rxeq_tile``, ``rxeq_tile-lkg``, ``rxeq``, ``rxeq-lkg``, ``rxeq-clk`` and ``rxeq-drop``). What the block's sign-off leaves out is listed here; the README's open items are kept up to date.
 
-* The top's DRC runs the deck on 388 of the die's 1,938 windows of 10 um, drawn by sign-off. On release 1.0, five more draws with other seeds passed too (``--seed`` 2, 4 and 6 on the closed top, 3 and 5 on its recovery). Draws may overlap, and the remaining windows were not checked. For release 1.1 the deck ran on its own draw of 388 windows (run ``rxeq-clk``) and on four more draws (``--seed 2`` to ``--seed 5``), all clean. The trunk's new wires and shields were judged only where a window fell on them, about 60% of the wires and at least 69% of the shields (``scripts/drc_window_cover.py``).
+* The top's DRC runs the deck on 388 of the die's 1,938 windows of 10 um, drawn by sign-off. On release 1.0, five more draws with other seeds passed too (``--seed`` 2, 4 and 6 on the closed top, 3 and 5 on its recovery). Draws may overlap, and the remaining windows were not checked. For release 1.1 the deck ran on its own draw of 388 windows (run ``rxeq-clk``) and on four more draws (``--seed 2`` to ``--seed 5``), all clean. The trunk's new wires and shields were judged only where a window fell on them, about 60% of the wires and at least 69% of the shields (``scripts/drc_window_cover.py``). For release 1.2 the deck ran on one draw of 388 windows (run ``rxeq-drop``), and no further draw was run.
 * The hold cells on ``adc_data`` over lanes 8 to 11 (362 to 420 a lane, about 210 elsewhere) were placed for release 1.0's later clock there and are kept in release 1.1. Removing those that no longer serve is left to a later recovery (run records, Later clock at lanes 8 to 11).
 * The RTL equivalence rests on 20,000 random cycles for 78 of the top's 20,223 compare points (``u_search.agreements``) and for 3 of the tile's 11,229 (``u_adapt.h1_sum[1]``, ``u_adapt.sign_sum[22]``, ``u_phase.later_count[0]``), as sign-off notes in runs ``rxeq-clk`` and ``rxeq_tile-lkg``.
-* The views in this guide's table are written by ``make handoff`` from the recovered tile and the trunk ECO's top, after a check that each level's sign-off run read the same database, and read back by ``scripts/check_views.py``.
-* The trunk ECO misses two of its own targets: one pair of trunk nets couples by 2.7 fF (target 2 fF), and the arrival at the tile clock roots spreads by 16.3 ps at FF and 17.0 ps at SS (target 10 ps). Both are in the sign-off's timing, which passes, and neither is a sign-off bar. Its three attempts changed the spacing rule and what the router could move, and none added wire to the early west branch or held the east level-1 segment on M6 (run records, Trunk ECO).
-* ``make signoff`` on a clean checkout (commit 417b5a2) rebuilt release 1.1 to the same databases and signed off every configuration. ``make handoff`` on that build wrote the same views as the project's build, but for the date fields of the GDS and SPEF files (run records, make signoff for release 1.1). Release 1.1's own configuration gives SIGNOFF PASS under the release bars (release run ``rxeq-clk``).
+* The views in this guide's table are written by ``make handoff`` from the recovered tile and the search engine ECO's top, after a check that each level's sign-off run read the same database, and read back by ``scripts/check_views.py``. It has not been run on the release 1.2 top yet; the views of release 1.1 came from the same target on the trunk ECO's top.
+* The trunk ECO misses two of its own targets. In release 1.1 one pair of trunk nets coupled by 2.7 fF (target 2 fF), and the arrival at the tile clock roots spread by 16.3 ps at FF and 17.0 ps at SS (target 10 ps). The search engine's ECO of release 1.2 reran the detailed route of the whole top, which moved the trunk's wires too: its largest coupling to one net is now 2.02 fF, and the spread is 21.7 ps at FF and 22.3 ps at SS (``scripts/trunk_probe.sh`` on runs ``rxeq-drop`` and ``rxeq_tile-lkg``). Both are in the sign-off's timing, which passes, and neither is a sign-off bar. Its three attempts changed the spacing rule and what the router could move, and none added wire to the early west branch or held the east level-1 segment on M6 (run records, Trunk ECO).
+* Release 1.2's ECO and its sign-off ran target by target on a rebuild of release 1.1; ``make signoff`` with them has not run in one piece. ``make signoff`` on a clean checkout (commit 417b5a2) rebuilt release 1.1 to the same databases and signed off every configuration. ``make handoff`` on that build wrote the same views as the project's build, but for the date fields of the GDS and SPEF files (run records, make signoff for release 1.1). Release 1.1's own configuration gives SIGNOFF PASS under the release bars (release run ``rxeq-clk``).
 
 Releases
 --------
 
 The RTL is frozen at commit d7066d3 (``FLOAT_TAPS`` = 2). The outline, 1014.768 um x 185.6 um (5.47:1), is derived in the specification (Die and channels). It replaces the first outline (956.448 um x 172.640 um), whose 13.5 um strip did not route (design review R4-1). Later RTL changes need a reason from a report, a review or a failing test.
 
-Release 1.2 (not built)
-^^^^^^^^^^^^^^^^^^^^^^^
+Release 1.2
+^^^^^^^^^^^
 
-Release 1.2 is to be the release 1.1 block with one change to the top's search engine, made by a functional ECO on the 1.1 top; the tiles are unchanged. At a drop the engine clears the valid bits of its energy stage, so that no energy of the dropped sweep reaches the sum or the kept list of the next lane's sweep (RXEQ interface specification, Search engine). In release 1.1 a lane reset during the energy stage of a pass, with the next lane of the mask out of reset, passes two energies of the old lane's correlations to the new sweep. They raise its threshold and can move a tap of the new lane onto a delay of 96 to 127 UI (run records, Search engine ECO). On release 1.1, software avoids it by clearing ``SEARCH_CTRL.enable`` and waiting for ``SEARCH_STATUS.busy`` to fall before it puts a lane that the mask holds into reset.
+Release 1.2 is the release 1.1 block with one change to the top's search engine, made by a functional ECO on the 1.1 top; the tiles are unchanged. At a drop the engine clears the valid bits of its energy stage, so that no energy of the dropped sweep reaches the sum or the kept list of the next lane's sweep (RXEQ interface specification, Search engine). In release 1.1 a lane reset during the energy stage of a pass, with the next lane of the mask out of reset, passes two energies of the old lane's correlations to the new sweep. They raise its threshold and can move a tap of the new lane onto a delay of 96 to 127 UI (run records, Search engine ECO). On release 1.1, software avoids it by clearing ``SEARCH_CTRL.enable`` and waiting for ``SEARCH_STATUS.busy`` to fall before it puts a lane that the mask holds into reset.
 
-The change is ``eco/rxeq_search_drop.patch``, which ``make drop-rtl`` applies to a copy of the RTL, since ``rtl/`` stays as the released layout was built from it. ``make drop-top`` resynthesises the top from the copy, finds the changed registers and their new gates by comparing the two netlists (``flow/scripts/top_drop_cones.py``: ``energy_valid_a``, ``_b`` and ``_c``, four gates), adds them to the routed 1.1 top (``flow/rxeq/drop_eco.sh``, flow variant ``drop``) and signs it off with ``signoff/rxeq_drop.toml`` (run ``rxeq-drop``), whose frozen check holds every other cell of the 1.1 top in its place and size. None of this has run on the 1.1 top yet. The ECO has run as a trial on the routed top before its timing ECO, where sign-off's equivalence, RTL equivalence, gate simulation, structure, crossing, routing and frozen checks passed; timing, power and the decks were not judged there. The bench with the new case ``drop``, coverage, mutants and the formal checks pass on the mended copy (RXEQ verification plan, Top runs and Mutants).
+The change is ``eco/rxeq_search_drop.patch``, which ``make drop-rtl`` applies to a copy of the RTL, since ``rtl/`` stays as the released layout was built from it. ``make drop-top`` resynthesises the top from the copy, finds the changed registers and their new gates by comparing the two netlists (``flow/scripts/top_drop_cones.py``: ``energy_valid_a``, ``_b`` and ``_c``, four gates), adds them to the routed 1.1 top (``flow/rxeq/drop_eco.sh``, flow variant ``drop``) and signs it off with ``signoff/rxeq_drop.toml`` (run ``rxeq-drop``). The plan's OR2 of the drop net and ``dsp_reset`` is built as a NAND2 of their complements, which the layout already has, since the drop net lies on the engine's worst path. Its frozen check holds every other cell of the 1.1 top in its place and size: 4 cells added, the 3 gates that drove the valid bits before removed, none moved or resized, 168 nets rerouted.
+
+Release 1.2 is commit 4ea801a: its ``flow/rxeq/drop_eco.sh``, ``flow/scripts/top_drop_cones.py``, ``flow/scripts/top_drop_eco.tcl`` and ``signoff/rxeq_drop.toml`` built and judged the database of run ``rxeq-drop`` (``6_final.odb`` sha256 12dfc51cd005). Run ``rxeq-drop`` gives SIGNOFF PASS (30 checks passed: setup +3.8 ps at SS, hold +2.4 ps at SS and +6.7 ps at FF, static IR drop 0.94%, DRC on the deck's 388 sampled windows, and LVS). Flat timing with the recovered tiles, the scan shift simulation of the eight chains and the Vt check pass on its netlist (run records, Release 1.2 on the 1.1 top). The ECO's detailed route also rerouted wires beyond the nets it destroyed, the ``clk_dsp`` trunk among them: its largest coupling to one other net is now 2.02 fF (``clk_dsp_node_1_18_out`` to ``station_snoop[874]``; the pair of release 1.1 couples by 1.5 fF), and the arrival at the tile clock roots spreads by 21.7 ps at FF and 22.3 ps at SS, against 16.3 and 17.0 ps in release 1.1 (target 10 ps). Flat timing still passes, with hold +8.8 ps at FF and 0.0 ps at SS.
 
 Release 1.1
 ^^^^^^^^^^^

@@ -80,6 +80,9 @@ Tied top, make signoff at 417b5a2              GDS         +24.7     0.0        
 Same, its leakage recovery (rxeq-lkg)          GDS         +5.0      0.0          +8.7            0         0       4,751 um2
 Same, trunk ECO, 2x spacing (rxeq-clk)         GDS         +5.0      0.0          +4.1            0         0       4,751 um2
 Search ECO, trial before the timing ECO        GDS         n/a       n/a          n/a             n/a       0       n/a
+Search ECO on 1.1, OR2 mid-pins (stopped)      GDS         -15.2     -25.5        n/a             0         0       n/a
+Same, NAND2x1 of complements (stopped)         GDS         n/a       n/a          n/a             0         0       n/a
+Same, NAND2x2, sign-off (rxeq-drop)            GDS         +3.8      0.0          +2.4            0         0       4,751 um2
 =============================================  ==========  ========  ===========  ==============  ========  ======  ===================
 
 The runs are described in ``runs/rxeq_place.rst`` (placement) and

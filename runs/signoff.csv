@@ -37,6 +37,25 @@ rxeq-clk,synth_cells,26629
 rxeq-clk,throughput_gbps,412.504
 rxeq-clk,timed_endpoints,29668
 rxeq-clk,wire_length_um,399526
+rxeq-drop,bench_cycles,3267
+rxeq-drop,bench_decisions_per_cycle,512
+rxeq-drop,bench_latency_cycles,7
+rxeq-drop,bench_steady_from_ns,32
+rxeq-drop,bench_steady_to_ns,4056
+rxeq-drop,cell_area_um2,4751.36
+rxeq-drop,core_area_um2,185540
+rxeq-drop,die_area_um2,188341
+rxeq-drop,excepted_endpoints,1264
+rxeq-drop,exceptions,8
+rxeq-drop,hold_slack_ns,0.002411
+rxeq-drop,max_delays_ns,1.2412
+rxeq-drop,period_ns,1.2412
+rxeq-drop,power_mw,275.309
+rxeq-drop,setup_slack_ns,0.003821
+rxeq-drop,synth_cells,26581
+rxeq-drop,throughput_gbps,412.504
+rxeq-drop,timed_endpoints,29668
+rxeq-drop,wire_length_um,399653
 rxeq-lkg,bench_cycles,3267
 rxeq-lkg,bench_decisions_per_cycle,512
 rxeq-lkg,bench_latency_cycles,7

@@ -2,39 +2,39 @@
 
 RXEQ is the DSP receive equalizer of a 16-lane 25.78 Gb/s NRZ backplane transceiver, in ASAP7 at 805.664 MHz. Each of sixteen hardened lane tiles takes 32 six-bit ADC samples per cycle and returns 32 decisions and an 8-bit phase-interpolator code, using a three-tap FFE, a loop-unrolled DFE, floating taps for reflections 96 to 351 UI back, sign-sign LMS adaptation and a Mueller-Müller timing loop. A control top holds the configuration endpoint on a 200 MHz management clock, the register bus to the tiles and a reflection search that places the floating taps. The design is written in SystemVerilog and implemented with OpenROAD-flow-scripts and the project's own floorplan, grid, clock, scan, repair and ECO scripts.
 
-![Release 1.1, routed: sixteen tiles along the north edge, the control strip below (make layout-image)](runs/rxeq_route.png)
+![Release 1.2, routed: sixteen tiles along the north edge, the control strip below (make layout-image)](runs/rxeq_route.png)
 
 ## Targets and results
 
-Figures are those of release 1.1, which is handed over: the recovered tiles (sign-off run `rxeq_tile-lkg`) and the top after its trunk ECO (run `rxeq-clk`). Brackets give the closed design (runs `rxeq_tile`, `rxeq`). All runs are those of `make signoff` on a clean checkout at commit 417b5a2.
+Figures are those of release 1.2, which is handed over: the recovered tiles (sign-off run `rxeq_tile-lkg`) and the top after the search engine's ECO (run `rxeq-drop`). Brackets give the closed design (runs `rxeq_tile`, `rxeq`). Run `rxeq-drop` and the own checks on it ran at commit 4ea801a on the rebuild of release 1.1 (run records, Release 1.2 on the 1.1 top); the other runs are those of `make signoff` on a clean checkout at commit 417b5a2.
 
 | Target (requirements) | Result | Run |
 |---|---|---|
-| Throughput 412.5 Gb/s | 512 decisions a cycle, 412.5 Gb/s | `rxeq-clk`, bench `test=workload` |
-| Latency within 10 cycles, pin to pin | 7 cycles, from the cycle a word is driven to the cycle its decisions are on the pins | `rxeq-clk`, bench `test=workload` |
+| Throughput 412.5 Gb/s | 512 decisions a cycle, 412.5 Gb/s | `rxeq-drop`, bench `test=workload` |
+| Latency within 10 cycles, pin to pin | 7 cycles, from the cycle a word is driven to the cycle its decisions are on the pins | `rxeq-drop`, bench `test=workload` |
 | Tap-1 select in one cycle, floating-tap loop within 3 | one cycle (RES), three stages (FLT, SPEC, RES) | RTL, `rxeq_tile-lkg` bench `test=extremes` |
 | Bit-exact against the model | agrees cycle by cycle on the RTL and the netlists | bench and gate simulation of both runs |
 | `clk_dsp` 805.664 MHz, setup at SS, hold at SS and FF | tile setup +0.09 ps, hold +28.9 ps at SS, +10.3 ps at FF (closed +31.7, +11.7, +10.0) | `rxeq_tile-lkg` (`rxeq_tile`) |
-| | top setup +5.0 ps, hold +4.1 ps at SS, +10.0 ps at FF (closed +24.7, +7.3, +5.0) | `rxeq-clk` (`rxeq`) |
-| | top with tiles, flat, func and shift pass with setup +0.1 ps, hold +1.7 ps at SS, +9.0 ps at FF | `scripts/flat_timing.sh` on both runs |
-| Insertion under 450 ps to the tile registers | 439 ps at SS and 290 ps at FF to the tile input registers (closed 446, 293) | same flat timing |
-| About 493,000 placed cells | 564,445, with 32,953 in each tile and 37,197 in the top | `scripts/count_cells.py` on both databases, after the run |
+| | top setup +3.8 ps, hold +2.4 ps at SS, +6.7 ps at FF (closed +24.7, +7.3, +5.0) | `rxeq-drop` (`rxeq`) |
+| | top with tiles, flat, func and shift pass with setup +0.1 ps, hold 0.0 ps at SS, +8.8 ps at FF | `scripts/flat_timing.sh` on both runs |
+| Insertion under 450 ps to the tile registers | 437 ps at SS and 290 ps at FF to the tile input registers (closed 446, 293) | same flat timing |
+| About 493,000 placed cells | 564,446, with 32,953 in each tile and 37,198 in the top | `scripts/count_cells.py` on both databases, after the run |
 | Tile utilization 58% | 55.2%, below plan, since the routed cells take 4,581 um2, not the 4,780 um2 estimated at RTL freeze | `scripts/check_floorplan.py --final` |
 | Outline about 5.5:1, channels at most 10 um | 1014.768 um x 185.6 um (5.47:1), 9.936 um channels with no cells | `scripts/check_top_floorplan.py` |
 | 3,712 lane pins on the north edge, in pin-file order | pass on the routed tile and the placed top | both floorplan checks |
 | SLVT at most 35%, RVT at least 30% after recovery | RVT 97.6% tile, 96.6% top, SLVT 0.0% (closed RVT 76.0% and 62.9%, SLVT 0.2% at most) | `scripts/check_vt.py` on the sign-off netlists |
 | Eight scan chains through every tile and the top | 8 chains of 7,960 to 7,977 flops, 22 lockup latches each, shifted through | `tests/scan/run.sh` on both runs' netlists |
-| Static IR drop 1% tile, 2% top | 0.30% tile, 0.94% top (closed 0.32%, 0.95%) | `rxeq_tile-lkg`, `rxeq-clk` |
-| Power at TT on the workload | block 275.3 mW, tile 16.4 mW, block leakage 94.5 uW (closed 280.9 mW, 16.8 mW, 307 uW) | `rxeq-clk`, `rxeq_tile-lkg`, `rxeq-lkg` |
-| DRC with no class of error beyond a stock block's, LVS | clean at the tile, and at the top on the deck's 388 sampled windows, with LVS traced to the cells' pins | `rxeq_tile-lkg`, `rxeq-clk` |
-| Coverage 90%, lines and branches | tile 100% and 100%, top 98.5% and 97.4% | `rxeq_tile-lkg`, `rxeq-clk` |
-| Mutants caught, all and control | tile 30/30 and 20/20, top 30/30 and 15/20, the five survivors proved unobservable | `rxeq_tile-lkg`, `rxeq-clk`, and `make formal` at 6231feb (verification plan, Mutants) |
+| Static IR drop 1% tile, 2% top | 0.30% tile, 0.94% top (closed 0.32%, 0.95%) | `rxeq_tile-lkg`, `rxeq-drop` |
+| Power at TT on the workload | block 275.3 mW, tile 16.4 mW, block leakage 94.5 uW (closed 280.9 mW, 16.8 mW, 307 uW) | `rxeq-drop`, `rxeq_tile-lkg` |
+| DRC with no class of error beyond a stock block's, LVS | clean at the tile, and at the top on the deck's 388 sampled windows, with LVS traced to the cells' pins | `rxeq_tile-lkg`, `rxeq-drop` |
+| Coverage 90%, lines and branches | tile 100% and 100%, top 98.5% and 97.4% | `rxeq_tile-lkg`, `rxeq-drop` |
+| Mutants caught, all and control | tile 30/30 and 20/20, top 30/30 and 15/20, the five survivors proved unobservable | `rxeq_tile-lkg`, `rxeq-drop`, and `make formal` at 6231feb and `make formal-drop` (verification plan, Mutants) |
 
 ## Status
 
-Release 1.1 (commit bd3f5fa) is release 1.0 with the top's `clk_dsp` trunk routed again on a double-spacing rule by a metal-only ECO. `make signoff` on a clean checkout at 417b5a2 rebuilt it and every earlier configuration byte for byte and exited with status 0 after 5 h 19 min. It gave SIGNOFF PASS at `rxeq_tile` (27 checks), `rxeq_tile-lkg` (28), `rxeq` (29), `rxeq-lkg` (30) and `rxeq-clk` (30), and every own check passed. Each configuration has also passed under the release bars. Two targets of the trunk ECO are missed (Open items). The RTL is frozen at d7066d3. The release history is in the integration guide (Releases).
+Release 1.2 (commit 4ea801a) is release 1.1 with the search engine's mend, added to the 1.1 top by a functional ECO: a sweep dropped by a lane reset while energies are in the squarer no longer passes them to the next lane's sweep. The mend is `eco/rxeq_search_drop.patch` on a copy of the RTL (`make drop-rtl`) and the same change in the model; the new top case `drop` fails without it. Run `rxeq-drop` gives SIGNOFF PASS (30 checks), with 4 cells added, 3 removed and none moved or resized against the 1.1 top, and flat timing, the scan shift simulation and the Vt check pass on its netlist. It ran target by target on a rebuild of release 1.1 that gave its databases byte for byte; `make signoff` with the release 1.2 parts has not run in one piece, so release 1.2 is not yet signed off in the requirements' sense (Open items).
 
-Release 1.2 is not built yet, so release 1.1 is the design that is handed over. It will add the search engine's mend to the 1.1 top by a functional ECO: a sweep dropped by a lane reset while energies are in the squarer no longer passes them to the next lane's sweep. The mend is `eco/rxeq_search_drop.patch`, which `make drop-rtl` applies to a copy of the RTL, and the same change in the reference model. The new top case `drop` fails on the released RTL and passes on the mended copy. `make drop-top` runs the ECO (`flow/rxeq/drop_eco.sh`) and its sign-off (`signoff/rxeq_drop.toml`, run `rxeq-drop`). The ECO has run only as a trial on the routed top before its timing ECO (run records, Search engine ECO).
+Release 1.1 (commit bd3f5fa) routed the top's `clk_dsp` trunk again on a double-spacing rule by a metal-only ECO. `make signoff` on a clean checkout at 417b5a2 rebuilt it and every earlier configuration byte for byte, gave SIGNOFF PASS at `rxeq_tile`, `rxeq_tile-lkg`, `rxeq`, `rxeq-lkg` and `rxeq-clk`, passed every own check and exited with status 0 after 5 h 19 min. The RTL is frozen at d7066d3. The release history is in the integration guide (Releases).
 
 ## Running
 
@@ -46,9 +46,9 @@ The project needs `signoff` (the sign-off command), OpenROAD-flow-scripts in `$F
 | `make tile`, `make views`, `make top` | the tile to GDS, its views, the top |
 | `make lkg-tile`, `make lkg-top`, `make clk-top` | leakage recovery of each level, the trunk ECO, each with its sign-off run |
 | `make drop-rtl`, `make drop-top` | the mended copy of the RTL, the search engine's ECO on the 1.1 top with its sign-off run |
-| `make signoff` | every level, recovery and ECO from a clean checkout, with `signoff` and the own checks on the cores in `SIGNOFF_CPUS`, `LKG_TILE_CPUS`, `LKG_TOP_CPUS` and `DROP_SYNTH_CPUS`; a database stage whose inputs are the same in content as at its last run in `build/` is kept (`scripts/stage.py`, tested by `make stage-test`), and every sign-off run and own check runs again |
+| `make signoff` | every level, recovery and ECO from a clean checkout, each with `signoff` and the own checks; a database stage whose inputs have the content of its last run in `build/` is kept (`scripts/stage.py`, `make stage-test`) |
 | `make handoff` | the hand-off views, read back by `scripts/check_views.py` |
-| `make layout-image` | the picture above, from the release 1.1 database |
+| `make layout-image` | the picture above, from the release 1.2 database |
 | `make formal`, `make formal-drop`, `make cases`, `make model-test` | formal checks on the RTL and on the mended copy, vector files, model tests |
 
 ## Folders
@@ -57,15 +57,16 @@ The project needs `signoff` (the sign-off command), OpenROAD-flow-scripts in `$F
 
 ## Open items
 
-- Release 1.2's ECO has not run on the 1.1 top, so neither its sign-off run nor `make signoff` with it has been run (Status).
-- One pair of trunk nets couples by 2.7 fF against the ECO's 2 fF (run `rxeq-clk`, `trunk-eco:coupling` in `signoff/pending`). The tree runs them side by side for 127 um with no room for a shield.
-- The arrival at the tile clock roots spreads by 16.3 ps at FF and 17.0 ps at SS against 10 ps (flat timing of `rxeq-clk`, `trunk-eco:spread`). The three attempts changed the spacing rule and what the router could move. A detour on the west level-1 segment and a layer range holding the east one on M6 are the next tries.
-- Shields cover 10% of the trunk's M6 runs, and the router moved 41 other nets.
-- Sign-off holds the trunk to the LEF's spacing, and `make check-trunk-rule` measures the rule's, pin shapes aside.
-- The top's DRC runs on 388 of 1,938 windows a draw. Five draws reached about 60% of the trunk's wires (`scripts/drc_window_cover.py`).
-- RTL equivalence rests on random cycles for 78 of the top's 20,223 compare points and 3 of the tile's 11,229 (runs `rxeq-clk`, `rxeq_tile-lkg`).
+- `make signoff` with the release 1.2 parts has not run in one piece on a clean checkout: on this machine the chain from an empty `build/` takes about nine hours. Its database stages are now kept by content (`scripts/stage.py`), so a later run on a build folder that holds them goes on from there (run records, Release 1.2 on the 1.1 top).
+- A trunk net couples by 2.02 fF to one other net against the trunk ECO's 2 fF (run `rxeq-drop`; 2.7 fF in release 1.1, `trunk-eco:coupling` in `signoff/pending`).
+- The arrival at the tile clock roots spreads by 21.7 ps at FF and 22.3 ps at SS against 10 ps (flat timing of `rxeq-drop`, `trunk-eco:spread`); it was 16.3 and 17.0 ps in release 1.1. The search engine's ECO reran the detailed route of the whole top, which moved the trunk's wires too. Keeping the 1.1 trunk's wires through that route, then a detour on the west level-1 segment, are the next tries.
+- The trunk ECO's VSS shields covered 10% of the trunk's M6 runs in release 1.1. How much of the moved trunk they cover in release 1.2 was not measured.
+- Sign-off holds the trunk to the LEF's spacing. `scripts/check_trunk_rule.py` measures the rule's spacing, pin shapes aside, and passed on the release 1.2 database.
+- The top's DRC runs on 388 of 1,938 windows a draw. Five draws of release 1.1 reached about 60% of the trunk's wires (`scripts/drc_window_cover.py`); release 1.2 has had one draw.
+- `make handoff` has not been run on the release 1.2 top.
+- RTL equivalence rests on random cycles for 69 of the top's 20,223 compare points and 3 of the tile's 11,229 (runs `rxeq-drop`, `rxeq_tile-lkg`).
 - Five top mutants survive, proved unobservable by formal checks with known weaknesses (verification plan, Mutants).
 - The four-state reset check misses a clock gate without its reset term, which the testbenches' reset runs catch (verification plan, Four-state reset check).
 - The first release run of `rxeq-lkg` for 1.1 failed with "Text file busy" before judging its mutants, and the repeat passed. The cause was not found.
 
-The run records (Trunk ECO) and the integration guide (Limits of the sign-off) give the detail of the first five items and of the last.
+The run records (Trunk ECO; Release 1.2 on the 1.1 top) and the integration guide (Limits of the sign-off) give the detail of the trunk's items and of the last.
