@@ -8,7 +8,7 @@ This guide describes release 1.2, and the history of the releases is at its end 
 Views
 -----
 
-``make handoff`` writes the views into ``build/handoff``: the tile's from its leakage-recovered database (as in release 1.0), the top's from the database of the search engine's ECO (run ``rxeq-drop``). ``scripts/check_views.py`` reads each of them back. ``make handoff`` has not been run on the release 1.2 top yet.
+``make handoff`` writes the views into ``build/handoff``: the tile's from its leakage-recovered database (as in release 1.0), the top's from the database of the search engine's ECO (run ``rxeq-drop``). ``scripts/check_views.py`` reads each of them back; on the release 1.2 build it ended with ``check_views: PASS``.
 
 =====================================  ==========================================================================
 File                                   Contents
@@ -223,7 +223,7 @@ Both levels, both leakage recoveries, the trunk ECO of release 1.1 and the searc
 * The top's DRC runs the deck on 388 of the die's 1,938 windows of 10 um, drawn by sign-off. On release 1.0, five more draws with other seeds passed too (``--seed`` 2, 4 and 6 on the closed top, 3 and 5 on its recovery). Draws may overlap, and the remaining windows were not checked. For release 1.1 the deck ran on its own draw of 388 windows (run ``rxeq-clk``) and on four more draws (``--seed 2`` to ``--seed 5``), all clean. The trunk's new wires and shields were judged only where a window fell on them, about 60% of the wires and at least 69% of the shields (``scripts/drc_window_cover.py``). For release 1.2 the deck ran on one draw of 388 windows (run ``rxeq-drop``), and no further draw was run.
 * The hold cells on ``adc_data`` over lanes 8 to 11 (362 to 420 a lane, about 210 elsewhere) were placed for release 1.0's later clock there and are kept in release 1.1. Removing those that no longer serve is left to a later recovery (run records, Later clock at lanes 8 to 11).
 * The RTL equivalence rests on 20,000 random cycles for 78 of the top's 20,223 compare points (``u_search.agreements``) and for 3 of the tile's 11,229 (``u_adapt.h1_sum[1]``, ``u_adapt.sign_sum[22]``, ``u_phase.later_count[0]``), as sign-off notes in runs ``rxeq-clk`` and ``rxeq_tile-lkg``.
-* The views in this guide's table are written by ``make handoff`` from the recovered tile and the search engine ECO's top, after a check that each level's sign-off run read the same database, and read back by ``scripts/check_views.py``. It has not been run on the release 1.2 top yet; the views of release 1.1 came from the same target on the trunk ECO's top.
+* The views in this guide's table are written by ``make handoff`` from the recovered tile and the search engine ECO's top, after a check that each level's sign-off run read the same database, and read back by ``scripts/check_views.py``. On release 1.2 it wrote the 21 files and ``check_views`` passed (run records, Release 1.2 on the 1.1 top).
 * The trunk ECO misses two of its own targets. In release 1.1 one pair of trunk nets coupled by 2.7 fF (target 2 fF), and the arrival at the tile clock roots spread by 16.3 ps at FF and 17.0 ps at SS (target 10 ps). The search engine's ECO of release 1.2 reran the detailed route of the whole top, which moved the trunk's wires too: its largest coupling to one net is now 2.02 fF, and the spread is 21.7 ps at FF and 22.3 ps at SS (``scripts/trunk_probe.sh`` on runs ``rxeq-drop`` and ``rxeq_tile-lkg``). Both are in the sign-off's timing, which passes, and neither is a sign-off bar. Its three attempts changed the spacing rule and what the router could move, and none added wire to the early west branch or held the east level-1 segment on M6 (run records, Trunk ECO).
 * Release 1.2's ECO and its sign-off ran target by target on a rebuild of release 1.1; ``make signoff`` with them has not run in one piece. ``make signoff`` on a clean checkout (commit 417b5a2) rebuilt release 1.1 to the same databases and signed off every configuration. ``make handoff`` on that build wrote the same views as the project's build, but for the date fields of the GDS and SPEF files (run records, make signoff for release 1.1). Release 1.1's own configuration gives SIGNOFF PASS under the release bars (release run ``rxeq-clk``).
 

@@ -63,7 +63,6 @@ The project needs `signoff` (the sign-off command), OpenROAD-flow-scripts in `$F
 - The trunk ECO's VSS shields covered 10% of the trunk's M6 runs in release 1.1. How much of the moved trunk they cover in release 1.2 was not measured.
 - Sign-off holds the trunk to the LEF's spacing. `scripts/check_trunk_rule.py` measures the rule's spacing, pin shapes aside, and passed on the release 1.2 database.
 - The top's DRC runs on 388 of 1,938 windows a draw. Five draws of release 1.1 reached about 60% of the trunk's wires (`scripts/drc_window_cover.py`); release 1.2 has had one draw.
-- `make handoff` has not been run on the release 1.2 top.
 - RTL equivalence rests on random cycles for 69 of the top's 20,223 compare points and 3 of the tile's 11,229 (runs `rxeq-drop`, `rxeq_tile-lkg`).
 - Five top mutants survive, proved unobservable by formal checks with known weaknesses (verification plan, Mutants).
 - The four-state reset check misses a clock gate without its reset term, which the testbenches' reset runs catch (verification plan, Four-state reset check).
