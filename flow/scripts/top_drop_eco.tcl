@@ -2,6 +2,7 @@
 # top_drop_cones.py: new gates for the changed registers' D inputs, the old
 # drivers swept once nothing reads them
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [file normalize [info script]]] trunk_wires.tcl]
 load_design 6_0_drop.odb 6_0_drop.sdc
 set_propagated_clock [all_clocks]
 set_thread_count $::env(DROP_ECO_THREADS)
@@ -10,6 +11,9 @@ package require json
 set block [ord::get_db_block]
 set plan [json::json2dict [read [open $::env(DROP_ECO_PLAN)]]]
 set prefix u_search/
+# The clk_dsp trunk of the 1.1 top, whose wires the route must leave as they are
+set trunk [trunk_wires_nets $block clk_dsp_trunk]
+puts "drop ECO: [llength $trunk] clk_dsp trunk nets held: $trunk"
 
 proc drop_eco_fail {message} {
   error "drop ECO: $message"
@@ -342,10 +346,15 @@ if {[info exists ::env(DROP_ECO_STOP)] && $::env(DROP_ECO_STOP) eq "place"} {
 
 # The touched nets and those of the cells beside the new gates are routed
 # again. A neighbour's pin keeps its old access in its wire otherwise, which
-# stopped the top's timing ECO with DRT-1231.
+# stopped the top's timing ECO with DRT-1231. The trunk's nets are not among
+# them: a change that touched one would fail here, and a trunk net beside a
+# new gate keeps its wire.
 set reach [ord::microns_to_dbu 0.3]
 set nets {}
 foreach name [lsort -unique $touched] {
+  if {$name in $trunk} {
+    drop_eco_fail "the change touches trunk net $name"
+  }
   set net [$block findNet $name]
   if {$net ne "NULL"} {
     dict set nets $name $net
@@ -360,9 +369,12 @@ foreach new $added {
     if {[$box yMax] < [$new_box yMin] - $row_height || [$box yMin] > [$new_box yMax] + $row_height} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets [$net getName] $net
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      if {[$net getName] in $trunk} {
+        puts "drop ECO: trunk net [$net getName] beside [$new getName] keeps its wire"
+        continue
       }
+      dict set nets [$net getName] $net
     }
   }
 }
@@ -374,7 +386,13 @@ dict for {name net} $nets {
   }
 }
 global_route -end_incremental
+# The route rips up no trunk net: their wires go in as FIXED and come out as
+# they were in the 1.1 top, code for code (trunk_wires.tcl), so that the
+# clk_dsp arrival at the tile clock roots keeps the 1.1 top's wires
+set held [trunk_wires_hold $block $trunk]
 detailed_route -output_drc $::env(REPORTS_DIR)/6_drop_drc.rpt -droute_end_iter 64 -verbose 1
+trunk_wires_release $block $held
+puts "drop ECO: the [llength $trunk] trunk nets' wires are as in the 1.1 top"
 
 # Fill and supplies
 filler_placement -prefix DROPFILL_ $::env(FILL_CELLS)
