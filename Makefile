@@ -11,8 +11,9 @@ ODB ?= $(tile_results)/3_3_place_gp.odb
 .PHONY: test ci cases model-test bench tile-gp tile top top-synth views signoff \
         check-tile-floorplan check-tile-floorplan-bad check-top-floorplan-bad reset-x \
         lkg-tile lkg-top handoff check-views-bad formal formal-drop \
-        clk-top signoff-parts so-tile so-top so-tile-checks so-lkg-tile so-top-signoff so-top-checks so-lkg-top \
-        so-lkg-checks so-clk-top so-clk-signoff so-clk-checks so-drop-synth so-drop-top so-drop-checks trunk-image check-trunk-rule check-trunk-rule-bad \
+        clk-top signoff-parts so-tile so-top so-tile-checks so-lkg-tile-db so-lkg-tile lkg-tile-stage so-top-signoff so-top-checks so-lkg-top \
+        so-lkg-checks so-clk-top so-clk-signoff so-clk-checks so-drop-synth so-drop-top so-drop-signoff so-drop-checks trunk-image check-trunk-rule check-trunk-rule-bad \
+        check-trunk-wires check-trunk-wires-bad trunk-probes trunk-wires-test \
         so-lkg-top-db lkg-top-db lkg-top-signoff clk-top-eco clk-top-signoff layout-image drop-rtl \
         drop-top drop-top-synth drop-top-eco drop-top-signoff lkg-tile-db lkg-top-db-run clk-top-eco-run \
         drop-top-synth-run drop-top-eco-run stage-test
@@ -88,17 +89,18 @@ check-top-floorplan-bad:
 # Every level from a clean checkout to GDS, then sign-off, our own checks, the
 # leakage recovery of both levels (release 1.0), the trunk ECO of the top
 # (release 1.1) and the search engine's ECO (release 1.2), each with its
-# sign-off run. The parts run side by side on their own cores: the tile on
-# 0-7; then the top's build on 8-13 (flow/rxeq/run.sh) beside the tile's
-# sign-off, checks and recovery on SIGNOFF_CPUS and the mended top's
-# synthesis on DROP_SYNTH_CPUS; then the top's sign-off and own checks on
-# SIGNOFF_CPUS beside the top's recovery on LKG_TOP_CPUS; then the trunk ECO
-# and the search engine's ECO with its sign-off on LKG_TOP_CPUS beside the
-# recovered top's sign-off, its checks and the trunk ECO's sign-off on
-# SIGNOFF_CPUS; last, the own checks of both ECOs' databases. Each own check
-# runs even when an earlier one fails; a failed check is written to
-# $(failures) and make fails at the end. The release builds ran with
-# LKG_THREADS=6 and SIGNOFF_ARGS="-j 8".
+# sign-off run. The parts run in two lanes of cores, and no more than two
+# sign-off runs at a time, since each run's own process holds about 11 GB of
+# the machine's 47 for the top. Lane A (SIGNOFF_CPUS): the tile's flow, its
+# sign-off and checks, the tile's recovery with its sign-off run, then the
+# recovered top's and the trunk ECO's sign-off runs with their checks. Lane B
+# (LKG_TOP_CPUS): the top's flow (flow/rxeq/run.sh) beside the mended top's
+# synthesis on DROP_SYNTH_CPUS, the top's recovery, the trunk ECO and the
+# search engine's ECO one after another, then the closed top's and the
+# search engine's ECO's sign-off runs with their checks. Each own check runs
+# even when an earlier one fails; a failed check is written to $(failures)
+# and make fails at the end. The release builds ran with LKG_THREADS=6 and
+# SIGNOFF_ARGS="-j 5 --record".
 tile_final := $(root)/build/flow/rxeq_tile/results/asap7/rxeq_tile/eco/6_final.odb
 top_final := $(root)/build/flow/rxeq/results/asap7/rxeq/eco/6_final.odb
 
@@ -139,9 +141,8 @@ drop_inputs = $(top_inputs) flow/rxeq/drop_eco.sh flow/scripts/top_drop_cones.py
 
 # SIGNOFF_ARGS goes to every sign-off run, for example "-j 8 --record".
 SIGNOFF_ARGS ?=
-SIGNOFF_CPUS ?= 0-7
-LKG_TILE_CPUS ?= 0-7
-LKG_TOP_CPUS ?= 8-14
+SIGNOFF_CPUS ?= 0-6
+LKG_TOP_CPUS ?= 7-14
 DROP_SYNTH_CPUS ?= 14
 failures := build/signoff/failures
 # The flow's own make calls run without this make's job server and options,
@@ -156,13 +157,13 @@ signoff:
 	mkdir -p build/signoff
 	rm -f $(failures)
 	status=0; \
-	$(MAKE) --no-print-directory -k -j 4 signoff-parts || status=1; \
+	$(MAKE) --no-print-directory -k -j 6 signoff-parts || status=1; \
 	if [ -s $(failures) ]; then echo "make signoff: failed:"; cat $(failures); status=1; fi; \
 	echo "make signoff: exit status $$status $$(date -u +%FT%TZ)"; \
 	exit $$status
 
-signoff-parts: so-tile-checks so-lkg-tile so-top-checks so-lkg-top-db so-lkg-top so-lkg-checks so-clk-top so-clk-signoff \
-  so-clk-checks so-drop-synth so-drop-top so-drop-checks
+signoff-parts: so-tile-checks so-lkg-tile-db so-lkg-tile so-top-checks so-lkg-top-db so-lkg-top so-lkg-checks so-clk-top so-clk-signoff \
+  so-clk-checks so-drop-synth so-drop-top so-drop-signoff so-drop-checks
 
 so-tile:
 	$(part_start)
@@ -185,45 +186,51 @@ so-tile-checks: so-tile
 	  echo "check_floorplan (tile)" >> $(failures)
 	$(part_end)
 
-so-lkg-tile: so-tile-checks
+so-lkg-tile-db: so-tile-checks
 	$(part_start)
-	$(MAKE) -j1 --no-print-directory lkg-tile LKG_CPUS=$(LKG_TILE_CPUS) $(lkg_vars) || echo "lkg-tile" >> $(failures)
+	$(MAKE) -j1 --no-print-directory lkg-tile-stage LKG_CPUS=$(SIGNOFF_CPUS) $(lkg_vars) || echo "lkg-tile (recovery)" >> $(failures)
 	$(part_end)
 
-# The top's sign-off waits for the tile's recovery, which shares its cores.
-so-top-signoff: so-top so-lkg-tile
+so-lkg-tile: so-lkg-tile-db
 	$(part_start)
-	taskset -c $(SIGNOFF_CPUS) signoff run signoff/rxeq.toml $(SIGNOFF_ARGS) --out build/signoff/rxeq || \
+	$(MAKE) -j1 --no-print-directory lkg-tile LKG_CPUS=$(SIGNOFF_CPUS) $(lkg_vars) || echo "lkg-tile" >> $(failures)
+	$(part_end)
+
+# The closed top's sign-off run waits until the databases of the top's
+# cores are built
+so-top-signoff: so-top so-tile-checks so-drop-top
+	$(part_start)
+	taskset -c $(LKG_TOP_CPUS) signoff run signoff/rxeq.toml $(SIGNOFF_ARGS) --out build/signoff/rxeq || \
 	  echo "signoff rxeq" >> $(failures)
 	$(part_end)
 
-so-top-checks: so-top-signoff so-tile-checks
+so-top-checks: so-top-signoff
 	$(part_start)
-	taskset -c $(SIGNOFF_CPUS) openroad -python -no_splash -exit scripts/check_top_floorplan.py $(top_final) --chains 8 || \
+	taskset -c $(LKG_TOP_CPUS) openroad -python -no_splash -exit scripts/check_top_floorplan.py $(top_final) --chains 8 || \
 	  echo "check_top_floorplan" >> $(failures)
 	python3 scripts/check_vt.py || echo "check_vt" >> $(failures)
-	taskset -c $(SIGNOFF_CPUS) bash tests/scan/run.sh || echo "scan" >> $(failures)
-	taskset -c $(SIGNOFF_CPUS) bash scripts/flat_timing.sh || echo "flat_timing" >> $(failures)
+	taskset -c $(LKG_TOP_CPUS) bash tests/scan/run.sh || echo "scan" >> $(failures)
+	taskset -c $(LKG_TOP_CPUS) bash scripts/flat_timing.sh || echo "flat_timing" >> $(failures)
 	$(part_end)
 
 # The top's recovery builds its database on LKG_TOP_CPUS, and the trunk ECO
 # starts from it at once on the same cores. The recovered top's sign-off runs
-# on SIGNOFF_CPUS after the closed top's checks, beside the ECO; the ECO's
-# checks then confirm that the recovered top's sign-off run read the
-# database that the ECO started from.
-so-lkg-top-db: so-top so-lkg-tile
+# on SIGNOFF_CPUS after the tile's recovery; the trunk ECO's checks then
+# confirm that the recovered top's sign-off run read the database that the
+# ECO started from.
+so-lkg-top-db: so-top so-lkg-tile-db
 	$(part_start)
 	$(MAKE) -j1 --no-print-directory lkg-top-db LKG_CPUS=$(LKG_TOP_CPUS) $(lkg_vars) || echo "lkg-top (recovery)" >> $(failures)
 	$(part_end)
 
-so-lkg-top: so-lkg-top-db so-top-checks
+so-lkg-top: so-lkg-top-db so-lkg-tile
 	$(part_start)
 	$(MAKE) -j1 --no-print-directory lkg-top-signoff LKG_CPUS=$(SIGNOFF_CPUS) $(lkg_vars) || echo "lkg-top (sign-off)" >> $(failures)
 	$(part_end)
 
 # Own checks of the released databases of release 1.0 (the recovered ones):
 # flat timing and the scan shift simulation on their sign-off outputs
-so-lkg-checks: so-lkg-top so-top-checks
+so-lkg-checks: so-lkg-top
 	$(part_start)
 	taskset -c $(SIGNOFF_CPUS) bash scripts/flat_timing.sh --top build/signoff/rxeq_lkg --tile build/signoff/rxeq_tile_lkg \
 	  --out build/checks/flat_timing_lkg || echo "flat_timing (recovered)" >> $(failures)
@@ -236,8 +243,6 @@ so-clk-top: so-lkg-top-db
 	$(MAKE) -j1 --no-print-directory clk-top-eco LKG_CPUS=$(LKG_TOP_CPUS) $(lkg_vars) || echo "clk-top" >> $(failures)
 	$(part_end)
 
-# The trunk ECO's sign-off run waits for the recovered design's checks, so
-# that the search engine's ECO has the top's cores to itself
 so-clk-signoff: so-clk-top so-lkg-checks
 	$(part_start)
 	$(MAKE) -j1 --no-print-directory clk-top-signoff LKG_CPUS=$(SIGNOFF_CPUS) $(lkg_vars) || echo "clk-top (sign-off)" >> $(failures)
@@ -260,36 +265,79 @@ so-clk-checks: so-clk-signoff so-lkg-top
 	$(part_end)
 
 # Release 1.2: the search engine's mend. Its resynthesis needs only the
-# tile's views and runs beside the top's flow on DROP_SYNTH_CPUS; the ECO and
-# its sign-off run follow the trunk ECO on the top's cores.
+# tile's views and runs beside the top's flow on DROP_SYNTH_CPUS; the ECO
+# follows the trunk ECO on the top's cores, and its sign-off run and own
+# checks follow the closed top's there.
 so-drop-synth: so-tile
 	$(part_start)
 	$(MAKE) -j1 --no-print-directory drop-rtl drop-top-synth LKG_CPUS=$(DROP_SYNTH_CPUS) $(lkg_vars) || echo "drop-top (synthesis)" >> $(failures)
 	$(part_end)
 
-so-drop-top: so-clk-top so-drop-synth so-lkg-tile
+so-drop-top: so-clk-top so-drop-synth so-lkg-tile-db
 	$(part_start)
-	$(MAKE) -j1 --no-print-directory drop-top-eco drop-top-signoff LKG_CPUS=$(LKG_TOP_CPUS) $(lkg_vars) || echo "drop-top" >> $(failures)
+	$(MAKE) -j1 --no-print-directory drop-top-eco LKG_CPUS=$(LKG_TOP_CPUS) $(lkg_vars) || echo "drop-top" >> $(failures)
 	$(part_end)
 
-# Own checks of the released top: flat timing, scan shift and the Vt floor
-so-drop-checks: so-drop-top
+so-drop-signoff: so-drop-top so-lkg-tile so-top-checks
+	$(part_start)
+	$(MAKE) -j1 --no-print-directory drop-top-signoff LKG_CPUS=$(LKG_TOP_CPUS) $(lkg_vars) || echo "drop-top (sign-off)" >> $(failures)
+	$(part_end)
+
+# Own checks of the released top: flat timing, scan shift, the Vt floor, the
+# trunk's wires against the trunk ECO's top and the trunk's rule
+so-drop-checks: so-drop-signoff
 	$(part_start)
 	taskset -c $(LKG_TOP_CPUS) bash scripts/flat_timing.sh --top build/signoff/rxeq_drop --tile build/signoff/rxeq_tile_lkg \
 	  --out build/checks/flat_timing_drop || echo "flat_timing (search ECO)" >> $(failures)
 	taskset -c $(LKG_TOP_CPUS) bash tests/scan/run.sh --tile build/signoff/rxeq_tile_lkg/layout/final.v \
 	  --top build/signoff/rxeq_drop/layout/final.v --levels top --work build/checks/scan_drop || echo "scan (search ECO)" >> $(failures)
 	python3 scripts/check_vt.py --recovered build/signoff/rxeq_drop/layout/final.v || echo "check_vt (search ECO)" >> $(failures)
+	taskset -c $(LKG_TOP_CPUS) $(MAKE) -j1 --no-print-directory check-trunk-wires || echo "check_trunk_wires" >> $(failures)
+	taskset -c $(LKG_TOP_CPUS) $(MAKE) -j1 --no-print-directory check-trunk-rule RXEQ_ODB=$(top_drop)/6_final.odb || \
+	  echo "check_trunk_rule (search ECO)" >> $(failures)
+	$(MAKE) -j1 --no-print-directory trunk-probes TRUNK_CPUS=$(LKG_TOP_CPUS) || echo "trunk probes (search ECO)" >> $(failures)
 	$(part_end)
+
+# Probes of the released top's trunk, which print figures and pass no
+# verdict: the clk_dsp arrival at the tile clock roots in the flat func
+# session of each corner, and the trunk nets' coupling in sign-off's SPEF
+TRUNK_CPUS ?= 7-14
+trunk_nets = clk_dsp clk_dsp_node_0_1_out clk_dsp_node_1_18_out clk_dsp_node_1_2_out clk_dsp_node_2_10_out \
+  clk_dsp_node_2_19_out clk_dsp_node_2_26_out clk_dsp_node_2_3_out clk_dsp_repeater_0_17_out clk_dsp_repeater_0_33_out \
+  $(addprefix clk_dsp_tap_,$(addsuffix _out,0 1 2 3 4 5 6 7))
+trunk-probes:
+	mkdir -p build/checks/trunk_drop
+	for corner in FF SS; do \
+	  taskset -c $(TRUNK_CPUS) bash scripts/trunk_probe.sh --top build/signoff/rxeq_drop --tile build/signoff/rxeq_tile_lkg \
+	    --flat build/checks/flat_timing_drop --corner $$corner > build/checks/trunk_drop/probe_$$corner.txt || exit 1; \
+	  grep '^probe spread' build/checks/trunk_drop/probe_$$corner.txt; \
+	  python3 scripts/spef_coupling.py build/signoff/rxeq_drop/parasitics/$$corner.spef $(trunk_nets) \
+	    > build/checks/trunk_drop/coupling_$$corner.txt || exit 1; \
+	done
 
 # The trunk's rule in the ECO's database (sign-off holds ruled nets to the
 # LEF's spacing only), and its bad case: two trunk nets of the released 1.0
 # top, whose wires lie at minimum spacing, given the rule in memory, must fail
+RXEQ_ODB ?= $(top_clk)/6_final.odb
 check-trunk-rule:
-	RXEQ_ODB=$(top_clk)/6_final.odb openroad -python -no_splash -exit scripts/check_trunk_rule.py
+	RXEQ_ODB=$(RXEQ_ODB) openroad -python -no_splash -exit scripts/check_trunk_rule.py
 
 check-trunk-rule-bad:
 	! RXEQ_BAD_CASE=1 RXEQ_ODB=$(top_recovered)/6_final.odb openroad -python -no_splash -exit scripts/check_trunk_rule.py
+
+# The search engine's ECO keeps the trunk's wires and shields of the trunk
+# ECO's top (scripts/check_trunk_wires.py), and its bad case: one point of a
+# trunk wire of that top moved by a track in memory, which must fail
+check-trunk-wires:
+	openroad -python -no_splash -exit scripts/check_trunk_wires.py $(top_clk)/6_final.odb $(top_drop)/6_final.odb
+
+check-trunk-wires-bad:
+	! RXEQ_BAD_CASE=1 openroad -python -no_splash -exit scripts/check_trunk_wires.py $(top_clk)/6_final.odb $(top_clk)/6_final.odb
+
+# The search engine's ECO's hold on the trunk's wires (flow/scripts/trunk_wires.tcl),
+# on the trunk ECO's top
+trunk-wires-test:
+	RXEQ_ODB=$(top_clk)/6_final.odb openroad -no_splash -exit tests/trunk_wires/run.tcl
 
 # Release 1.2: the search engine's mend (eco/rxeq_search_drop.patch) on a
 # copy of the RTL, which the top's ECO and its sign-off configuration read
@@ -358,13 +406,15 @@ top_closed = $(top_work)/results/asap7/rxeq/eco
 top_recovered = $(top_work)/results/asap7/rxeq/lkg
 
 # Sign-off extracts the closed database unless its run is already there
-lkg-tile:
-	$(stage) tile-lkg --in $(tile_lkg_inputs) --out $(tile_lkg_outputs) --tools openroad yosys signoff \
-	  --setting LKG_THREADS=$(LKG_THREADS) -- $(stage_make) lkg-tile-db $(stage_vars)
+lkg-tile: lkg-tile-stage
 	status=0; \
 	taskset -c $(LKG_CPUS) signoff run signoff/rxeq_tile_lkg.toml $(tile_signoff_vars) $(SIGNOFF_ARGS) --out $(signed)/rxeq_tile_lkg || status=1; \
 	python3 scripts/check_vt.py --recovered $(signed)/rxeq_tile_lkg/layout/final.v || status=1; \
 	exit $$status
+
+lkg-tile-stage:
+	$(stage) tile-lkg --in $(tile_lkg_inputs) --out $(tile_lkg_outputs) --tools openroad yosys signoff \
+	  --setting LKG_THREADS=$(LKG_THREADS) -- $(stage_make) lkg-tile-db $(stage_vars)
 
 lkg-top: lkg-top-db lkg-top-signoff
 
