@@ -3,12 +3,12 @@ RXEQ integration guide
 
 RXEQ is the DSP receive equalizer of a 16-lane NRZ backplane transceiver, delivered as one hard block in ASAP7. Sixteen lane tiles sit in a row along the north edge, and the control top fills a strip below them. Each lane's ADC words come in and its decisions and phase code go out on the north edge, straight above the lane's tile, while clocks, reset, configuration and scan use the south edge. The ports and registers are described in the RXEQ interface specification, and the sizes are derived in the RXEQ specification.
 
-This guide describes release 1.2, and the history of the releases is at its end (Releases). Both levels are signed off, before and after their leakage recovery, the top again after the trunk ECO of release 1.1, which changed only its metal, and after the search engine's ECO of release 1.2, which added four gates (Limits of the sign-off, below). The figures come from the sign-off runs that each names, on the databases built by the project's scripts (the top rebuilt from global placement after the make signoff build, then its ECO, rail ties, recovery and trunk ECO).
+This guide describes release 1.2, and the history of the releases is at its end (Releases). Both levels are signed off, before and after their leakage recovery, the top again after the trunk ECO of release 1.1, which changed only its metal, and after the search engine's ECO of release 1.2, which added four gates (Limits of the sign-off, below). The figures come from the sign-off runs that each names, on the databases built by the project's scripts (the top rebuilt from global placement after the make signoff build, then its ECO, rail ties, recovery, trunk ECO and search engine's ECO), as ``make signoff`` on a clean checkout at commit 1abd237 judged them.
 
 Views
 -----
 
-``make handoff`` writes the views into ``build/handoff``: the tile's from its leakage-recovered database (as in release 1.0), the top's from the database of the search engine's ECO (run ``rxeq-drop``). ``scripts/check_views.py`` reads each of them back; on the release 1.2 build it ended with ``check_views: PASS``.
+``make handoff`` writes the views into ``build/handoff``: the tile's from its leakage-recovered database (as in release 1.0), the top's from the database of the search engine's ECO (run ``rxeq-drop``). ``scripts/check_views.py`` reads each of them back; on the build of ``make signoff`` at commit 1abd237 it ended with ``check_views: PASS``.
 
 =====================================  ==========================================================================
 File                                   Contents
@@ -86,18 +86,18 @@ Clock          Period      Uncertainty (setup, hold)     Pin
 
 The two clocks are asynchronous, and the block handles every crossing between them inside. Timing holds at SS (setup and hold) and at FF (hold), with extracted parasitics and 5% on-chip variation. In shift mode both clocks run at 10 ns, in phase, and are timed together.
 
-The insertion delay is the mean clock arrival at the block's registers. The block's own tree balances the top's flops to the tile registers, so one figure serves each clock. The sign-off run of release 1.2 (run ``rxeq-drop``, figures ``clock_arrival_*``, the same as release 1.1's run ``rxeq-clk``) measured, with release 1.0's top (run ``rxeq``) in brackets:
+The insertion delay is the mean clock arrival at the block's registers. The block's own tree balances the top's flops to the tile registers, so one figure serves each clock. The sign-off run of release 1.2 (run ``rxeq-drop``, figures ``clock_arrival_*``, within 0.5 ps of release 1.1's run ``rxeq-clk``) measured, with release 1.0's top (run ``rxeq``) in brackets:
 
 =============  ===============  ===============  ===============
 Clock          SS               TT               FF
 =============  ===============  ===============  ===============
-``clk_dsp``    424 ps (430)     321 ps (325)     263 ps (266)
+``clk_dsp``    424 ps (430)     322 ps (325)     264 ps (266)
 ``clk_mgmt``   449 ps (449)     328 ps (328)     258 ps (258)
 =============  ===============  ===============  ===============
 
-Flat timing of release 1.2 with its tiles (``scripts/flat_timing.sh`` on runs ``rxeq-drop`` and ``rxeq_tile-lkg``) puts the mean arrival at the tile input registers at 437 ps at SS and 290 ps at FF, and at the top's flops at 423 ps and 263 ps; on release 1.1 (run ``rxeq-clk``) they were 439, 290, 422 and 263 ps. On release 1.0's closed top (run ``rxeq``) the same figures were 446, 293, 428 and 265 ps. The limit from the ``clk_dsp`` pin to the tile registers is 450 ps at SS.
+Flat timing of release 1.2 with its tiles (``scripts/flat_timing.sh`` on runs ``rxeq-drop`` and ``rxeq_tile-lkg``) puts the mean arrival at the tile input registers at 439 ps at SS and 290 ps at FF, and at the top's flops at 423 ps and 263 ps; on release 1.1 (run ``rxeq-clk``) they were 439, 290, 422 and 263 ps. On release 1.0's closed top (run ``rxeq``) the same figures were 446, 293, 428 and 265 ps. The limit from the ``clk_dsp`` pin to the tile registers is 450 ps at SS.
 
-The ``clk_dsp`` trunk, from the pin to the sixteen tile clock pins, runs on the rule ``clk_dsp_trunk`` (minimum width, twice the minimum spacing on M1 to M7) from release 1.1, mostly on M6 along the middle of the strip and at the taps' height, 2 um under the tiles. VSS shields lie two M6 tracks from it over 302 um of its 1,540 um of M6 runs (the trunk ECO's shield step, run records, Trunk ECO). Elsewhere its neighbours on M6 are at least two tracks away. In the parasitics of run ``rxeq-drop`` (``scripts/spef_coupling.py``) no trunk net couples more than 2.02 fF to any single other net (the east level-1 node's output to ``station_snoop[874]``); in release 1.1 the east repeater's output and the east level-1 node's output coupled to each other by 2.7 fF over 127 um, and now by 1.5 fF, since the search engine's ECO moved the trunk's wires. The block's abstract covers each layer it occupies over its whole outline, so no wire of the chip passes over the trunk. At FF the trunk brings the clock to the tile clock roots between 160.8 and 182.5 ps after the pin, and at SS between 240.0 and 262.3 ps (``scripts/trunk_probe.sh`` in the flat sessions of runs ``rxeq-drop`` and ``rxeq_tile-lkg``; 164.7 to 181.1 and 244.5 to 261.5 ps in release 1.1, run records, Trunk ECO).
+The ``clk_dsp`` trunk, from the pin to the sixteen tile clock pins, runs on the rule ``clk_dsp_trunk`` (minimum width, twice the minimum spacing on M1 to M7) from release 1.1, mostly on M6 along the middle of the strip and at the taps' height, 2 um under the tiles. VSS shields lie two M6 tracks from it over 302 um of its 1,540 um of M6 runs (the trunk ECO's shield step, run records, Trunk ECO). Elsewhere its neighbours on M6 are at least two tracks away. In the parasitics of run ``rxeq-drop`` (``scripts/spef_coupling.py``) no trunk net couples more than 2.7 fF to any single other net: the east repeater's output and the east level-1 node's output couple to each other by that over 127 um, as in release 1.1, whose trunk wires and shields release 1.2 keeps box for box. The block's abstract covers each layer it occupies over its whole outline, so no wire of the chip passes over the trunk. At FF the trunk brings the clock to the tile clock roots between 164.7 and 181.3 ps after the pin, and at SS between 244.5 and 261.8 ps (``scripts/trunk_probe.sh`` in the flat sessions of runs ``rxeq-drop`` and ``rxeq_tile-lkg``; 164.7 to 181.1 and 244.5 to 261.5 ps in release 1.1, run records, Trunk ECO).
 
 Port budgets
 ^^^^^^^^^^^^
@@ -170,7 +170,7 @@ Enable                    ``scan_en`` high for the whole shift; it opens every c
 Shift                     100 MHz, both clocks in phase
 ========================  ====================================================================
 
-The lengths and polarities were traced and shifted in simulation through all eight chains (``tests/scan/run.sh``) on the sign-off netlists of runs ``rxeq_tile-lkg`` and ``rxeq-drop``, and of the closed levels and the 1.1 top in ``make signoff`` at commit 417b5a2.
+The lengths and polarities were traced and shifted in simulation through all eight chains (``tests/scan/run.sh``) on the sign-off netlists of runs ``rxeq_tile-lkg`` and ``rxeq-drop``, and of the closed levels, the recovered top and the 1.1 top, in ``make signoff`` at commit 1abd237.
 
 Power
 -----
@@ -220,12 +220,12 @@ Limits of the sign-off
 
 Both levels, both leakage recoveries, the trunk ECO of release 1.1 and the search engine's ECO of release 1.2 give SIGNOFF PASS (runs ``rxeq_tile``, ``rxeq_tile-lkg``, ``rxeq``, ``rxeq-lkg``, ``rxeq-clk`` and ``rxeq-drop``). What the block's sign-off leaves out is listed here; the README's open items are kept up to date.
 
-* The top's DRC runs the deck on 388 of the die's 1,938 windows of 10 um, drawn by sign-off. On release 1.0, five more draws with other seeds passed too (``--seed`` 2, 4 and 6 on the closed top, 3 and 5 on its recovery). Draws may overlap, and the remaining windows were not checked. For release 1.1 the deck ran on its own draw of 388 windows (run ``rxeq-clk``) and on four more draws (``--seed 2`` to ``--seed 5``), all clean. The trunk's new wires and shields were judged only where a window fell on them, about 60% of the wires and at least 69% of the shields (``scripts/drc_window_cover.py``). For release 1.2 the deck ran on one draw of 388 windows (run ``rxeq-drop``), and no further draw was run.
+* The top's DRC runs the deck on 388 of the die's 1,938 windows of 10 um, drawn by sign-off. On release 1.0, five more draws with other seeds passed too (``--seed`` 2, 4 and 6 on the closed top, 3 and 5 on its recovery). Draws may overlap, and the remaining windows were not checked. For release 1.1 the deck ran on its own draw of 388 windows (run ``rxeq-clk``) and on four more draws (``--seed 2`` to ``--seed 5``), all clean. The trunk's new wires and shields were judged only where a window fell on them, about 60% of the wires and at least 69% of the shields (``scripts/drc_window_cover.py``). For release 1.2 the deck ran on one draw of 388 windows (run ``rxeq-drop``), and no further draw was run; its trunk wires and shields are those of release 1.1, box for box (``make check-trunk-wires``).
 * The hold cells on ``adc_data`` over lanes 8 to 11 (362 to 420 a lane, about 210 elsewhere) were placed for release 1.0's later clock there and are kept in release 1.1. Removing those that no longer serve is left to a later recovery (run records, Later clock at lanes 8 to 11).
 * The RTL equivalence rests on 20,000 random cycles for 78 of the top's 20,223 compare points (``u_search.agreements``) and for 3 of the tile's 11,229 (``u_adapt.h1_sum[1]``, ``u_adapt.sign_sum[22]``, ``u_phase.later_count[0]``), as sign-off notes in runs ``rxeq-clk`` and ``rxeq_tile-lkg``.
-* The views in this guide's table are written by ``make handoff`` from the recovered tile and the search engine ECO's top, after a check that each level's sign-off run read the same database, and read back by ``scripts/check_views.py``. On release 1.2 it wrote the 21 files and ``check_views`` passed (run records, Release 1.2 on the 1.1 top).
-* The trunk ECO misses two of its own targets. In release 1.1 one pair of trunk nets coupled by 2.7 fF (target 2 fF), and the arrival at the tile clock roots spread by 16.3 ps at FF and 17.0 ps at SS (target 10 ps). The search engine's ECO of release 1.2 reran the detailed route of the whole top, which moved the trunk's wires too: its largest coupling to one net is now 2.02 fF, and the spread is 21.7 ps at FF and 22.3 ps at SS (``scripts/trunk_probe.sh`` on runs ``rxeq-drop`` and ``rxeq_tile-lkg``). Both are in the sign-off's timing, which passes, and neither is a sign-off bar. Its three attempts changed the spacing rule and what the router could move, and none added wire to the early west branch or held the east level-1 segment on M6 (run records, Trunk ECO).
-* Release 1.2's ECO and its sign-off ran target by target on a rebuild of release 1.1; ``make signoff`` with them has not run in one piece. ``make signoff`` on a clean checkout (commit 417b5a2) rebuilt release 1.1 to the same databases and signed off every configuration. ``make handoff`` on that build wrote the same views as the project's build, but for the date fields of the GDS and SPEF files (run records, make signoff for release 1.1). Release 1.1's own configuration gives SIGNOFF PASS under the release bars (release run ``rxeq-clk``).
+* The views in this guide's table are written by ``make handoff`` from the recovered tile and the search engine ECO's top, after a check that each level's sign-off run read the same database, and read back by ``scripts/check_views.py``. On the build of ``make signoff`` at commit 1abd237 it wrote the 21 files and ``check_views`` passed (run records, make signoff for release 1.2).
+* The trunk ECO misses two of its own targets. One pair of trunk nets couples by 2.7 fF (target 2 fF), in release 1.1 and 1.2 alike. The arrival at the tile clock roots spreads by 16.5 ps at FF and 17.3 ps at SS in release 1.2 (target 10 ps; ``scripts/trunk_probe.sh`` on runs ``rxeq-drop`` and ``rxeq_tile-lkg``), 0.2 and 0.3 ps more than in release 1.1 (16.3 and 17.0 ps), although the search engine's ECO keeps the trunk's wires: nets that it rerouted beside the east level-1 segment changed that segment's parasitics (run records, Release 1.2 with the trunk held). Both are in the sign-off's timing, which passes, and neither is a sign-off bar. The trunk ECO's three attempts changed the spacing rule and what the router could move, and none added wire to the early west branch or held the east level-1 segment on M6 (run records, Trunk ECO).
+* ``make signoff`` for release 1.2 ran on a clean checkout (commit 1abd237) with a build folder whose stage records held every database stage, and kept each: the tile and its recovery, recorded on inputs unchanged since they were built, the top, its recovery and the trunk ECO, run under the stage keeper in that folder to the same databases, byte for byte, as release 1.1, and the search engine's ECO, run under the keeper at commit 3628962, whose inputs are those of 1abd237. Every sign-off run and own check ran in it. From an empty build folder the chain takes about nine hours here, and it has not run that way for release 1.2; it last did for release 1.1 (commit 417b5a2), which rebuilt every database byte for byte (run records, make signoff for release 1.1 and make signoff for release 1.2). Release 1.1's own configuration gives SIGNOFF PASS under the release bars (release run ``rxeq-clk``).
 
 Releases
 --------
@@ -237,9 +237,9 @@ Release 1.2
 
 Release 1.2 is the release 1.1 block with one change to the top's search engine, made by a functional ECO on the 1.1 top; the tiles are unchanged. At a drop the engine clears the valid bits of its energy stage, so that no energy of the dropped sweep reaches the sum or the kept list of the next lane's sweep (RXEQ interface specification, Search engine). In release 1.1 a lane reset during the energy stage of a pass, with the next lane of the mask out of reset, passes two energies of the old lane's correlations to the new sweep. They raise its threshold and can move a tap of the new lane onto a delay of 96 to 127 UI (run records, Search engine ECO). On release 1.1, software avoids it by clearing ``SEARCH_CTRL.enable`` and waiting for ``SEARCH_STATUS.busy`` to fall before it puts a lane that the mask holds into reset.
 
-The change is ``eco/rxeq_search_drop.patch``, which ``make drop-rtl`` applies to a copy of the RTL, since ``rtl/`` stays as the released layout was built from it. ``make drop-top`` resynthesises the top from the copy, finds the changed registers and their new gates by comparing the two netlists (``flow/scripts/top_drop_cones.py``: ``energy_valid_a``, ``_b`` and ``_c``, four gates), adds them to the routed 1.1 top (``flow/rxeq/drop_eco.sh``, flow variant ``drop``) and signs it off with ``signoff/rxeq_drop.toml`` (run ``rxeq-drop``). The plan's OR2 of the drop net and ``dsp_reset`` is built as a NAND2 of their complements, which the layout already has, since the drop net lies on the engine's worst path. Its frozen check holds every other cell of the 1.1 top in its place and size: 4 cells added, the 3 gates that drove the valid bits before removed, none moved or resized, 168 nets rerouted.
+The change is ``eco/rxeq_search_drop.patch``, which ``make drop-rtl`` applies to a copy of the RTL, since ``rtl/`` stays as the released layout was built from it. ``make drop-top`` resynthesises the top from the copy, finds the changed registers and their new gates by comparing the two netlists (``flow/scripts/top_drop_cones.py``: ``energy_valid_a``, ``_b`` and ``_c``, four gates), adds them to the routed 1.1 top (``flow/rxeq/drop_eco.sh``, flow variant ``drop``) and signs it off with ``signoff/rxeq_drop.toml`` (run ``rxeq-drop``). The plan's OR2 of the drop net and ``dsp_reset`` is built as a NAND2 of their complements, which the layout already has, since the drop net lies on the engine's worst path. Its frozen check holds every other cell of the 1.1 top in its place and size: 4 cells added, the 3 gates that drove the valid bits before removed, none moved or resized, 116 nets rerouted.
 
-Release 1.2 is commit 4ea801a: its ``flow/rxeq/drop_eco.sh``, ``flow/scripts/top_drop_cones.py``, ``flow/scripts/top_drop_eco.tcl`` and ``signoff/rxeq_drop.toml`` built and judged the database of run ``rxeq-drop`` (``6_final.odb`` sha256 12dfc51cd005). Run ``rxeq-drop`` gives SIGNOFF PASS (30 checks passed: setup +3.8 ps at SS, hold +2.4 ps at SS and +6.7 ps at FF, static IR drop 0.94%, DRC on the deck's 388 sampled windows, and LVS). Flat timing with the recovered tiles, the scan shift simulation of the eight chains and the Vt check pass on its netlist (run records, Release 1.2 on the 1.1 top). The ECO's detailed route also rerouted wires beyond the nets it destroyed, the ``clk_dsp`` trunk among them: its largest coupling to one other net is now 2.02 fF (``clk_dsp_node_1_18_out`` to ``station_snoop[874]``; the pair of release 1.1 couples by 1.5 fF), and the arrival at the tile clock roots spreads by 21.7 ps at FF and 22.3 ps at SS, against 16.3 and 17.0 ps in release 1.1 (target 10 ps). Flat timing still passes, with hold +8.8 ps at FF and 0.0 ps at SS.
+Release 1.2 is commit 1abd237: its ``flow/rxeq/drop_eco.sh``, ``flow/scripts/top_drop_cones.py``, ``flow/scripts/top_drop_eco.tcl``, ``flow/scripts/trunk_wires.tcl`` and ``signoff/rxeq_drop.toml`` built and judged the database of run ``rxeq-drop`` (``6_final.odb`` sha256 c17f871a098c). The ECO's detailed route holds the 18 nets of the ``clk_dsp`` trunk: their wires go into the route as FIXED and come out as they are in the 1.1 top, and ``make check-trunk-wires`` finds the trunk's wires and the supply nets' special wires, the shields among them, the same as in the 1.1 top. Run ``rxeq-drop`` gives SIGNOFF PASS (30 checks passed: setup +3.8 ps at SS, hold +3.4 ps at SS and +9.8 ps at FF, static IR drop 0.94%, DRC on the deck's 388 sampled windows, and LVS), with 116 nets rerouted against the 1.1 top. Flat timing with the recovered tiles, the scan shift simulation of the eight chains, the Vt check and the trunk's rule pass on its outputs. The trunk's largest coupling to one other net is 2.7 fF (the east repeater's output to the east level-1 node's output), as in release 1.1, and the arrival at the tile clock roots spreads by 16.5 ps at FF and 17.3 ps at SS (``make trunk-probes``) (target 10 ps; 16.3 and 17.0 ps in release 1.1). ``make signoff`` on a clean checkout at 1abd237 gave SIGNOFF PASS at every configuration and exited with status 0 (run records, make signoff for release 1.2).
 
 Release 1.1
 ^^^^^^^^^^^

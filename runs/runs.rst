@@ -30,6 +30,7 @@ North-band budgets, make tile and views        GDS         +31.7     0.0       +
 Same, make signoff on a clean checkout         GDS         +31.7     0.0       +10.0           0         0      4,581 um2, 55.2%
 Same, make signoff at f846dff, side by side    GDS         +31.7     0.0       +10.0           0         0      4,581 um2, 55.2%
 Same, make signoff at 417b5a2 (release 1.1)    GDS         +31.7     0.0       +10.0           0         0      4,581 um2, 55.2%
+Same, make signoff at 1abd237 (release 1.2)    GDS         +31.7     0.0       +10.0           0         0      4,581 um2, 55.2%
 =============================================  ==========  ========  ========  ==============  ========  =====  ===================
 
 The first routed tile also missed the tile's 1% of static drop on VSS
@@ -83,6 +84,10 @@ Search ECO, trial before the timing ECO        GDS         n/a       n/a        
 Search ECO on 1.1, OR2 mid-pins (stopped)      GDS         -15.2     -25.5        n/a             0         0       n/a
 Same, NAND2x1 of complements (stopped)         GDS         n/a       n/a          n/a             0         0       n/a
 Same, NAND2x2, sign-off (rxeq-drop)            GDS         +3.8      0.0          +2.4            0         0       4,751 um2
+Tied top, make signoff at 1abd237              GDS         +24.7     0.0          +5.0 (FF)       0         0       4,751 um2
+Same, its leakage recovery (rxeq-lkg)          GDS         +5.0      0.0          +8.7            0         0       4,751 um2
+Same, trunk ECO, 2x spacing (rxeq-clk)         GDS         +5.0      0.0          +4.1            0         0       4,751 um2
+Same, search ECO, trunk held (rxeq-drop)       GDS         +3.8      0.0          +3.4            0         0       4,751 um2
 =============================================  ==========  ========  ===========  ==============  ========  ======  ===================
 
 The runs are described in ``runs/rxeq_place.rst`` (placement) and

@@ -6,7 +6,7 @@ RXEQ is the DSP receive equalizer of a 16-lane 25.78 Gb/s NRZ backplane transcei
 
 ## Targets and results
 
-Figures are those of release 1.2, which is handed over: the recovered tiles (sign-off run `rxeq_tile-lkg`) and the top after the search engine's ECO (run `rxeq-drop`). Brackets give the closed design (runs `rxeq_tile`, `rxeq`). Run `rxeq-drop` and the own checks on it ran at commit 4ea801a on the rebuild of release 1.1 (run records, Release 1.2 on the 1.1 top); the other runs are those of `make signoff` on a clean checkout at commit 417b5a2.
+Figures are those of release 1.2, which is handed over: the recovered tiles (sign-off run `rxeq_tile-lkg`) and the top after the search engine's ECO (run `rxeq-drop`). Brackets give the closed design (runs `rxeq_tile`, `rxeq`). Every run and own check named here is from `make signoff` on a clean checkout at commit 1abd237 (run records, make signoff for release 1.2).
 
 | Target (requirements) | Result | Run |
 |---|---|---|
@@ -15,9 +15,9 @@ Figures are those of release 1.2, which is handed over: the recovered tiles (sig
 | Tap-1 select in one cycle, floating-tap loop within 3 | one cycle (RES), three stages (FLT, SPEC, RES) | RTL, `rxeq_tile-lkg` bench `test=extremes` |
 | Bit-exact against the model | agrees cycle by cycle on the RTL and the netlists | bench and gate simulation of both runs |
 | `clk_dsp` 805.664 MHz, setup at SS, hold at SS and FF | tile setup +0.09 ps, hold +28.9 ps at SS, +10.3 ps at FF (closed +31.7, +11.7, +10.0) | `rxeq_tile-lkg` (`rxeq_tile`) |
-| | top setup +3.8 ps, hold +2.4 ps at SS, +6.7 ps at FF (closed +24.7, +7.3, +5.0) | `rxeq-drop` (`rxeq`) |
-| | top with tiles, flat, func and shift pass with setup +0.1 ps, hold 0.0 ps at SS, +8.8 ps at FF | `scripts/flat_timing.sh` on both runs |
-| Insertion under 450 ps to the tile registers | 437 ps at SS and 290 ps at FF to the tile input registers (closed 446, 293) | same flat timing |
+| | top setup +3.8 ps, hold +3.4 ps at SS, +9.8 ps at FF (closed +24.7, +7.3, +5.0) | `rxeq-drop` (`rxeq`) |
+| | top with tiles, flat, func and shift pass with setup +0.1 ps, hold +1.0 ps at SS, +8.8 ps at FF | `scripts/flat_timing.sh` on both runs |
+| Insertion under 450 ps to the tile registers | 439 ps at SS and 290 ps at FF to the tile input registers (closed 446, 293) | same flat timing |
 | About 493,000 placed cells | 564,446, with 32,953 in each tile and 37,198 in the top | `scripts/count_cells.py` on both databases, after the run |
 | Tile utilization 58% | 55.2%, below plan, since the routed cells take 4,581 um2, not the 4,780 um2 estimated at RTL freeze | `scripts/check_floorplan.py --final` |
 | Outline about 5.5:1, channels at most 10 um | 1014.768 um x 185.6 um (5.47:1), 9.936 um channels with no cells | `scripts/check_top_floorplan.py` |
@@ -32,9 +32,9 @@ Figures are those of release 1.2, which is handed over: the recovered tiles (sig
 
 ## Status
 
-Release 1.2 (commit 4ea801a) is release 1.1 with the search engine's mend, added to the 1.1 top by a functional ECO: a sweep dropped by a lane reset while energies are in the squarer no longer passes them to the next lane's sweep. The mend is `eco/rxeq_search_drop.patch` on a copy of the RTL (`make drop-rtl`) and the same change in the model; the new top case `drop` fails without it. Run `rxeq-drop` gives SIGNOFF PASS (30 checks), with 4 cells added, 3 removed and none moved or resized against the 1.1 top, and flat timing, the scan shift simulation and the Vt check pass on its netlist. It ran target by target on a rebuild of release 1.1 that gave its databases byte for byte; `make signoff` with the release 1.2 parts has not run in one piece, so release 1.2 is not yet signed off in the requirements' sense (Open items).
+Release 1.2 (commit 1abd237) is release 1.1 with the search engine's mend, added to the 1.1 top by a functional ECO: a sweep dropped by a lane reset while energies are in the squarer no longer passes them to the next lane's sweep. The mend is `eco/rxeq_search_drop.patch` on a copy of the RTL (`make drop-rtl`) and the same change in the model; the new top case `drop` fails without it. The ECO adds 4 cells, removes 3 and moves or resizes none, and its route leaves the `clk_dsp` trunk's wires and shields as they are in the 1.1 top (`flow/scripts/trunk_wires.tcl`; `make check-trunk-wires` compares them). `make signoff` on a clean checkout at 1abd237, on a build folder whose stage records held every database stage, kept each of them, gave SIGNOFF PASS at `rxeq_tile`, `rxeq_tile-lkg`, `rxeq`, `rxeq-lkg`, `rxeq-clk` and `rxeq-drop`, passed every own check and exited with status 0 after 4 h 48 min (run records, make signoff for release 1.2).
 
-Release 1.1 (commit bd3f5fa) routed the top's `clk_dsp` trunk again on a double-spacing rule by a metal-only ECO. `make signoff` on a clean checkout at 417b5a2 rebuilt it and every earlier configuration byte for byte, gave SIGNOFF PASS at `rxeq_tile`, `rxeq_tile-lkg`, `rxeq`, `rxeq-lkg` and `rxeq-clk`, passed every own check and exited with status 0 after 5 h 19 min. The RTL is frozen at d7066d3. The release history is in the integration guide (Releases).
+Release 1.1 (commit bd3f5fa) routed the top's `clk_dsp` trunk again on a double-spacing rule by a metal-only ECO. `make signoff` on a clean checkout at 417b5a2 rebuilt it and every earlier configuration byte for byte from an empty build folder, gave SIGNOFF PASS at `rxeq_tile`, `rxeq_tile-lkg`, `rxeq`, `rxeq-lkg` and `rxeq-clk`, passed every own check and exited with status 0 after 5 h 19 min. The RTL is frozen at d7066d3. The release history is in the integration guide (Releases).
 
 ## Running
 
@@ -46,6 +46,7 @@ The project needs `signoff` (the sign-off command), OpenROAD-flow-scripts in `$F
 | `make tile`, `make views`, `make top` | the tile to GDS, its views, the top |
 | `make lkg-tile`, `make lkg-top`, `make clk-top` | leakage recovery of each level, the trunk ECO, each with its sign-off run |
 | `make drop-rtl`, `make drop-top` | the mended copy of the RTL, the search engine's ECO on the 1.1 top with its sign-off run |
+| `make check-trunk-wires`, `make trunk-wires-test`, `make trunk-probes` | the trunk's wires and shields of the released top against the 1.1 top, the ECO's hold on them, and the trunk's arrival and coupling figures (own checks of `make signoff`; the test and the bad cases `make check-trunk-wires-bad` and `make check-trunk-rule-bad` need a build and are not in CI) |
 | `make signoff` | every level, recovery and ECO from a clean checkout, each with `signoff` and the own checks; a database stage whose inputs have the content of its last run in `build/` is kept (`scripts/stage.py`, `make stage-test`) |
 | `make handoff` | the hand-off views, read back by `scripts/check_views.py` |
 | `make layout-image` | the picture above, from the release 1.2 database |
@@ -57,15 +58,15 @@ The project needs `signoff` (the sign-off command), OpenROAD-flow-scripts in `$F
 
 ## Open items
 
-- `make signoff` with the release 1.2 parts has not run in one piece on a clean checkout: on this machine the chain from an empty `build/` takes about nine hours. Its database stages are now kept by content (`scripts/stage.py`), so a later run on a build folder that holds them goes on from there (run records, Release 1.2 on the 1.1 top).
-- A trunk net couples by 2.02 fF to one other net against the trunk ECO's 2 fF (run `rxeq-drop`; 2.7 fF in release 1.1, `trunk-eco:coupling` in `signoff/pending`).
-- The arrival at the tile clock roots spreads by 21.7 ps at FF and 22.3 ps at SS against 10 ps (flat timing of `rxeq-drop`, `trunk-eco:spread`); it was 16.3 and 17.0 ps in release 1.1. The search engine's ECO reran the detailed route of the whole top, which moved the trunk's wires too. Keeping the 1.1 trunk's wires through that route, then a detour on the west level-1 segment, are the next tries.
-- The trunk ECO's VSS shields covered 10% of the trunk's M6 runs in release 1.1. How much of the moved trunk they cover in release 1.2 was not measured.
-- Sign-off holds the trunk to the LEF's spacing. `scripts/check_trunk_rule.py` measures the rule's spacing, pin shapes aside, and passed on the release 1.2 database.
+- The arrival at the tile clock roots spreads by 16.5 ps at FF and 17.3 ps at SS against 10 ps (`make trunk-probes` in `make signoff`, runs `rxeq-drop` and `rxeq_tile-lkg`; `trunk-eco:spread`). That is 0.2 ps at FF and 0.3 ps at SS worse than release 1.1 (16.3 and 17.0 ps), although the trunk's wires are those of release 1.1: the search engine's ECO rerouted 116 nets, among them `clknet_0_clk_dsp_local_5_out` beside the east level-1 segment, whose parasitics changed (run records, Release 1.2 with the trunk held). Holding every net that the ECO need not route, as the trunk is held, is the next try; then a detour on the west level-1 segment.
+- A trunk net couples by 2.7 fF to one other net against the trunk ECO's 2 fF, the east repeater's output to the east level-1 node's output, as in release 1.1 (run `rxeq-drop`, `trunk-eco:coupling`).
+- `make signoff` for release 1.2 kept every database stage from the records of its build folder: the tile's two stages were recorded afterwards, on inputs unchanged since a rebuild made them, and the top's five ran under the stage keeper in that folder (run records, Kept stages). From an empty build folder the chain takes about nine hours here, and it has not run so for release 1.2 (it did for release 1.1 at 417b5a2).
+- The trunk ECO's VSS shields cover 10% of the trunk's M6 runs, as in release 1.1: release 1.2 keeps the supply nets' special wires box for box (`make check-trunk-wires`).
+- Sign-off holds the trunk to the LEF's spacing. `scripts/check_trunk_rule.py` measures the rule's spacing, pin shapes aside, and passes on the release 1.1 and 1.2 databases in `make signoff`.
 - The top's DRC runs on 388 of 1,938 windows a draw. Five draws of release 1.1 reached about 60% of the trunk's wires (`scripts/drc_window_cover.py`); release 1.2 has had one draw.
 - RTL equivalence rests on random cycles for 69 of the top's 20,223 compare points and 3 of the tile's 11,229 (runs `rxeq-drop`, `rxeq_tile-lkg`).
 - Five top mutants survive, proved unobservable by formal checks with known weaknesses (verification plan, Mutants).
 - The four-state reset check misses a clock gate without its reset term, which the testbenches' reset runs catch (verification plan, Four-state reset check).
 - The first release run of `rxeq-lkg` for 1.1 failed with "Text file busy" before judging its mutants, and the repeat passed. The cause was not found.
 
-The run records (Trunk ECO; Release 1.2 on the 1.1 top) and the integration guide (Limits of the sign-off) give the detail of the trunk's items and of the last.
+The run records (Trunk ECO; Release 1.2 with the trunk held) and the integration guide (Limits of the sign-off) give the detail of the trunk's items and of the last.
