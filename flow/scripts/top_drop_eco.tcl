@@ -386,13 +386,32 @@ dict for {name net} $nets {
   }
 }
 global_route -end_incremental
-# The route rips up no trunk net: their wires go in as FIXED and come out as
-# they were in the 1.1 top, code for code (trunk_wires.tcl), so that the
-# clk_dsp arrival at the tile clock roots keeps the 1.1 top's wires
-set held [trunk_wires_hold $block $trunk]
+# The route rips up no net but those destroyed above: every other net with a
+# wire, the trunk's eighteen among them, goes in with FIXED wires and comes
+# out as it was in the 1.1 top, code for code (trunk_wires.tcl), so that the
+# trunk's wires and their neighbours keep the 1.1 top's parasitics
+set held_names {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  lappend held_names [$net getName]
+}
+foreach name $trunk {
+  if {$name ni $held_names} {
+    drop_eco_fail "trunk net $name is not among the held nets"
+  }
+}
+set held [trunk_wires_hold $block $held_names]
+puts "drop ECO: [llength $held_names] nets held with FIXED wires, the [llength $trunk] trunk nets among them"
 detailed_route -output_drc $::env(REPORTS_DIR)/6_drop_drc.rpt -droute_end_iter 64 -verbose 1
 trunk_wires_release $block $held
-puts "drop ECO: the [llength $trunk] trunk nets' wires are as in the 1.1 top"
+puts "drop ECO: the [llength $held_names] held nets' wires are as in the 1.1 top, the [llength $trunk] trunk nets' among them"
+# The router's own markers: the report is empty when none is left. A route
+# that left some writes its database under another name and fails.
+set drc_report $::env(REPORTS_DIR)/6_drop_drc.rpt
+if {![file exists $drc_report] || [file size $drc_report] > 0} {
+  orfs_write_db $::env(RESULTS_DIR)/6_1_unclean.odb
+  drop_eco_fail "the detailed route left violations, or wrote no report ($drc_report); database 6_1_unclean.odb"
+}
 
 # Fill and supplies
 filler_placement -prefix DROPFILL_ $::env(FILL_CELLS)

@@ -1,14 +1,15 @@
-# The clk_dsp trunk's wires held through a detailed route (sourced by
-# top_drop_eco.tcl)
+# Routed wires held through a detailed route (sourced by top_drop_eco.tcl)
 #
-# trunk_wires_nets traces the trunk from the clk_dsp port through buffers to
-# the sixteen tile clock pins, as the trunk ECO does (top_clk_eco.py), and
-# checks that the traced nets are those that carry the trunk's rule.
-# trunk_wires_hold keeps a copy of each trunk net's wire and writes the wire
-# again with every path FIXED, which the detailed router reads as a net that
-# it must not rip up. trunk_wires_release, after the route, fails unless each
-# wire is still the FIXED one, then puts the kept copy back, so that the trunk
-# leaves the ECO as it came in, code for code.
+# trunk_wires_nets traces the clk_dsp trunk from the clk_dsp port through
+# buffers to the sixteen tile clock pins, as the trunk ECO does
+# (top_clk_eco.py), and checks that the traced nets are those that carry the
+# trunk's rule. trunk_wires_hold keeps a copy of each named net's wire and
+# writes the wire again with every path FIXED, which the detailed router reads
+# as a net that it must not rip up. trunk_wires_release, after the route,
+# fails unless each wire is still the FIXED one, then puts the kept copy back,
+# so that each held net leaves the route as it came in, code for code. The
+# search engine's ECO holds so every net that it does not route again, the
+# trunk's among them.
 
 proc trunk_wires_fail {message} {
   error "trunk wires: $message"
@@ -248,7 +249,7 @@ proc trunk_wires_shape {items} {
   return $result
 }
 
-# Keeps a copy of each trunk net's wire and writes it again with FIXED paths.
+# Keeps a copy of each named net's wire and writes it again with FIXED paths.
 # Returns the state that trunk_wires_release takes.
 proc trunk_wires_hold {block names} {
   set held {}
@@ -276,24 +277,32 @@ proc trunk_wires_hold {block names} {
   return $held
 }
 
-# After the route: each trunk wire must be the FIXED one, code for code; the
+# After the route: each held wire must be the FIXED one, code for code; the
 # kept copy then takes its place
 proc trunk_wires_release {block held} {
+  set changed {}
   dict for {name entry} $held {
     lassign $entry copy original fixed
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-      trunk_wires_fail "trunk net $name or its wire is gone"
+      trunk_wires_fail "held net $name or its wire is gone"
     }
     if {[trunk_wires_decode [$net getWire]] ne $fixed} {
-      trunk_wires_fail "the route changed trunk net $name"
+      lappend changed $name
     }
+  }
+  if {[llength $changed]} {
+    trunk_wires_fail "the route changed [llength $changed] held nets: [lrange $changed 0 19]"
+  }
+  dict for {name entry} $held {
+    lassign $entry copy original fixed
+    set net [$block findNet $name]
     odb::dbWire_destroy [$net getWire]
     set wire [odb::dbWire_create $net]
     $wire append $copy
     odb::dbWire_destroy $copy
     if {[trunk_wires_decode $wire] ne $original} {
-      trunk_wires_fail "trunk net $name did not get its wire back"
+      trunk_wires_fail "held net $name did not get its wire back"
     }
   }
 }
