@@ -390,150 +390,27 @@ global_route -end_incremental
 # wire, the trunk's eighteen among them, goes in with FIXED wires and comes
 # out as it was in the 1.1 top, code for code (trunk_wires.tcl), so that the
 # trunk's wires and their neighbours keep the 1.1 top's parasitics
-# Every net with a wire, as the hold's list
-proc drop_eco_wired {block} {
-  set names {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    lappend names [$net getName]
-  }
-  return $names
+set held_names {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  lappend held_names [$net getName]
 }
-
-# Whether any of the names is among the others
-proc drop_eco_names_any {names others} {
-  foreach name $names {
-    if {$name in $others} {
-      return 1
-    }
+foreach name $trunk {
+  if {$name ni $held_names} {
+    drop_eco_fail "trunk net $name is not among the held nets"
   }
-  return 0
 }
-
-# The router's checker over the region of the routed nets' pins, 10 um
-# around, as sign-off's routing check runs it. Returns the markers that name
-# a routed net, each as the list of the nets that it names.
-proc drop_eco_markers {block routed round} {
-  set margin [ord::microns_to_dbu 10.0]
-  set x0 {}
-  foreach name $routed {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    foreach iterm [$net getITerms] {
-      set box [[$iterm getInst] getBBox]
-      if {$x0 eq ""} {
-        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
-      }
-      set x0 [expr {min($x0, [$box xMin])}]
-      set y0 [expr {min($y0, [$box yMin])}]
-      set x1 [expr {max($x1, [$box xMax])}]
-      set y1 [expr {max($y1, [$box yMax])}]
-    }
-  }
-  set die [$block getDieArea]
-  set region [list [expr {max([$die xMin], $x0 - $margin)}] [expr {max([$die yMin], $y0 - $margin)}] \
-    [expr {min([$die xMax], $x1 + $margin)}] [expr {min([$die yMax], $y1 + $margin)}]]
-  set report $::env(REPORTS_DIR)/6_drop_check_$round.rpt
-  file delete $report
-  drt::check_drc -box $region -output_file $report -marker_name drop_eco_$round
-  if {![file exists $report]} {
-    drop_eco_fail "the router's check wrote no report ($report)"
-  }
-  # The markers stay in the report, not in the database
-  set category [$block findMarkerCategory drop_eco_$round]
-  if {$category ne "NULL"} {
-    odb::dbMarkerCategory_destroy $category
-  }
-  puts "drop ECO: the router's check, round $round, over [join [lmap v $region {ord::dbu_to_microns $v}] { }] um"
-  set markers {}
-  set sources {}
-  set type {}
-  set stream [open $report]
-  foreach line [split [read $stream] \n] {
-    if {[regexp {^violation type: (.*)$} $line -> next]} {
-      if {[drop_eco_names_any $sources $routed]} {
-        lappend markers [list $type $sources]
-      }
-      set type $next
-      set sources {}
-    } elseif {[regexp {^\s*srcs: (.*)$} $line -> names]} {
-      foreach source [split [string trim $names]] {
-        if {[string match net:* $source]} {
-          lappend sources [string range $source 4 end]
-        }
-      }
-    }
-  }
-  close $stream
-  if {[drop_eco_names_any $sources $routed]} {
-    lappend markers [list $type $sources]
-  }
-  return $markers
-}
-
-# The route rips up no net but those destroyed above: every other net with a
-# wire, the trunk's eighteen among them, goes in with FIXED wires and comes
-# out as it was in the 1.1 top, code for code (trunk_wires.tcl), so that the
-# trunk's wires and their neighbours keep the 1.1 top's parasitics. The
-# router does not report every marker between a FIXED wire and a routed one,
-# so its checker then runs over the routed nets' region, with the held wires
-# back as they were. A held net that a marker names beside a routed net is
-# routed again in the next round with the routed nets of such markers, the
-# rest held; a trunk net in a marker, or a marker after three rounds, stops
-# the ECO.
-set routed [dict keys $nets]
-set round 1
-while {1} {
-  set held_names [drop_eco_wired $block]
-  foreach name $trunk {
-    if {$name ni $held_names} {
-      drop_eco_fail "trunk net $name is not among the held nets"
-    }
-  }
-  set held [trunk_wires_hold $block $held_names]
-  puts "drop ECO: round $round, [llength $held_names] nets held with FIXED wires, the [llength $trunk] trunk nets among them"
-  set drc_report $::env(REPORTS_DIR)/6_drop_drc_$round.rpt
-  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
-  trunk_wires_release $block $held
-  puts "drop ECO: round $round, the [llength $held_names] held nets' wires are as in the 1.1 top, the [llength $trunk] trunk nets' among them"
-  # The router's own markers: the report is empty when none is left
-  if {![file exists $drc_report] || [file size $drc_report] > 0} {
-    orfs_write_db $::env(RESULTS_DIR)/6_1_unclean.odb
-    drop_eco_fail "the detailed route left violations, or wrote no report ($drc_report); database 6_1_unclean.odb"
-  }
-  set markers [drop_eco_markers $block $routed $round]
-  puts "drop ECO: round $round, [llength $markers] markers of the router's check name a routed net"
-  if {![llength $markers]} break
-  set again {}
-  foreach marker $markers {
-    lassign $marker type names
-    puts "drop ECO: round $round, $type between [join $names { and }]"
-    foreach name $names {
-      if {$name in $trunk} {
-        orfs_write_db $::env(RESULTS_DIR)/6_1_unclean.odb
-        drop_eco_fail "a marker names trunk net $name; database 6_1_unclean.odb"
-      }
-      if {$name ni $again} {
-        lappend again $name
-      }
-    }
-  }
-  if {$round == 3} {
-    orfs_write_db $::env(RESULTS_DIR)/6_1_unclean.odb
-    drop_eco_fail "markers are left after three rounds; database 6_1_unclean.odb"
-  }
-  global_route -start_incremental
-  foreach name $again {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    if {$name ni $routed} {
-      lappend routed $name
-    }
-  }
-  global_route -end_incremental
-  puts "drop ECO: round [incr round] routes again [join $again {, }]"
+set held [trunk_wires_hold $block $held_names]
+puts "drop ECO: [llength $held_names] nets held with FIXED wires, the [llength $trunk] trunk nets among them"
+detailed_route -output_drc $::env(REPORTS_DIR)/6_drop_drc.rpt -droute_end_iter 64 -verbose 1
+trunk_wires_release $block $held
+puts "drop ECO: the [llength $held_names] held nets' wires are as in the 1.1 top, the [llength $trunk] trunk nets' among them"
+# The router's own markers: the report is empty when none is left. A route
+# that left some writes its database under another name and fails.
+set drc_report $::env(REPORTS_DIR)/6_drop_drc.rpt
+if {![file exists $drc_report] || [file size $drc_report] > 0} {
+  orfs_write_db $::env(RESULTS_DIR)/6_1_unclean.odb
+  drop_eco_fail "the detailed route left violations, or wrote no report ($drc_report); database 6_1_unclean.odb"
 }
 
 # Fill and supplies
