@@ -135,6 +135,7 @@ top_clk_inputs = $(top_inputs) flow/rxeq/clk_eco.sh flow/scripts/top_clk_eco.py 
   $(tile_work)/views_lkg $(stage_tile_results)/lkg/6_final.gds
 drop_synth_inputs = $(top_inputs) flow/rxeq/drop_eco.sh build/drop_rtl
 drop_inputs = $(top_inputs) flow/rxeq/drop_eco.sh flow/scripts/top_drop_cones.py flow/scripts/top_drop_eco.tcl \
+  flow/scripts/top_drop_repair.tcl \
   flow/scripts/trunk_wires.tcl \
   build/drop_synth/rxeq.v $(stage_top_results)/clk $(stage_top_results)/base/1_2_yosys.v $(tile_work)/views_lkg \
   $(stage_tile_results)/lkg/6_final.gds

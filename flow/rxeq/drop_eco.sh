@@ -10,7 +10,9 @@
 # with the one the layout was built from (flow/scripts/top_drop_cones.py),
 # which gives the registers whose next state changed and the gates of their
 # new cones, puts those gates into the routed database of the trunk ECO
-# (flow/scripts/top_drop_eco.tcl), then runs the flow's final report and GDS.
+# (flow/scripts/top_drop_eco.tcl), repairs the markers that its route left
+# beside held wires (flow/scripts/top_drop_repair.tcl), then runs the flow's
+# final report and GDS.
 # With no argument both run.
 #
 # RXEQ_CPUS (8-14) pins the run to its cores. The router's thread count is
@@ -75,6 +77,23 @@ for step in "${steps[@]}"; do
       DROP_ECO_THREADS=$threads DROP_ECO_PLAN=$plan orfs run WORK_HOME="$work" RXEQ_TILE_VIEWS="$tile_work/views_lkg" NUM_CORES="$threads" FLOW_VARIANT=drop \
         RUN_SCRIPT="$root/flow/scripts/top_drop_eco.tcl" RUN_LOG_NAME_STEM=6_0_drop
       grep "^drop ECO:" "$logs/6_0_drop.log"
+      # Repair rounds: the router's check in a session of its own, then a
+      # route of the nets that its markers name, until a check finds none;
+      # three routes at most
+      for round in 1 2 3 4; do
+        list=$logs/6_0_repair_$round.txt
+        DROP_ECO_THREADS=$threads DROP_REPAIR_STEP=check DROP_REPAIR_NETS=$list DROP_REPAIR_REFERENCE=$released/6_final.odb \
+          orfs run WORK_HOME="$work" RXEQ_TILE_VIEWS="$tile_work/views_lkg" NUM_CORES="$threads" FLOW_VARIANT=drop \
+          RUN_SCRIPT="$root/flow/scripts/top_drop_repair.tcl" RUN_LOG_NAME_STEM=6_0_check_$round
+        grep "^drop repair:" "$logs/6_0_check_$round.log"
+        [ -f "$list" ] || { echo "drop_eco: the check wrote no $list" >&2; exit 1; }
+        [ -s "$list" ] || break
+        [ "$round" -lt 4 ] || { echo "drop_eco: markers are left after three repair routes" >&2; exit 1; }
+        DROP_ECO_THREADS=$threads DROP_REPAIR_STEP=route DROP_REPAIR_NETS=$list DROP_REPAIR_REFERENCE=$released/6_final.odb \
+          orfs run WORK_HOME="$work" RXEQ_TILE_VIEWS="$tile_work/views_lkg" NUM_CORES="$threads" FLOW_VARIANT=drop \
+          RUN_SCRIPT="$root/flow/scripts/top_drop_repair.tcl" RUN_LOG_NAME_STEM=6_0_route_$round
+        grep "^drop repair:" "$logs/6_0_route_$round.log"
+      done
       orfs do-6_report do-gds WORK_HOME="$work" RXEQ_TILE_VIEWS="$tile_work/views_lkg" NUM_CORES="$flow_threads" FLOW_VARIANT=drop \
         ADDITIONAL_GDS="$tile_work/results/asap7/rxeq_tile/lkg/6_final.gds"
       ;;
