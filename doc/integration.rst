@@ -224,7 +224,7 @@ Both levels, both leakage recoveries, the trunk ECO of release 1.1 and the searc
 * The hold cells on ``adc_data`` over lanes 8 to 11 (362 to 420 a lane, about 210 elsewhere) were placed for release 1.0's later clock there and are kept in release 1.1. Removing those that no longer serve is left to a later recovery (run records, Later clock at lanes 8 to 11).
 * The RTL equivalence rests on 20,000 random cycles for 78 of the top's 20,223 compare points (``u_search.agreements``) and for 3 of the tile's 11,229 (``u_adapt.h1_sum[1]``, ``u_adapt.sign_sum[22]``, ``u_phase.later_count[0]``), as sign-off notes in runs ``rxeq-clk`` and ``rxeq_tile-lkg``.
 * The views in this guide's table are written by ``make handoff`` from the recovered tile and the search engine ECO's top, after a check that each level's sign-off run read the same database, and read back by ``scripts/check_views.py``. On the build of ``make signoff`` at commit 1abd237 it wrote the 21 files and ``check_views`` passed (run records, make signoff for release 1.2).
-* The trunk ECO misses two of its own targets. One pair of trunk nets couples by 2.7 fF (target 2 fF), in release 1.1 and 1.2 alike. The arrival at the tile clock roots spreads by 16.5 ps at FF and 17.3 ps at SS in release 1.2 (target 10 ps; ``scripts/trunk_probe.sh`` on runs ``rxeq-drop`` and ``rxeq_tile-lkg``), 0.2 and 0.3 ps more than in release 1.1 (16.3 and 17.0 ps), although the search engine's ECO keeps the trunk's wires: nets that it rerouted beside the east level-1 segment changed that segment's parasitics (run records, Release 1.2 with the trunk held). Both are in the sign-off's timing, which passes, and neither is a sign-off bar. The trunk ECO's three attempts changed the spacing rule and what the router could move, and none added wire to the early west branch or held the east level-1 segment on M6 (run records, Trunk ECO).
+* The trunk ECO misses two of its own targets. One pair of trunk nets couples by 2.7 fF (target 2 fF), in release 1.1 and 1.2 alike. The arrival at the tile clock roots spreads by 16.5 ps at FF and 17.3 ps at SS in release 1.2 (target 10 ps; ``scripts/trunk_probe.sh`` on runs ``rxeq-drop`` and ``rxeq_tile-lkg``), 0.2 and 0.3 ps more than in release 1.1 (16.3 and 17.0 ps), although the search engine's ECO keeps the trunk's wires: nets that it rerouted beside the east level-1 segment changed that segment's parasitics (run records, Release 1.2 with the trunk held). The ECO in the tree now holds every wire that it need not route; its first database gave 16.3 and 17.0 ps again but failed sign-off's routing check, and its repair rounds have passed that check only in a partial run, so it is not the release (run records, Search ECO with every other wire held; Repair rounds). Both are in the sign-off's timing, which passes, and neither is a sign-off bar. The trunk ECO's three attempts changed the spacing rule and what the router could move, and none added wire to the early west branch or held the east level-1 segment on M6 (run records, Trunk ECO).
 * ``make signoff`` for release 1.2 ran on a clean checkout (commit 1abd237) with a build folder whose stage records held every database stage, and kept each: the tile and its recovery, recorded on inputs unchanged since they were built, the top, its recovery and the trunk ECO, run under the stage keeper in that folder to the same databases, byte for byte, as release 1.1, and the search engine's ECO, run under the keeper at commit 3628962, whose inputs are those of 1abd237. Every sign-off run and own check ran in it. From an empty build folder the chain takes about nine hours here, and it has not run that way for release 1.2; it last did for release 1.1 (commit 417b5a2), which rebuilt every database byte for byte (run records, make signoff for release 1.1 and make signoff for release 1.2). Release 1.1's own configuration gives SIGNOFF PASS under the release bars (release run ``rxeq-clk``).
 
 Releases
@@ -389,7 +389,7 @@ The table of targets as the README gave it for release 1.0, with the closed desi
      - sign-off runs ``rxeq_tile`` and ``rxeq`` (``runs/signoff.csv``)
    * - 
      - flat timing of the top with its tiles passes func and shift at SS and FF (setup +24.7 ps, hold +4.8 ps, ``adc_data`` hold +14.4 ps at FF)
-     - ``scripts/flat_timing.sh`` on both sign-off runs (``runs/rxeq_closure.rst``, Clock balance of the rebuilt top)
+     - ``scripts/flat_timing.sh`` on both sign-off runs (run records, Top closure, Clock balance of the rebuilt top)
    * - 
      - released databases (release 1.0, the recovered top and tiles): flat func passes at SS (setup +0.1 ps, hold +8.0 ps) and FF (hold +10.1 ps), and shift at both (setup +1,131.3 ps, hold +8.0 ps at SS and +10.1 ps at FF); the worst setup path lies inside ``u_tile_2``, at the tile's own recovered slack
      - ``scripts/flat_timing.sh --top build/signoff/rxeq_lkg --tile build/signoff/rxeq_tile_lkg`` on sign-off runs ``rxeq-lkg`` and ``rxeq_tile-lkg`` (``make signoff``, part ``so-lkg-checks``)

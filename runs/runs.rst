@@ -35,9 +35,9 @@ Same, make signoff at 1abd237 (release 1.2)    GDS         +31.7     0.0       +
 
 The first routed tile also missed the tile's 1% of static drop on VSS
 (1.89%) on its edge rails. With the edge rails tied on M3 the drop is 0.36%,
-and that run signs off. The runs are described in
-``runs/rxeq_tile_place.rst`` (placement) and
-``runs/rxeq_tile_route.rst`` (clock tree to sign-off).
+and that run signs off. The runs are described in the run records Lane
+tile placed at the DSP clock (placement) and Lane tile routed and signed
+off (clock tree to sign-off).
 
 Top
 ---
@@ -88,9 +88,11 @@ Tied top, make signoff at 1abd237              GDS         +24.7     0.0        
 Same, its leakage recovery (rxeq-lkg)          GDS         +5.0      0.0          +8.7            0         0       4,751 um2
 Same, trunk ECO, 2x spacing (rxeq-clk)         GDS         +5.0      0.0          +4.1            0         0       4,751 um2
 Same, search ECO, trunk held (rxeq-drop)       GDS         +3.8      0.0          +3.4            0         0       4,751 um2
+Every other wire held, sign-off routing FAIL   GDS         +3.7      0.0          +3.5            0         0       4,751 um2
 =============================================  ==========  ========  ===========  ==============  ========  ======  ===================
 
-The runs are described in ``runs/rxeq_place.rst`` (placement) and
-``runs/rxeq_route.rst`` (routed tile views, clock tree, global route). Top
+The runs are described in the run records Top placed at the real clocks
+(placement) and Top on the routed tile, clock tree and global route (routed
+tile views, clock tree, global route). Top
 overflow is the sum over the congestion report's entries at the 20th extra
 iteration, and neither run converged.

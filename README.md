@@ -36,6 +36,8 @@ Release 1.2 (commit 1abd237) is release 1.1 with the search engine's mend, added
 
 Release 1.1 (commit bd3f5fa) routed the top's `clk_dsp` trunk again on a double-spacing rule by a metal-only ECO. `make signoff` on a clean checkout at 417b5a2 rebuilt it and every earlier configuration byte for byte from an empty build folder, gave SIGNOFF PASS at `rxeq_tile`, `rxeq_tile-lkg`, `rxeq`, `rxeq-lkg` and `rxeq-clk`, passed every own check and exited with status 0 after 5 h 19 min. The RTL is frozen at d7066d3. The release history is in the integration guide (Releases).
 
+The search ECO in the tree is no longer that of release 1.2: since commit 1787338 it holds every wire of the 1.1 top that it need not route and then repairs its markers in rounds, and `make signoff` from the tree rebuilds the search ECO's top with it. Its first database failed sign-off's routing check, and it has not yet given a signed-off one; release 1.2's database comes from `flow/rxeq/drop_eco.sh`, `flow/scripts/top_drop_eco.tcl` and `flow/scripts/trunk_wires.tcl` at commit 1abd237 (run records, Search ECO with every other wire held).
+
 ## Running
 
 The project needs `signoff` (the sign-off command), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog, `patch` and Python 3 with pytest and NumPy, as installed on the `chip` machine.
@@ -58,7 +60,7 @@ The project needs `signoff` (the sign-off command), OpenROAD-flow-scripts in `$F
 
 ## Open items
 
-- The arrival at the tile clock roots spreads by 16.5 ps at FF and 17.3 ps at SS against 10 ps (`make trunk-probes` in `make signoff`, runs `rxeq-drop` and `rxeq_tile-lkg`; `trunk-eco:spread`). That is 0.2 ps at FF and 0.3 ps at SS worse than release 1.1 (16.3 and 17.0 ps), although the trunk's wires are those of release 1.1: the search engine's ECO rerouted 116 nets, among them `clknet_0_clk_dsp_local_5_out` beside the east level-1 segment, whose parasitics changed (run records, Release 1.2 with the trunk held). Holding every net that the ECO need not route, as the trunk is held, is the next try; then a detour on the west level-1 segment.
+- The arrival at the tile clock roots spreads by 16.5 ps at FF and 17.3 ps at SS against 10 ps (`make trunk-probes` in `make signoff`, runs `rxeq-drop` and `rxeq_tile-lkg`; `trunk-eco:spread`). That is 0.2 ps at FF and 0.3 ps at SS worse than release 1.1 (16.3 and 17.0 ps), although the trunk's wires are those of release 1.1: the search engine's ECO rerouted 116 nets, among them `clknet_0_clk_dsp_local_5_out` beside the east level-1 segment, whose parasitics changed (run records, Release 1.2 with the trunk held). An ECO that holds every wire it need not route gave 16.3 and 17.0 ps again, but its database failed sign-off's routing check on one corner spacing between a held wire and a new one (run records, Search ECO with every other wire held). The ECO in the tree therefore ends with repair rounds, each check and route in a session of its own (`flow/scripts/top_drop_repair.tcl`); a trial of them on a copy of that database routed five nets again, and sign-off's routing check then passed in a partial run. Neither its stage nor `make signoff` has run with them, so the tree's search ECO has not given a signed-off database (run records, Repair rounds).
 - A trunk net couples by 2.7 fF to one other net against the trunk ECO's 2 fF, the east repeater's output to the east level-1 node's output, as in release 1.1 (run `rxeq-drop`, `trunk-eco:coupling`).
 - `make signoff` for release 1.2 kept every database stage from the records of its build folder: the tile's two stages were recorded afterwards, on inputs unchanged since a rebuild made them, and the top's five ran under the stage keeper in that folder (run records, Kept stages). From an empty build folder the chain takes about nine hours here, and it has not run so for release 1.2 (it did for release 1.1 at 417b5a2).
 - The trunk ECO's VSS shields cover 10% of the trunk's M6 runs, as in release 1.1: release 1.2 keeps the supply nets' special wires box for box (`make check-trunk-wires`).
