@@ -3,12 +3,12 @@ RXEQ integration guide
 
 RXEQ is the DSP receive equalizer of a 16-lane NRZ backplane transceiver, delivered as one hard block in ASAP7. Sixteen lane tiles sit in a row along the north edge, and the control top fills a strip below them. Each lane's ADC words come in and its decisions and phase code go out on the north edge, straight above the lane's tile, while clocks, reset, configuration and scan use the south edge. The ports and registers are described in the RXEQ interface specification, and the sizes are derived in the RXEQ specification.
 
-This guide describes release 1.2, and the history of the releases is at its end (Releases). Both levels are signed off, before and after their leakage recovery, the top again after the trunk ECO of release 1.1, which changed only its metal, and after the search engine's ECO of release 1.2, which added four gates (Limits of the sign-off, below). The figures come from the sign-off runs that each names, on the databases built by the project's scripts (the top rebuilt from global placement after the make signoff build, then its ECO, rail ties, recovery, trunk ECO and search engine's ECO), as ``make signoff`` on a clean checkout at commit 1abd237 judged them.
+This guide describes release 1.2, and the history of the releases is at its end (Releases). Both levels are signed off, before and after their leakage recovery, the top again after the trunk ECO of release 1.1, which changed only its metal, and after the search engine's ECO of release 1.2, which added four gates (Limits of the sign-off, below). The figures come from the sign-off runs that each names, on the databases built by the project's scripts (the top rebuilt from global placement after the make signoff build, then its ECO, rail ties, recovery, trunk ECO and search engine's ECO), as ``make signoff`` on a clean checkout at commit c34cd17 judged them.
 
 Views
 -----
 
-``make handoff`` writes the views into ``build/handoff``: the tile's from its leakage-recovered database (as in release 1.0), the top's from the database of the search engine's ECO (run ``rxeq-drop``). ``scripts/check_views.py`` reads each of them back; on the build of ``make signoff`` at commit 1abd237 it ended with ``check_views: PASS``.
+``make handoff`` writes the views into ``build/handoff``: the tile's from its leakage-recovered database (as in release 1.0), the top's from the database of the search engine's ECO (run ``rxeq-drop``). ``scripts/check_views.py`` reads each of them back; on the build of ``make signoff`` at commit c34cd17 it ended with ``check_views: PASS``.
 
 =====================================  ==========================================================================
 File                                   Contents
@@ -91,13 +91,13 @@ The insertion delay is the mean clock arrival at the block's registers. The bloc
 =============  ===============  ===============  ===============
 Clock          SS               TT               FF
 =============  ===============  ===============  ===============
-``clk_dsp``    424 ps (430)     322 ps (325)     264 ps (266)
+``clk_dsp``    424 ps (430)     321 ps (325)     263 ps (266)
 ``clk_mgmt``   449 ps (449)     328 ps (328)     258 ps (258)
 =============  ===============  ===============  ===============
 
 Flat timing of release 1.2 with its tiles (``scripts/flat_timing.sh`` on runs ``rxeq-drop`` and ``rxeq_tile-lkg``) puts the mean arrival at the tile input registers at 439 ps at SS and 290 ps at FF, and at the top's flops at 423 ps and 263 ps; on release 1.1 (run ``rxeq-clk``) they were 439, 290, 422 and 263 ps. On release 1.0's closed top (run ``rxeq``) the same figures were 446, 293, 428 and 265 ps. The limit from the ``clk_dsp`` pin to the tile registers is 450 ps at SS.
 
-The ``clk_dsp`` trunk, from the pin to the sixteen tile clock pins, runs on the rule ``clk_dsp_trunk`` (minimum width, twice the minimum spacing on M1 to M7) from release 1.1, mostly on M6 along the middle of the strip and at the taps' height, 2 um under the tiles. VSS shields lie two M6 tracks from it over 302 um of its 1,540 um of M6 runs (the trunk ECO's shield step, run records, Trunk ECO). Elsewhere its neighbours on M6 are at least two tracks away. In the parasitics of run ``rxeq-drop`` (``scripts/spef_coupling.py``) no trunk net couples more than 2.7 fF to any single other net: the east repeater's output and the east level-1 node's output couple to each other by that over 127 um, as in release 1.1, whose trunk wires and shields release 1.2 keeps box for box. The block's abstract covers each layer it occupies over its whole outline, so no wire of the chip passes over the trunk. At FF the trunk brings the clock to the tile clock roots between 164.7 and 181.3 ps after the pin, and at SS between 244.5 and 261.8 ps (``scripts/trunk_probe.sh`` in the flat sessions of runs ``rxeq-drop`` and ``rxeq_tile-lkg``; 164.7 to 181.1 and 244.5 to 261.5 ps in release 1.1, run records, Trunk ECO).
+The ``clk_dsp`` trunk, from the pin to the sixteen tile clock pins, runs on the rule ``clk_dsp_trunk`` (minimum width, twice the minimum spacing on M1 to M7) from release 1.1, mostly on M6 along the middle of the strip and at the taps' height, 2 um under the tiles. VSS shields lie two M6 tracks from it over 302 um of its 1,540 um of M6 runs (the trunk ECO's shield step, run records, Trunk ECO). Elsewhere its neighbours on M6 are at least two tracks away. In the parasitics of run ``rxeq-drop`` (``scripts/spef_coupling.py``) no trunk net couples more than 2.7 fF to any single other net: the east repeater's output and the east level-1 node's output couple to each other by that over 127 um, as in release 1.1, whose trunk wires and shields release 1.2 keeps box for box. The block's abstract covers each layer it occupies over its whole outline, so no wire of the chip passes over the trunk. At FF the trunk brings the clock to the tile clock roots between 164.8 and 181.1 ps after the pin, and at SS between 244.6 and 261.6 ps (``scripts/trunk_probe.sh`` in the flat sessions of runs ``rxeq-drop`` and ``rxeq_tile-lkg``; 164.7 to 181.1 and 244.5 to 261.5 ps in release 1.1, run records, Trunk ECO).
 
 Port budgets
 ^^^^^^^^^^^^
@@ -170,7 +170,7 @@ Enable                    ``scan_en`` high for the whole shift; it opens every c
 Shift                     100 MHz, both clocks in phase
 ========================  ====================================================================
 
-The lengths and polarities were traced and shifted in simulation through all eight chains (``tests/scan/run.sh``) on the sign-off netlists of runs ``rxeq_tile-lkg`` and ``rxeq-drop``, and of the closed levels, the recovered top and the 1.1 top, in ``make signoff`` at commit 1abd237.
+The lengths and polarities were traced and shifted in simulation through all eight chains (``tests/scan/run.sh``) on the sign-off netlists of runs ``rxeq_tile-lkg`` and ``rxeq-drop``, and of the closed levels, the recovered top and the 1.1 top, in ``make signoff`` at commit c34cd17.
 
 Power
 -----
@@ -223,9 +223,9 @@ Both levels, both leakage recoveries, the trunk ECO of release 1.1 and the searc
 * The top's DRC runs the deck on 388 of the die's 1,938 windows of 10 um, drawn by sign-off. On release 1.0, five more draws with other seeds passed too (``--seed`` 2, 4 and 6 on the closed top, 3 and 5 on its recovery). Draws may overlap, and the remaining windows were not checked. For release 1.1 the deck ran on its own draw of 388 windows (run ``rxeq-clk``) and on four more draws (``--seed 2`` to ``--seed 5``), all clean. The trunk's new wires and shields were judged only where a window fell on them, about 60% of the wires and at least 69% of the shields (``scripts/drc_window_cover.py``). For release 1.2 the deck ran on one draw of 388 windows (run ``rxeq-drop``), and no further draw was run; its trunk wires and shields are those of release 1.1, box for box (``make check-trunk-wires``).
 * The hold cells on ``adc_data`` over lanes 8 to 11 (362 to 420 a lane, about 210 elsewhere) were placed for release 1.0's later clock there and are kept in release 1.1. Removing those that no longer serve is left to a later recovery (run records, Later clock at lanes 8 to 11).
 * The RTL equivalence rests on 20,000 random cycles for 78 of the top's 20,223 compare points (``u_search.agreements``) and for 3 of the tile's 11,229 (``u_adapt.h1_sum[1]``, ``u_adapt.sign_sum[22]``, ``u_phase.later_count[0]``), as sign-off notes in runs ``rxeq-clk`` and ``rxeq_tile-lkg``.
-* The views in this guide's table are written by ``make handoff`` from the recovered tile and the search engine ECO's top, after a check that each level's sign-off run read the same database, and read back by ``scripts/check_views.py``. On the build of ``make signoff`` at commit 1abd237 it wrote the 21 files and ``check_views`` passed (run records, make signoff for release 1.2).
-* The trunk ECO misses two of its own targets. One pair of trunk nets couples by 2.7 fF (target 2 fF), in release 1.1 and 1.2 alike. The arrival at the tile clock roots spreads by 16.5 ps at FF and 17.3 ps at SS in release 1.2 (target 10 ps; ``scripts/trunk_probe.sh`` on runs ``rxeq-drop`` and ``rxeq_tile-lkg``), 0.2 and 0.3 ps more than in release 1.1 (16.3 and 17.0 ps), although the search engine's ECO keeps the trunk's wires: nets that it rerouted beside the east level-1 segment changed that segment's parasitics (run records, Release 1.2 with the trunk held). The ECO in the tree now holds every wire that it need not route; its first database gave 16.3 and 17.0 ps again but failed sign-off's routing check, and its repair rounds have passed that check only in a partial run, so it is not the release (run records, Search ECO with every other wire held; Repair rounds). Both are in the sign-off's timing, which passes, and neither is a sign-off bar. The trunk ECO's three attempts changed the spacing rule and what the router could move, and none added wire to the early west branch or held the east level-1 segment on M6 (run records, Trunk ECO).
-* ``make signoff`` for release 1.2 ran on a clean checkout (commit 1abd237) with a build folder whose stage records held every database stage, and kept each: the tile and its recovery, recorded on inputs unchanged since they were built, the top, its recovery and the trunk ECO, run under the stage keeper in that folder to the same databases, byte for byte, as release 1.1, and the search engine's ECO, run under the keeper at commit 3628962, whose inputs are those of 1abd237. Every sign-off run and own check ran in it. From an empty build folder the chain takes about nine hours here, and it has not run that way for release 1.2; it last did for release 1.1 (commit 417b5a2), which rebuilt every database byte for byte (run records, make signoff for release 1.1 and make signoff for release 1.2). Release 1.1's own configuration gives SIGNOFF PASS under the release bars (release run ``rxeq-clk``).
+* The views in this guide's table are written by ``make handoff`` from the recovered tile and the search engine ECO's top, after a check that each level's sign-off run read the same database, and read back by ``scripts/check_views.py``. On the build of ``make signoff`` at commit c34cd17 it wrote the 21 files and ``check_views`` passed (run records, make signoff for release 1.2).
+* The trunk ECO misses two of its own targets. One pair of trunk nets couples by 2.7 fF (target 2 fF), in release 1.1 and 1.2 alike. The arrival at the tile clock roots spreads by 16.3 ps at FF and 17.0 ps at SS in release 1.2 (target 10 ps; ``scripts/trunk_probe.sh`` on runs ``rxeq-drop`` and ``rxeq_tile-lkg``), as in release 1.1: the search engine's ECO holds every wire of the 1.1 top that it need not route (run records, Search ECO with every other wire held). Both are in the sign-off's timing, which passes, and neither is a sign-off bar. The trunk ECO's three attempts changed the spacing rule and what the router could move, and none added wire to the early west branch or held the east level-1 segment on M6 (run records, Trunk ECO).
+* ``make signoff`` for release 1.2 ran on a clean checkout (commit c34cd17) with a build folder whose stage records matched every database stage but the search engine's synthesis and ECO. It kept the tile and its recovery, recorded on inputs unchanged since they were built, and the top, its recovery and the trunk ECO, run under the stage keeper in that folder to the same databases, byte for byte, as release 1.1; it ran the search engine's synthesis and ECO. Every sign-off run and own check ran in it. From an empty build folder the chain takes about nine hours here, and it has not run that way for release 1.2; it last did for release 1.1 (commit 417b5a2), which rebuilt every database byte for byte (run records, make signoff for release 1.1 and make signoff for release 1.2). Release 1.1's own configuration gives SIGNOFF PASS under the release bars (release run ``rxeq-clk``).
 
 Releases
 --------
@@ -237,9 +237,9 @@ Release 1.2
 
 Release 1.2 is the release 1.1 block with one change to the top's search engine, made by a functional ECO on the 1.1 top; the tiles are unchanged. At a drop the engine clears the valid bits of its energy stage, so that no energy of the dropped sweep reaches the sum or the kept list of the next lane's sweep (RXEQ interface specification, Search engine). In release 1.1 a lane reset during the energy stage of a pass, with the next lane of the mask out of reset, passes two energies of the old lane's correlations to the new sweep. They raise its threshold and can move a tap of the new lane onto a delay of 96 to 127 UI (run records, Search engine ECO). On release 1.1, software avoids it by clearing ``SEARCH_CTRL.enable`` and waiting for ``SEARCH_STATUS.busy`` to fall before it puts a lane that the mask holds into reset.
 
-The change is ``eco/rxeq_search_drop.patch``, which ``make drop-rtl`` applies to a copy of the RTL, since ``rtl/`` stays as the released layout was built from it. ``make drop-top`` resynthesises the top from the copy, finds the changed registers and their new gates by comparing the two netlists (``flow/scripts/top_drop_cones.py``: ``energy_valid_a``, ``_b`` and ``_c``, four gates), adds them to the routed 1.1 top (``flow/rxeq/drop_eco.sh``, flow variant ``drop``) and signs it off with ``signoff/rxeq_drop.toml`` (run ``rxeq-drop``). The plan's OR2 of the drop net and ``dsp_reset`` is built as a NAND2 of their complements, which the layout already has, since the drop net lies on the engine's worst path. Its frozen check holds every other cell of the 1.1 top in its place and size: 4 cells added, the 3 gates that drove the valid bits before removed, none moved or resized, 116 nets rerouted.
+The change is ``eco/rxeq_search_drop.patch``, which ``make drop-rtl`` applies to a copy of the RTL, since ``rtl/`` stays as the released layout was built from it. ``make drop-top`` resynthesises the top from the copy, finds the changed registers and their new gates by comparing the two netlists (``flow/scripts/top_drop_cones.py``: ``energy_valid_a``, ``_b`` and ``_c``, four gates), adds them to the routed 1.1 top (``flow/rxeq/drop_eco.sh``, flow variant ``drop``) and signs it off with ``signoff/rxeq_drop.toml`` (run ``rxeq-drop``). The plan's OR2 of the drop net and ``dsp_reset`` is built as a NAND2 of their complements, which the layout already has, since the drop net lies on the engine's worst path. Its frozen check holds every other cell of the 1.1 top in its place and size: 4 cells added, the 3 gates that drove the valid bits before removed, none moved or resized, 80 nets rerouted.
 
-Release 1.2 is commit 1abd237: its ``flow/rxeq/drop_eco.sh``, ``flow/scripts/top_drop_cones.py``, ``flow/scripts/top_drop_eco.tcl``, ``flow/scripts/trunk_wires.tcl`` and ``signoff/rxeq_drop.toml`` built and judged the database of run ``rxeq-drop`` (``6_final.odb`` sha256 c17f871a098c). The ECO's detailed route holds the 18 nets of the ``clk_dsp`` trunk: their wires go into the route as FIXED and come out as they are in the 1.1 top, and ``make check-trunk-wires`` finds the trunk's wires and the supply nets' special wires, the shields among them, the same as in the 1.1 top. Run ``rxeq-drop`` gives SIGNOFF PASS (30 checks passed: setup +3.8 ps at SS, hold +3.4 ps at SS and +9.8 ps at FF, static IR drop 0.94%, DRC on the deck's 388 sampled windows, and LVS), with 116 nets rerouted against the 1.1 top. Flat timing with the recovered tiles, the scan shift simulation of the eight chains, the Vt check and the trunk's rule pass on its outputs. The trunk's largest coupling to one other net is 2.7 fF (the east repeater's output to the east level-1 node's output), as in release 1.1, and the arrival at the tile clock roots spreads by 16.5 ps at FF and 17.3 ps at SS (``make trunk-probes``) (target 10 ps; 16.3 and 17.0 ps in release 1.1). ``make signoff`` on a clean checkout at 1abd237 gave SIGNOFF PASS at every configuration and exited with status 0 (run records, make signoff for release 1.2).
+Release 1.2 is commit c34cd17: its ``flow/rxeq/drop_eco.sh``, ``flow/scripts/top_drop_cones.py``, ``flow/scripts/top_drop_eco.tcl``, ``flow/scripts/top_drop_repair.tcl``, ``flow/scripts/trunk_wires.tcl`` and ``signoff/rxeq_drop.toml`` built and judged the database of run ``rxeq-drop`` (``6_final.odb`` sha256 6bf7b6dcf385). The ECO's detailed route holds every net of the 1.1 top that keeps its wire, 42,342 of them with the 18 nets of the ``clk_dsp`` trunk: their wires go into the route as FIXED and come out as they are in the 1.1 top. Repair rounds follow, each check and route in an OpenROAD session of its own: the router's checker runs over the changed nets' region, and the nets of each marker that names a changed net are routed again with every other wire held; in the release build one round routed five nets again and the next check found no marker. ``make check-trunk-wires`` finds the trunk's wires and the supply nets' special wires, the shields among them, the same as in the 1.1 top. Run ``rxeq-drop`` gives SIGNOFF PASS (30 checks passed: setup +3.9 ps at SS, hold +3.5 ps at SS and +9.8 ps at FF, static IR drop 0.94%, DRC on the deck's 388 sampled windows, and LVS), with 80 nets rerouted against the 1.1 top. Flat timing with the recovered tiles, the scan shift simulation of the eight chains, the Vt check and the trunk's rule pass on its outputs. The trunk's largest coupling to one other net is 2.7 fF (the east repeater's output to the east level-1 node's output), and the arrival at the tile clock roots spreads by 16.3 ps at FF and 17.0 ps at SS (``make trunk-probes``; target 10 ps), as in release 1.1. ``make signoff`` on a clean checkout at c34cd17 gave SIGNOFF PASS at every configuration and exited with status 0 (run records, make signoff for release 1.2).
 
 Release 1.1
 ^^^^^^^^^^^

@@ -30,7 +30,8 @@ North-band budgets, make tile and views        GDS         +31.7     0.0       +
 Same, make signoff on a clean checkout         GDS         +31.7     0.0       +10.0           0         0      4,581 um2, 55.2%
 Same, make signoff at f846dff, side by side    GDS         +31.7     0.0       +10.0           0         0      4,581 um2, 55.2%
 Same, make signoff at 417b5a2 (release 1.1)    GDS         +31.7     0.0       +10.0           0         0      4,581 um2, 55.2%
-Same, make signoff at 1abd237 (release 1.2)    GDS         +31.7     0.0       +10.0           0         0      4,581 um2, 55.2%
+Same, make signoff at 1abd237                  GDS         +31.7     0.0       +10.0           0         0      4,581 um2, 55.2%
+Same, make signoff at c34cd17 (release 1.2)    GDS         +31.7     0.0       +10.0           0         0      4,581 um2, 55.2%
 =============================================  ==========  ========  ========  ==============  ========  =====  ===================
 
 The first routed tile also missed the tile's 1% of static drop on VSS
@@ -89,6 +90,10 @@ Same, its leakage recovery (rxeq-lkg)          GDS         +5.0      0.0        
 Same, trunk ECO, 2x spacing (rxeq-clk)         GDS         +5.0      0.0          +4.1            0         0       4,751 um2
 Same, search ECO, trunk held (rxeq-drop)       GDS         +3.8      0.0          +3.4            0         0       4,751 um2
 Every other wire held, sign-off routing FAIL   GDS         +3.7      0.0          +3.5            0         0       4,751 um2
+Tied top, make signoff at c34cd17              GDS         +24.7     0.0          +5.0 (FF)       0         0       4,751 um2
+Same, its leakage recovery (rxeq-lkg)          GDS         +5.0      0.0          +8.7            0         0       4,751 um2
+Same, trunk ECO, 2x spacing (rxeq-clk)         GDS         +5.0      0.0          +4.1            0         0       4,751 um2
+Same, search ECO, repair rounds (rxeq-drop)    GDS         +3.9      0.0          +3.5            0         0       4,751 um2
 =============================================  ==========  ========  ===========  ==============  ========  ======  ===================
 
 The runs are described in the run records Top placed at the real clocks

@@ -47,11 +47,11 @@ rxeq-drop,core_area_um2,185540
 rxeq-drop,die_area_um2,188341
 rxeq-drop,excepted_endpoints,1264
 rxeq-drop,exceptions,8
-rxeq-drop,hold_slack_ns,0.003385
+rxeq-drop,hold_slack_ns,0.003518
 rxeq-drop,max_delays_ns,1.2412
 rxeq-drop,period_ns,1.2412
 rxeq-drop,power_mw,275.311
-rxeq-drop,setup_slack_ns,0.003813
+rxeq-drop,setup_slack_ns,0.003867
 rxeq-drop,synth_cells,26581
 rxeq-drop,throughput_gbps,412.504
 rxeq-drop,timed_endpoints,29668

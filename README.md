@@ -6,7 +6,7 @@ RXEQ is the DSP receive equalizer of a 16-lane 25.78 Gb/s NRZ backplane transcei
 
 ## Targets and results
 
-Figures are those of release 1.2, which is handed over: the recovered tiles (sign-off run `rxeq_tile-lkg`) and the top after the search engine's ECO (run `rxeq-drop`). Brackets give the closed design (runs `rxeq_tile`, `rxeq`). Every run and own check named here is from `make signoff` on a clean checkout at commit 1abd237 (run records, make signoff for release 1.2).
+Figures are those of release 1.2, which is handed over: the recovered tiles (sign-off run `rxeq_tile-lkg`) and the top after the search engine's ECO (run `rxeq-drop`). Brackets give the closed design (runs `rxeq_tile`, `rxeq`). Every run and own check named here is from `make signoff` on a clean checkout at commit c34cd17 (run records, make signoff for release 1.2).
 
 | Target (requirements) | Result | Run |
 |---|---|---|
@@ -15,8 +15,8 @@ Figures are those of release 1.2, which is handed over: the recovered tiles (sig
 | Tap-1 select in one cycle, floating-tap loop within 3 | one cycle (RES), three stages (FLT, SPEC, RES) | RTL, `rxeq_tile-lkg` bench `test=extremes` |
 | Bit-exact against the model | agrees cycle by cycle on the RTL and the netlists | bench and gate simulation of both runs |
 | `clk_dsp` 805.664 MHz, setup at SS, hold at SS and FF | tile setup +0.09 ps, hold +28.9 ps at SS, +10.3 ps at FF (closed +31.7, +11.7, +10.0) | `rxeq_tile-lkg` (`rxeq_tile`) |
-| | top setup +3.8 ps, hold +3.4 ps at SS, +9.8 ps at FF (closed +24.7, +7.3, +5.0) | `rxeq-drop` (`rxeq`) |
-| | top with tiles, flat, func and shift pass with setup +0.1 ps, hold +1.0 ps at SS, +8.8 ps at FF | `scripts/flat_timing.sh` on both runs |
+| | top setup +3.9 ps, hold +3.5 ps at SS, +9.8 ps at FF (closed +24.7, +7.3, +5.0) | `rxeq-drop` (`rxeq`) |
+| | top with tiles, flat, func and shift pass with setup +0.1 ps, hold +1.1 ps at SS, +8.7 ps at FF | `scripts/flat_timing.sh` on both runs |
 | Insertion under 450 ps to the tile registers | 439 ps at SS and 290 ps at FF to the tile input registers (closed 446, 293) | same flat timing |
 | About 493,000 placed cells | 564,446, with 32,953 in each tile and 37,198 in the top | `scripts/count_cells.py` on both databases, after the run |
 | Tile utilization 58% | 55.2%, below plan, since the routed cells take 4,581 um2, not the 4,780 um2 estimated at RTL freeze | `scripts/check_floorplan.py --final` |
@@ -32,11 +32,9 @@ Figures are those of release 1.2, which is handed over: the recovered tiles (sig
 
 ## Status
 
-Release 1.2 (commit 1abd237) is release 1.1 with the search engine's mend, added to the 1.1 top by a functional ECO: a sweep dropped by a lane reset while energies are in the squarer no longer passes them to the next lane's sweep. The mend is `eco/rxeq_search_drop.patch` on a copy of the RTL (`make drop-rtl`) and the same change in the model; the new top case `drop` fails without it. The ECO adds 4 cells, removes 3 and moves or resizes none, and its route leaves the `clk_dsp` trunk's wires and shields as they are in the 1.1 top (`flow/scripts/trunk_wires.tcl`; `make check-trunk-wires` compares them). `make signoff` on a clean checkout at 1abd237, on a build folder whose stage records held every database stage, kept each of them, gave SIGNOFF PASS at `rxeq_tile`, `rxeq_tile-lkg`, `rxeq`, `rxeq-lkg`, `rxeq-clk` and `rxeq-drop`, passed every own check and exited with status 0 after 4 h 48 min (run records, make signoff for release 1.2).
+Release 1.2 (commit c34cd17) is release 1.1 with the search engine's mend, added to the 1.1 top by a functional ECO: a sweep dropped by a lane reset while energies are in the squarer no longer passes them to the next lane's sweep. The mend is `eco/rxeq_search_drop.patch` on a copy of the RTL (`make drop-rtl`) and the same change in the model; the new top case `drop` fails without it. The ECO adds 4 cells, removes 3 and moves or resizes none. Its detailed route holds every wire of the 1.1 top that it need not route, the `clk_dsp` trunk's among them, and puts each back code for code (`flow/scripts/trunk_wires.tcl`); repair rounds then route again, each check and route in a session of its own, the nets of any marker of the router's checker that names a changed net (`flow/scripts/top_drop_repair.tcl`). `make check-trunk-wires` finds the trunk's wires and shields as in the 1.1 top. `make signoff` on a clean checkout at c34cd17 ran the search ECO's synthesis and ECO stages, kept every other database stage from the records of its build folder, gave SIGNOFF PASS at `rxeq_tile`, `rxeq_tile-lkg`, `rxeq`, `rxeq-lkg`, `rxeq-clk` and `rxeq-drop`, passed every own check and exited with status 0 after 4 h 50 min (run records, make signoff for release 1.2).
 
 Release 1.1 (commit bd3f5fa) routed the top's `clk_dsp` trunk again on a double-spacing rule by a metal-only ECO. `make signoff` on a clean checkout at 417b5a2 rebuilt it and every earlier configuration byte for byte from an empty build folder, gave SIGNOFF PASS at `rxeq_tile`, `rxeq_tile-lkg`, `rxeq`, `rxeq-lkg` and `rxeq-clk`, passed every own check and exited with status 0 after 5 h 19 min. The RTL is frozen at d7066d3. The release history is in the integration guide (Releases).
-
-The search ECO in the tree is no longer that of release 1.2: since commit 1787338 it holds every wire of the 1.1 top that it need not route and then repairs its markers in rounds, and `make signoff` from the tree rebuilds the search ECO's top with it. Its first database failed sign-off's routing check, and it has not yet given a signed-off one; release 1.2's database comes from `flow/rxeq/drop_eco.sh`, `flow/scripts/top_drop_eco.tcl` and `flow/scripts/trunk_wires.tcl` at commit 1abd237 (run records, Search ECO with every other wire held).
 
 ## Running
 
@@ -60,9 +58,10 @@ The project needs `signoff` (the sign-off command), OpenROAD-flow-scripts in `$F
 
 ## Open items
 
-- The arrival at the tile clock roots spreads by 16.5 ps at FF and 17.3 ps at SS against 10 ps (`make trunk-probes` in `make signoff`, runs `rxeq-drop` and `rxeq_tile-lkg`; `trunk-eco:spread`). That is 0.2 ps at FF and 0.3 ps at SS worse than release 1.1 (16.3 and 17.0 ps), although the trunk's wires are those of release 1.1: the search engine's ECO rerouted 116 nets, among them `clknet_0_clk_dsp_local_5_out` beside the east level-1 segment, whose parasitics changed (run records, Release 1.2 with the trunk held). An ECO that holds every wire it need not route gave 16.3 and 17.0 ps again, but its database failed sign-off's routing check on one corner spacing between a held wire and a new one (run records, Search ECO with every other wire held). The ECO in the tree therefore ends with repair rounds, each check and route in a session of its own (`flow/scripts/top_drop_repair.tcl`); a trial of them on a copy of that database routed five nets again, and sign-off's routing check then passed in a partial run. Neither its stage nor `make signoff` has run with them, so the tree's search ECO has not given a signed-off database (run records, Repair rounds).
+- The arrival at the tile clock roots spreads by 16.3 ps at FF and 17.0 ps at SS against 10 ps, as in release 1.1 (`make trunk-probes` in `make signoff`, runs `rxeq-drop` and `rxeq_tile-lkg`; `trunk-eco:spread`).
 - A trunk net couples by 2.7 fF to one other net against the trunk ECO's 2 fF, the east repeater's output to the east level-1 node's output, as in release 1.1 (run `rxeq-drop`, `trunk-eco:coupling`).
-- `make signoff` for release 1.2 kept every database stage from the records of its build folder: the tile's two stages were recorded afterwards, on inputs unchanged since a rebuild made them, and the top's five ran under the stage keeper in that folder (run records, Kept stages). From an empty build folder the chain takes about nine hours here, and it has not run so for release 1.2 (it did for release 1.1 at 417b5a2).
+- `make signoff` for release 1.2 ran the search ECO's two stages and kept the other five from the records of its build folder: the tile's two stages were recorded afterwards, on inputs unchanged since a rebuild made them, and the top's three ran under the stage keeper in that folder (run records, Kept stages). From an empty build folder the chain takes about nine hours here, and it has not run so for release 1.2 (it did for release 1.1 at 417b5a2).
+- The search ECO routes four clock leaf nets again, since a cell on each stands beside a new gate. Flat hold at SS is +1.1 ps against +1.7 ps in release 1.1, and holding those nets was not tried (run records, Search ECO with every other wire held).
 - The trunk ECO's VSS shields cover 10% of the trunk's M6 runs, as in release 1.1: release 1.2 keeps the supply nets' special wires box for box (`make check-trunk-wires`).
 - Sign-off holds the trunk to the LEF's spacing. `scripts/check_trunk_rule.py` measures the rule's spacing, pin shapes aside, and passes on the release 1.1 and 1.2 databases in `make signoff`.
 - The top's DRC runs on 388 of 1,938 windows a draw. Five draws of release 1.1 reached about 60% of the trunk's wires (`scripts/drc_window_cover.py`); release 1.2 has had one draw.
@@ -71,4 +70,4 @@ The project needs `signoff` (the sign-off command), OpenROAD-flow-scripts in `$F
 - The four-state reset check misses a clock gate without its reset term, which the testbenches' reset runs catch (verification plan, Four-state reset check).
 - The first release run of `rxeq-lkg` for 1.1 failed with "Text file busy" before judging its mutants, and the repeat passed. The cause was not found.
 
-The run records (Trunk ECO; Release 1.2 with the trunk held) and the integration guide (Limits of the sign-off) give the detail of the trunk's items and of the last.
+The run records (Trunk ECO; Search ECO with every other wire held) and the integration guide (Limits of the sign-off) give the detail of the trunk's items and of the last.
